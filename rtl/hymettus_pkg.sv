@@ -8,7 +8,7 @@ package hymettus_pkg;
 
   // CAMERA LINE BUFFER
   localparam int BUFFER_ROWS = 1024;
-  localparam int TAG_ENTRIES = 12;
+  localparam int TAG_ENTRIES = 16;
   localparam int CAMERA_ROW_LATENCY = 3;   // row_grant in to row_valid out, at the camera ports
 
   // MERGE
