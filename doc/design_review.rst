@@ -1,0 +1,164 @@
+Hymettus-MFA design review
+==========================
+
+The plan was reviewed against the requirements before any design work, by working concrete
+cases through it. Findings R1 to R14 come from that review. The revised plan was reviewed
+again, and its cases are S1 to S5. Every finding has a fix in *Hymettus-MFA specification*.
+Bench runs are named by their ``+test`` argument, sign-off checks by their names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Line latency was counted as 14 cycles but left out a top flop on every partition port
+       that the plan also placed. The tag path took 18 cycles, 19 with a separate head-buffer
+       write, against 16.
+     - serious
+     - No second flop on partition ports. The south slice feeds the camera input register,
+       the merge input register is the head buffer, and the tag is pushed with the last row
+       write. 13 cycles.
+     - ``+test=latency`` (``line_latency_cycles`` at most 16, short and 4,096-pixel lines on
+       every camera)
+   * - R2
+     - ``cfg_clk`` was divided inside the block, with its phase set by reset release. An
+       outside AXI4-Lite master on its own divided clock could sit on the other phase,
+       leaving 93 ps of a 1,036 ps budget both ways.
+     - serious
+     - ``cfg_clk`` comes from the chip's clock generator on its own port and is a generated
+       clock of ``core_clk`` there. The cfg tree is balanced against the core flops it talks
+       to.
+     - ``slack`` and ``sdc`` on the top in ``func`` at both corners, and every bench run,
+       which drives ``cfg_clk`` as ``core_clk`` divided by two
+   * - R3
+     - A head was eligible only with staging room for its whole line. A 4,096-pixel line
+       filled staging, W idled 9 to 14 cycles per line (973 to 985 beats per 1,000 against
+       990), and short lines from three cameras kept camera 0's long line from ever being
+       picked.
+     - serious
+     - Staging is reserved per row at grant time, counting rows in flight. The pick checks
+       only ring room and a descriptor entry.
+     - ``+test=workload`` (``write_beats_per_kcycle`` at least 990), ``+test=mixed_lengths``
+   * - R4
+     - AW, W and descriptor beats crossed registered stages on plain flops. When ready fell,
+       beats in flight overwrote a full slice, one for a one-cycle stall and up to four for
+       longer.
+     - serious
+     - Every valid and ready pair that crosses a registered stage has a skid buffer deep
+       enough for its ready loop, or runs on credits.
+     - ``+test=host_stall``
+   * - R5
+     - ``core_rst_n`` alone 100 beats into a 256-beat burst left the burst open. The
+       interconnect would take the next line's beats as its rest, and 32 outstanding
+       responses would underflow the counter.
+     - serious
+     - ``core_rst_n`` is the reset of the links, AXI4, descriptor and AXI4-Lite interfaces in
+       the AXI sense, and the attached logic resets with it.
+     - ``+test=reset_core``
+   * - R6
+     - A ts reset or a time load changes many Gray bits in one ts edge, so the core could
+       capture a value that is neither old nor new (0x1_0000_0000 read as 0x1_FFFF_FFFF).
+     - serious
+     - ``time_valid`` falls one ts cycle before the jump and rises one after, crosses beside
+       the Gray bits, and the core view holds while it is low. Lines in that window carry a
+       status bit.
+     - ``+test=reset_ts``, ``+test=time_wrap``, ``crossings``
+   * - R7
+     - A head that waited more than 2^31 ticks (8.6 s, behind a full ring) ranked as the
+       newest, starving its camera for up to 17 s. Heads from before a ts reset ranked wrongly
+       too.
+     - moderate
+     - A head is aged by a registered compare at 2^30 ticks or by an epoch change, and aged
+       heads win.
+     - ``+test=time_wrap``
+   * - R8
+     - Two final-revision windows were unbounded. Overlapping or two full-width windows give
+       a 6,144-pixel or 16 KB line that the frozen merge's 512 staging rows and 14-bit length
+       cannot take, and overlap doubles the packer's rate.
+     - serious
+     - A stored line is at most 4,096 pixels in both revisions. Overlapping windows are a
+       window error.
+     - final-revision runs with overlapping and oversize windows, planned with that revision
+   * - R9
+     - The 128-bit descriptor could not hold 64-bit time, 32-bit encoder count, length,
+       status and a useful ring address (6 bits left).
+     - moderate
+     - Fixed layout: time bits 47:0, encoder count 32, ring offset in rows 24, length 14,
+       camera 2, status 8.
+     - every run checks each descriptor field against the model
+   * - R10
+     - A register request held for two core cycles was seen twice. A W1C was applied twice
+       and could clear an event that arrived in between, and a one-cycle response on an odd
+       core edge was missed.
+     - moderate
+     - Exactly one core-cycle request per access, and the response is held until the next
+       ``cfg_clk`` edge.
+     - ``+test=registers``
+   * - R11
+     - With chains near 1,000 flops at base, the final revision's 8% more logic overflows
+       them after the pins are frozen.
+     - moderate
+     - Chains are sized for 1.1 times the base flops (at most 909 per chain) before the pin
+       freeze.
+     - scan check script (chain lengths and shift simulation) on both revisions
+   * - R12
+     - Outlines were sized from synthesized area while utilization is measured on the layout.
+       Scan, tree, repair and hold buffers grow cell area 8 to 24%, so the base read 57 to 65%
+       and the final 61 to 70%.
+     - serious
+     - Utilization is measured on the routed database. First outlines come from the placed
+       and repaired area with an allowance, confirmed on the first routed pass.
+     - utilization script on every routed run of both revisions
+   * - R13
+     - A top flop beside every partition input register made about 1,780 short hold paths,
+       with partition flops clocked up to 85 ps after the top's.
+     - moderate
+     - R1 removes most of them. Each partition's insertion delay is a budget, and the top
+       clocks its boundary flops at that arrival.
+     - ``slack`` (hold at both corners), ``clocks``, flat timing script, skew and insertion
+       script
+   * - R14
+     - The top's 2.0% share of IR drop had no margin at 1.1 to 1.5 W/mm2 with one source
+       point per bump.
+     - moderate
+     - Split of 0.7% per partition and 2.3% at the top. The top is fed along the M9 straps
+       under each bump pad.
+     - ``ir`` at every level
+   * - S1
+     - A descriptor leaves before its line's data is written, so software that reads the
+       line on the descriptor can read old memory.
+     - serious
+     - RING_DONE per camera in the merge. Software waits until it has passed the line.
+     - ``+test=ring_wrap``, ``+test=host_stall``
+   * - S2
+     - A head buffer of two tags runs dry inside the 7-cycle credit loop, so a camera with
+       queued tags is skipped while another camera is picked.
+     - moderate
+     - ``HEAD_DEPTH`` is 8, more than the loop.
+     - ``+test=workload``, ``+test=mixed_lengths``
+   * - S3
+     - Cameras did not see ``time_valid`` or the epoch, tags carried no epoch, and the merge
+       could not tell a head taken before a jump from one taken after.
+     - serious
+     - Cameras get ``time_valid`` and ``time_epoch``, tags carry the epoch, the merge gets
+       host time bits 31:0 and the epoch, and a stale epoch ages a head.
+     - ``+test=time_wrap``, ``+test=reset_ts``
+   * - S4
+     - Skew between the ``core_clk`` and ``cfg_clk`` ports was not bounded, and it falls
+       straight on the single-cycle paths between the two domains.
+     - serious
+     - The constraints apply a source latency range of -20 ps to +20 ps on ``cfg_clk``. The
+       integration notes require the two ports to arrive within 20 ps at every corner.
+     - the constraint, timed by ``slack`` and ``sdc`` on the top, and the integration
+       requirement
+   * - S5
+     - Binning did not say how pixels pair in a window with an odd pixel count.
+     - moderate
+     - Pairs are formed within each window from its first column, and an unpaired last pixel
+       is dropped.
+     - the final revision's rule, with its test planned for that revision

@@ -1,0 +1,209 @@
+Hymettus-MFA integration notes
+==============================
+
+Hymettus-MFA is a hard block of the frame-grabber chip, about 446 x 223 um in ASAP7, with
+all wide interfaces on its south edge and control, clocks and test on its north edge. These
+notes give what the chip and the host software must provide around it. Ports, registers and
+formats are in *Hymettus-MFA interface*.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Port
+     - Period
+     - Requirement
+   * - ``core_clk``
+     - 0.943 ns
+     - from the chip's clock generator
+   * - ``cfg_clk``
+     - 1.886 ns
+     - ``core_clk`` divided by two in the chip's clock generator, on its own port, rising
+       edges with rising edges of ``core_clk``
+   * - ``ts_clk``
+     - 4.000 ns
+     - asynchronous to both, from the host's time reference
+
+``cfg_clk`` must reach its port within 20 ps of ``core_clk`` at its port, early or late, at
+every corner. The block's constraints carry that requirement as a source latency range of
+-20 ps to +20 ps on ``cfg_clk``, and the paths between the two clocks are timed as ordinary
+single-cycle paths on that basis. The AXI4-Lite master must run on the same ``cfg_clk``, in
+the same phase.
+
+In shift mode the tester drives every clock port at 10 ns.
+
+
+Resets
+------
+
+``core_rst_n`` resets the core and cfg domains, and ``ts_rst_n`` the ts domain. Both are
+asynchronous and active low, and the block synchronizes each pin in the domains that it resets.
+
+``core_rst_n`` is also the reset of the four links, the AXI4 write master, the descriptor
+stream and the AXI4-Lite slave in the AXI sense. The logic attached to them must be reset
+with it:
+
+* A burst cut by the reset is abandoned on both sides. The interconnect must not take the
+  next beats after the reset as the rest of an old burst, and it drops outstanding responses.
+* Lines in flight on the links, lines stored in the block and descriptors not yet accepted
+  are lost.
+* The link sources restart at a line header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Pin
+     - Minimum low time
+     - Condition
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles (8 ``cfg_clk`` cycles)
+     - ``core_clk`` and ``cfg_clk`` running
+   * - ``ts_rst_n``
+     - 4 ``ts_clk`` cycles
+     - ``ts_clk`` running
+
+No port accepts a transfer until the logic behind it has left reset, and the handshakes
+(``linkK_tready``, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_bready``, ``desc_tvalid``) show when. The first
+access may be presented in the first cycle after the pin rises.
+
+``ts_rst_n`` alone sets host time to 0 and leaves the rest of the block running. Lines whose
+header arrives during the change are marked time invalid. ``core_rst_n`` alone leaves host
+time counting.
+
+
+Pins
+----
+
+Pins are on M5 and M7, in the same positions in both revisions.
+
+South edge, west to east, LSB west within each group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 64 18
+
+   * - Group
+     - Ports, in order
+     - Pins
+   * - link 0 to 3
+     - ``linkK_tdata[31:0]``, ``linkK_tkeep[3:0]``, ``linkK_tuser``, ``linkK_tlast``,
+       ``linkK_tvalid``, ``linkK_tready``, for K = 0, 1, 2, 3
+     - 4 x 40
+   * - AXI4 AW
+     - ``m_axi_awid[3:0]``, ``m_axi_awaddr[63:0]``, ``m_axi_awlen[7:0]``,
+       ``m_axi_awsize[2:0]``, ``m_axi_awburst[1:0]``, ``m_axi_awlock``,
+       ``m_axi_awcache[3:0]``, ``m_axi_awprot[2:0]``, ``m_axi_awvalid``, ``m_axi_awready``
+     - 91
+   * - AXI4 W
+     - ``m_axi_wdata[127:0]``, ``m_axi_wstrb[15:0]``, ``m_axi_wlast``, ``m_axi_wvalid``,
+       ``m_axi_wready``
+     - 147
+   * - AXI4 B
+     - ``m_axi_bid[3:0]``, ``m_axi_bresp[1:0]``, ``m_axi_bvalid``, ``m_axi_bready``
+     - 8
+   * - descriptor
+     - ``desc_tdata[127:0]``, ``desc_tvalid``, ``desc_tready``
+     - 130
+
+That is 536 pins. Each link's pins stand under its camera partition, and the host pins under
+and east of the merge partition at the east end, so the link PCS sits along the west and
+middle of the edge and the PCIe controller at its east end.
+
+North edge, west to east, LSB west within each group: ``core_clk``, ``cfg_clk``,
+``core_rst_n``, ``ts_clk``, ``ts_rst_n``, the AXI4-Lite ports (``s_axil_aw*``,
+``s_axil_w*``, ``s_axil_b*``, ``s_axil_ar*``, ``s_axil_r*``, 120 pins), ``encoder_a``,
+``encoder_b``, ``encoder_index``, ``irq``, ``scan_en``, ``test_mode``, ``scan_in[37:0]``,
+``scan_out[37:0]``. That is 207 pins.
+
+The block's timing assumes these budgets outside it, with a ``BUFx4_ASAP7_75t_R`` driving
+each input and 10 fF on each output:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - Ports
+     - Clock
+     - Delay outside the block
+   * - ``link*`` inputs
+     - ``core_clk``
+     - 380 ps
+   * - ``m_axi_*``, ``desc_*``
+     - ``core_clk``
+     - 470 ps on outputs and on the ready and response inputs
+   * - ``s_axil_*``
+     - ``cfg_clk``
+     - 850 ps each way
+
+``encoder_a``, ``encoder_b``, ``encoder_index``, ``core_rst_n`` and ``ts_rst_n`` are
+asynchronous. ``irq`` is a level from a flop.
+
+
+Power
+-----
+
+The block's top level is fed from the bumps on M9 at a 50 um pitch. Static IR drop is held to
+3% of the supply per rail in all, 2.3% in the top level and 0.7% in each partition, with
+2 mW taken for each active macro. The chip's share of the drop is outside this budget.
+
+
+Host software
+-------------
+
+Rings
+~~~~~
+
+Each camera writes into its own ring. A ring's base is 4 KB aligned and its size a multiple
+of 4 KB (256 rows of 16 bytes), at most 2^24 - 256 rows. A ring must hold at least one line
+of the camera's largest width plus one row. A line that can never fit is never picked and
+blocks the lines of its camera behind it.
+
+To set up or change camera K's ring, software:
+
+1. clears the camera's CTRL.enable and waits until its STATUS shows no tags queued and 1,024
+   free rows, and until RING_DONE equals RING_WRITE,
+2. writes RING_BASE_LO, RING_BASE_HI and RING_SIZE, which set RING_WRITE and RING_DONE to 0,
+3. writes RING_READ with 0,
+4. sets the merge's CTRL.enable and then the camera's CTRL.enable.
+
+Reading lines
+~~~~~~~~~~~~~
+
+A descriptor leaves before its line's data is written. Software therefore waits until
+RING_DONE of the line's camera has passed the line, by the rule in *Hymettus-MFA
+interface*, section Bursts, before it reads the line. LINES_WRITTEN counts the same
+completions. After reading, software writes RING_READ to the line's end, moving it forward
+only and never past RING_DONE. A ring that is not read fills, and the camera then drops whole
+lines and counts them in DROP_NO_SPACE.
+
+An error response on a burst sets the merge's IRQ_STATUS[0] and ERROR_INFO. The line is
+still counted as written, so software checks the error bit before trusting the data.
+
+Host time
+~~~~~~~~~
+
+Software aligns host time by writing TIME_LOAD_LO and TIME_LOAD_HI and then TIME_CTRL with
+bit 0 set. TIME_CTRL bit 0 reads 1 until the load is done. Lines whose header arrives during
+a load carry the time-invalid status bit. The epoch in EPOCH and in each descriptor counts
+up once per load or ts reset, so software can tell lines from before and after a jump.
+
+Interrupts
+~~~~~~~~~~
+
+``irq`` is a level. Software reads the top's IRQ_STATUS, then the source's status, and clears
+the source with its W1C register. ``irq`` follows a few cycles after the clearing write's B
+response, so software rereads IRQ_STATUS instead of sampling ``irq`` at once.
+
+
+Revisions
+---------
+
+The base and the final revision have the same outline, pins and register map. The final
+revision reads 0x43414D02 in each camera's ID and uses the window 1 and binning registers,
+which read 0 in the base. A driver tells them apart by the camera ID.

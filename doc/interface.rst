@@ -1,0 +1,872 @@
+Hymettus-MFA interface
+======================
+
+Hymettus-MFA takes four camera links on the south edge and writes whole lines into four
+rings in host memory through an AXI4 write master, with one descriptor per line on an
+AXI4-Stream. Software controls it through an AXI4-Lite slave on the north edge. This document
+gives what is seen at the top's ports and registers, fully enough to verify from. The design
+behind it is in *Hymettus-MFA specification*.
+
+The AXI4, AXI4-Stream and AXI4-Lite ports follow their protocols. Every output is driven by
+a flop. No port accepts a transfer while the logic behind it is in reset, and
+``core_rst_n`` resets the logic attached to the bus ports as well (see *Hymettus-MFA
+integration notes*, section Resets).
+
+
+Ports
+-----
+
+All ports are on ``core_clk`` unless the table says otherwise. The south edge is listed west
+to east, LSB west, in pin order.
+
+Links (south)
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 56
+
+   * - Port (K = 0 to 3)
+     - Dir
+     - Width
+     - Meaning
+   * - ``linkK_tdata``
+     - in
+     - 32
+     - beat data
+   * - ``linkK_tkeep``
+     - in
+     - 4
+     - ignored
+   * - ``linkK_tuser``
+     - in
+     - 1
+     - 1 on a line's header beat
+   * - ``linkK_tlast``
+     - in
+     - 1
+     - 1 on a line's last payload beat
+   * - ``linkK_tvalid``
+     - in
+     - 1
+     -
+   * - ``linkK_tready``
+     - out
+     - 1
+     - 1 whenever camera K is out of reset
+
+AXI4 write master (south)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 56
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``m_axi_awid``
+     - out
+     - 4
+     - always 0
+   * - ``m_axi_awaddr``
+     - out
+     - 64
+     - burst start, a multiple of 16
+   * - ``m_axi_awlen``
+     - out
+     - 8
+     - beats - 1, at most 255
+   * - ``m_axi_awsize``
+     - out
+     - 3
+     - always 4 (16 bytes)
+   * - ``m_axi_awburst``
+     - out
+     - 2
+     - always 1 (INCR)
+   * - ``m_axi_awlock``
+     - out
+     - 1
+     - always 0
+   * - ``m_axi_awcache``
+     - out
+     - 4
+     - AXI_ATTR[3:0]
+   * - ``m_axi_awprot``
+     - out
+     - 3
+     - AXI_ATTR[6:4]
+   * - ``m_axi_awvalid``, ``m_axi_awready``
+     - out, in
+     - 1
+     -
+   * - ``m_axi_wdata``
+     - out
+     - 128
+     - byte b of a beat is ``wdata[8b+7:8b]``
+   * - ``m_axi_wstrb``
+     - out
+     - 16
+     - all ones, but on a line's last beat only the line's bytes
+   * - ``m_axi_wlast``
+     - out
+     - 1
+     - last beat of each burst
+   * - ``m_axi_wvalid``, ``m_axi_wready``
+     - out, in
+     - 1
+     -
+   * - ``m_axi_bid``
+     - in
+     - 4
+     - not checked
+   * - ``m_axi_bresp``
+     - in
+     - 2
+     - other than OKAY sets the merge's error bit
+   * - ``m_axi_bvalid``, ``m_axi_bready``
+     - in, out
+     - 1
+     - ``bready`` is 1 whenever the merge is out of reset
+
+Descriptor stream (south)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 56
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``desc_tdata``
+     - out
+     - 128
+     - one descriptor per beat, see Descriptor
+   * - ``desc_tvalid``, ``desc_tready``
+     - out, in
+     - 1
+     -
+
+Clocks and resets (north)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 56
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - 943 ps
+   * - ``cfg_clk``
+     - in
+     - 1
+     - ``core_clk`` divided by two, rising edges with ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous, active low, core and cfg domains
+   * - ``ts_clk``
+     - in
+     - 1
+     - 4 ns, asynchronous
+   * - ``ts_rst_n``
+     - in
+     - 1
+     - asynchronous, active low, ts domain
+
+AXI4-Lite slave (north, ``cfg_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 56
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``s_axil_awaddr``, ``s_axil_araddr``
+     - in
+     - 16
+     - byte address, bits 1:0 ignored
+   * - ``s_axil_awprot``, ``s_axil_arprot``
+     - in
+     - 3
+     - ignored
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - in, out
+     - 1
+     -
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     -
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - ignored, writes are full words
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - in, out
+     - 1
+     -
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - OKAY, or DECERR from 0x6000 up
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - out, in
+     - 1
+     -
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - in, out
+     - 1
+     -
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - 0 with DECERR
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - as ``s_axil_bresp``
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - out, in
+     - 1
+     -
+
+Encoder, interrupt and test (north)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 56
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``encoder_a``, ``encoder_b``
+     - in
+     - 1
+     - asynchronous quadrature inputs
+   * - ``encoder_index``
+     - in
+     - 1
+     - asynchronous, the rising edge is the index
+   * - ``irq``
+     - out
+     - 1
+     - level, from a ``cfg_clk`` flop
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - both 0 in function, both 1 in shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 38
+     - chains as in *Hymettus-MFA specification*, section Modes and scan
+
+
+Line format on a link
+---------------------
+
+A line is one header beat with ``tuser`` = 1, followed by its payload beats. The last
+payload beat has ``tlast`` = 1. ``tkeep`` is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Header bits
+     - Field
+   * - [31:24]
+     - sync, 0xA5
+   * - [23:20]
+     - format: 0x1 Mono10p, 0x2 Mono12p
+   * - [19:13]
+     - reserved, ignored
+   * - [12:0]
+     - width in pixels, 1 to 4,096
+
+Pixels are packed LSB first in a little-endian bit stream, 10 bits each for Mono10p and 12
+for Mono12p, with pixel 0 at bit 0 of the first payload beat. A line has
+ceil(width x bits / 32) payload beats, and the unused bits of the last beat are ignored. A
+pixel is stored as its value zero-extended to 16 bits. Host time, ``time_valid``, the epoch
+and the encoder count are taken at the header beat.
+
+When window 0 is enabled (WINDOW_CTRL[0]), the stored columns are WINDOW0_FIRST to
+min(WINDOW0_LAST, width - 1), inclusive. Otherwise all columns are stored. The window
+registers, CTRL.enable and the format are taken at the header beat, so a write during a line
+applies from the next header.
+
+Errors
+~~~~~~
+
+A line in error is dropped whole, and the named counter counts once. The checks at the
+header beat are made in the order of the table, and only the first that fails counts, so a
+line counts at most once. Each error counter has an interrupt status bit in the camera's
+IRQ_STATUS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 16 8 28
+
+   * - Case
+     - Condition
+     - Counter
+     - IRQ bit
+     - Then
+   * - sync
+     - header beat with sync other than 0xA5
+     - ERR_SYNC
+     - 1
+     - skip to the next ``tuser`` beat
+   * - stray beat
+     - beat without ``tuser`` while no line is open, one count per beat
+     - ERR_SYNC
+     - 1
+     - still no line open
+   * - format
+     - format not 0x1 or 0x2
+     - ERR_FORMAT
+     - 1
+     - skip to the next ``tuser`` beat
+   * - width
+     - width 0 or above 4,096
+     - ERR_WIDTH
+     - 1
+     - skip to the next ``tuser`` beat
+   * - window
+     - window 0 enabled and first > last or first >= width
+     - ERR_WINDOW
+     - 3
+     - skip to the next ``tuser`` beat
+   * - no space
+     - fewer free rows than the line needs, or no free tag entry
+     - DROP_NO_SPACE
+     - 0
+     - skip to the next ``tuser`` beat
+   * - short
+     - ``tlast`` before the expected last beat, or a ``tuser`` beat before it
+     - ERR_SHORT
+     - 2
+     - after ``tlast`` no line is open, and a ``tuser`` beat is parsed as a header
+   * - long
+     - the expected last beat without ``tlast``
+     - ERR_LONG
+     - 2
+     - skip up to and including ``tlast``, or up to the next ``tuser`` beat, which is parsed
+       as a header
+
+A ``tuser`` beat is parsed as a header whatever the parser's state. A header beat that passes
+all checks and also has ``tlast`` is a short line. A line whose header arrives while the
+camera's CTRL.enable is 0 is skipped to the next ``tuser`` beat without any count, but that
+header still ends an open line, which then counts as short. Stray beats are not counted while
+CTRL.enable is 0. A line that passes counts in LINES_STORED when its last row is written.
+
+The free rows that decide a no-space drop include every row granted by the merge up to the
+cycle in which the header was at the camera's link port, and every row given back by a line
+dropped in an earlier beat or in the header's own beat.
+
+A line needs ceil(2 x stored pixels / 16) rows of the camera's 1,024. Dropped lines do not
+reach the merge and keep no buffer space.
+
+
+Line order
+----------
+
+The merge picks at most one line per cycle from the heads of the four cameras' queues. A
+head is eligible when all of these hold:
+
+* the merge's CTRL.enable is 1 and the camera's RING_SIZE is not 0,
+* the camera's ring has room for the whole line, (RING_READ - RING_WRITE - 1) mod RING_SIZE
+  >= ceil(n / 16) rows,
+* the descriptor queue (256 entries) and the queue of picked lines (16 entries) have a free
+  entry,
+* the head has been in place for at least one cycle. A head that entered an empty buffer or
+  took the place of a picked head is not eligible in its first cycle, so the same camera is
+  never picked in two consecutive cycles.
+
+A head is aged when (host_time - head_time) mod 2^32 >= 2^30, on the low 32 bits of host
+time, or when its epoch differs from the current epoch. Both are registered compares, made
+one cycle before the pick. Among eligible heads, an aged head wins, the lowest camera first.
+Otherwise the head that goes before every other eligible head wins. For cameras i < j, head
+i goes before head j unless (time_j - time_i) mod 2^32 >= 2^31, so equal times go to the
+lower camera.
+
+In the cycle after a pick of camera i the other cameras compete as usual, and one of their
+heads can be picked even when camera i's next head is older. For example, with all heads
+present and lines at times 50 on camera 3, 100 and 110 on camera 0, and 120 on cameras 1 and
+2, the picks are cameras 3, 0, 1, 0, 2.
+
+Descriptors leave, and lines are written, in pick order.
+
+
+Host memory
+-----------
+
+Each camera K has a ring in host memory, set by the merge's RING_BASE and RING_SIZE for K.
+The ring starts at a 4 KB aligned address and holds a multiple of 256 rows of 16 bytes
+(4 KB). The merge writes lines of camera K into its ring back to back, in the order of their
+descriptors.
+
+A line whose descriptor gives ring offset o and byte length n holds ceil(n / 16) rows. Its
+byte b is at::
+
+   RING_BASE + 16 x ((o + b div 16) mod RING_SIZE) + (b mod 16)
+
+Byte 2i is the low byte and byte 2i+1 the high byte of the line's stored pixel i, counted
+from the first stored column. A line that reaches the ring end continues at RING_BASE. The
+bytes of the last row past n are not written (their ``wstrb`` bits are 0).
+
+The merge writes a line only where the ring has room for all of it, which is
+(RING_READ - RING_WRITE - 1) mod RING_SIZE rows. The ring always keeps one row free.
+
+Bursts
+~~~~~~
+
+A line is written in INCR bursts of 16-byte beats. A burst ends at the line's end, at a
+4 KB boundary or at the ring end, which is a 4 KB boundary too. A burst holds one line only,
+so a line takes one to three bursts. At most 32 bursts are outstanding, counted from the
+merge forming the burst to its B, so never more than 32 between AW and B at the pins. W
+beats follow the order of their bursts and may reach the pins before their burst's AW. Each
+burst gets one B.
+
+When the B of a line's last burst arrives, RING_DONE of the line's camera moves to the end of
+the line, (o + ceil(n / 16)) mod RING_SIZE, and LINES_WRITTEN counts up. Lines complete in
+descriptor order.
+
+Software reads a line only after RING_DONE has passed it. Measured in rows from RING_READ,
+the line's data is in host memory when::
+
+   (o + ceil(n / 16) - RING_READ) mod RING_SIZE <= (RING_DONE - RING_READ) mod RING_SIZE
+
+Software then frees the line's rows by writing RING_READ to the line's end. RING_READ only
+moves forward, and never past RING_DONE.
+
+Descriptor
+~~~~~~~~~~
+
+One descriptor leaves on ``desc_tdata`` for each line picked, in pick order, before the
+line's data is written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - [47:0]
+     - host time at the line's header beat, bits 47:0
+   * - [79:48]
+     - encoder count at the header beat
+   * - [103:80]
+     - ring offset o in 16-byte rows (RING_WRITE at the pick)
+   * - [117:104]
+     - byte length n, twice the stored pixels (2 to 8,192)
+   * - [119:118]
+     - camera
+   * - [127:120]
+     - status: [0] time invalid (``time_valid`` was 0 at the header beat), [1] Mono12p,
+       [2] window applied, [3] binned (final revision, 0 in the base), [5:4] zero, [6] aged
+       by time at the pick, [7] stale epoch at the pick
+
+
+Registers
+---------
+
+The AXI4-Lite address space has 16 bits. Registers are 32 bits at word-aligned byte
+addresses. Writes are full words. Bits not listed read 0 and ignore writes, as do unmapped
+words inside a window (with OKAY). Counters are 32 bits, wrap, and clear to 0 when written
+with any value. W1C bits clear when written with 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Byte address
+     - Window
+   * - 0x0000 to 0x0FFF
+     - top
+   * - 0x1000 + 0x1000 x K
+     - camera K (K = 0 to 3), 4 KB each
+   * - 0x5000 to 0x5FFF
+     - merge
+   * - 0x6000 to 0xFFFF
+     - DECERR, read data 0, writes ignored
+
+Within a partition's window the word address is byte address bits 11:2. The tables below
+give partition registers by word address.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 9 12 51
+
+   * - Byte
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x0000
+     - ID
+     - RO
+     - 0x48594D01
+     -
+   * - 0x0008
+     - IRQ_STATUS
+     - RO
+     - 0
+     - [3:0] camera K interrupt, [4] merge interrupt, [5] encoder event, the OR of
+       (ENC_STATUS and ENC_IRQ_ENABLE)
+   * - 0x000C
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - [5:0]. ``irq`` is a flop of the OR of (IRQ_STATUS and IRQ_ENABLE)
+   * - 0x0010
+     - TIME_LOAD_LO
+     - RW
+     - 0
+     - [31:0] value to load, low word
+   * - 0x0014
+     - TIME_LOAD_HI
+     - RW
+     - 0
+     - [31:0] value to load, high word
+   * - 0x0018
+     - TIME_CTRL
+     - RW
+     - 0
+     - write [0] = 1 requests a load of TIME_LOAD_HI and TIME_LOAD_LO. Read [0] load
+       pending, [1] ``time_valid`` (core view)
+   * - 0x0020
+     - TIME_NOW_LO
+     - RO
+     - 0
+     - core view of host time, low word. A read also latches the high word
+   * - 0x0024
+     - TIME_NOW_HI
+     - RO
+     - 0
+     - high word latched by the last TIME_NOW_LO read
+   * - 0x0028
+     - EPOCH
+     - RO
+     - 0
+     - [3:0] epoch
+   * - 0x0030
+     - ENC_COUNT
+     - RO
+     - 0
+     - signed 32-bit count, 4 counts per encoder cycle
+   * - 0x0034
+     - ENC_CTRL
+     - RW
+     - 0x4
+     - [0] clear on index, [1] reverse direction, [2] glitch filter enable. Write [8] = 1
+       clears the count (reads 0)
+   * - 0x0038
+     - ENC_STATUS
+     - W1C
+     - 0
+     - [0] index seen, [1] quadrature error (both inputs changed in one sample)
+   * - 0x003C
+     - ENC_IRQ_ENABLE
+     - RW
+     - 0
+     - [1:0]
+
+The count rises when ``encoder_a`` leads ``encoder_b`` with ENC_CTRL[1] = 0. When both inputs
+change in one sample the count holds and ENC_STATUS[1] is set. With the glitch filter on, an
+input level is taken after four successive equal samples. An index is a rising edge of
+``encoder_index``, and with ENC_CTRL[0] = 1 it clears the count. Decoding starts seven core
+cycles after the core reset ends, so an input that is already high gives no step or error.
+
+Camera
+~~~~~~
+
+Camera K's byte address is 0x1000 + 0x1000 x K + 4 x word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 12 12 48
+
+   * - Word
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - CTRL
+     - RW
+     - 0
+     - [0] enable
+   * - 0x001
+     - STATUS
+     - RO
+     - 0x04000000
+     - [4:0] tags pushed and not yet sent to the merge, [26:16] rows that no admitted line
+       has reserved
+   * - 0x002
+     - IRQ_STATUS
+     - W1C
+     - 0
+     - [0] no-space drop, [1] header error (sync, format, width), [2] length error (short,
+       long), [3] window error
+   * - 0x003
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - [3:0]
+   * - 0x004
+     - WINDOW0_FIRST
+     - RW
+     - 0
+     - [13:0] first stored column
+   * - 0x005
+     - WINDOW0_LAST
+     - RW
+     - 0
+     - [13:0] last stored column
+   * - 0x006
+     - WINDOW_CTRL
+     - RW
+     - 0
+     - [0] window 0 enable. [1] window 1 enable and [2] binning enable are final-revision
+       bits and read 0 in the base
+   * - 0x007
+     - WINDOW1_FIRST
+     - RW (final), reserved (base)
+     - 0
+     - [13:0]
+   * - 0x008
+     - WINDOW1_LAST
+     - RW (final), reserved (base)
+     - 0
+     - [13:0]
+   * - 0x010
+     - LINES_STORED
+     - counter
+     - 0
+     - lines whose tag was pushed
+   * - 0x011
+     - DROP_NO_SPACE
+     - counter
+     - 0
+     -
+   * - 0x012
+     - ERR_SYNC
+     - counter
+     - 0
+     -
+   * - 0x013
+     - ERR_FORMAT
+     - counter
+     - 0
+     -
+   * - 0x014
+     - ERR_WIDTH
+     - counter
+     - 0
+     -
+   * - 0x015
+     - ERR_SHORT
+     - counter
+     - 0
+     -
+   * - 0x016
+     - ERR_LONG
+     - counter
+     - 0
+     -
+   * - 0x017
+     - ERR_WINDOW
+     - counter
+     - 0
+     -
+   * - 0x020
+     - ID
+     - RO
+     - 0x43414D01
+     - 0x43414D02 in the final revision
+
+``interrupt`` of a camera is a flop of the OR of (IRQ_STATUS and IRQ_ENABLE).
+
+Merge
+~~~~~
+
+The merge's byte address is 0x5000 + 4 x word. Camera K's ring registers are at word
+0x040 + 0x10 x K + n, byte 0x5100 + 0x40 x K + 4 x n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 10 12 46
+
+   * - Word
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - CTRL
+     - RW
+     - 0
+     - [0] enable
+   * - 0x001
+     - STATUS
+     - RO
+     - 0
+     - [5:0] bursts formed and not yet answered by a B, [16:8] descriptors queued
+   * - 0x002
+     - IRQ_STATUS
+     - W1C
+     - 0
+     - [0] write error response
+   * - 0x003
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - [0]
+   * - 0x004
+     - AXI_ATTR
+     - RW
+     - 0x3
+     - [3:0] ``awcache``, [6:4] ``awprot``
+   * - 0x005
+     - ERROR_INFO
+     - RO
+     - 0
+     - [1:0] camera of the first error response, [5:4] its ``bresp``. Cleared with
+       IRQ_STATUS[0]
+   * - 0x020
+     - ID
+     - RO
+     - 0x4D524701
+     -
+   * - 0x040 + 0x10K
+     - RING_BASE_LO
+     - RW
+     - 0
+     - [31:12] ring base address bits 31:12, bits 11:0 read 0
+   * - 0x041 + 0x10K
+     - RING_BASE_HI
+     - RW
+     - 0
+     - [31:0] ring base address bits 63:32
+   * - 0x042 + 0x10K
+     - RING_SIZE
+     - RW
+     - 0
+     - [23:8] ring size in rows, bits 7:0 read 0. 0 turns the ring off
+   * - 0x043 + 0x10K
+     - RING_READ
+     - RW
+     - 0
+     - [23:0] host read offset in rows, below RING_SIZE
+   * - 0x044 + 0x10K
+     - RING_WRITE
+     - RO
+     - 0
+     - [23:0] offset of the next line in rows
+   * - 0x045 + 0x10K
+     - RING_DONE
+     - RO
+     - 0
+     - [23:0] every line before this offset is in host memory
+   * - 0x046 + 0x10K
+     - LINES_WRITTEN
+     - counter
+     - 0
+     - lines whose last B has arrived
+
+The merge picks a line of camera K only while CTRL.enable is 1 and K's RING_SIZE is not 0.
+Writing RING_BASE_LO, RING_BASE_HI or RING_SIZE sets K's RING_WRITE and RING_DONE to 0.
+Software does so only while camera K is idle: its CTRL.enable is 0, its STATUS shows no tags
+queued and 1,024 free rows, and RING_DONE equals RING_WRITE. It then writes RING_READ to 0.
+
+``interrupt`` of the merge is a flop of IRQ_STATUS[0] and IRQ_ENABLE[0].
+
+
+Where requests meet
+-------------------
+
+These are the outcomes when two requests meet on one register or resource in the same
+cycle, or when the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Requests
+     - Outcome
+   * - AXI4-Lite read and write presented in the same cycle
+     - The write is served first, then the read. A read of the written address returns the
+       new value.
+   * - AXI4-Lite read while one half of a write (AW or W) has arrived
+     - The slave has taken the write and waits for its other half. The read waits with
+       ``arvalid`` high.
+   * - AXI4-Lite accesses in general
+     - One access is in progress at a time, in the order taken. A read returns the
+       register's value at some cycle between the request and the response. An update in
+       that window (an event, an increment, a time step) may or may not be seen. The order
+       is free.
+   * - W1C of a status bit and an event on that bit (top ENC_STATUS, camera IRQ_STATUS,
+       merge IRQ_STATUS)
+     - The event wins and the bit stays 1.
+   * - merge IRQ_STATUS[0] cleared as a new error response arrives
+     - The bit stays 1 and ERROR_INFO holds the new error.
+   * - counter written as it counts (camera counters, LINES_WRITTEN)
+     - The write wins and the counter reads 0.
+   * - ENC_CTRL[8] clear, or an index with ENC_CTRL[0] = 1, in the cycle of an encoder step
+     - The clear wins and the count reads 0.
+   * - TIME_CTRL[0] = 1 written while a load is pending
+     - Ignored. The pending load keeps its value.
+   * - TIME_LOAD_LO or TIME_LOAD_HI written while a load is pending
+     - The register takes the value, which applies to the next load. The pending load keeps
+       the value taken at its request.
+   * - load request and ``ts_rst_n``
+     - A load whose request reaches the ts domain while it is in reset is dropped. A load
+       already under way is overwritten by the reset. Either way the pending bit clears, and
+       ``time_valid`` is 0 around each jump.
+   * - load request and ``core_rst_n`` alone
+     - The pending load is abandoned. The ts domain either has taken the whole value or keeps
+       counting. It never loads a partial value, and the reset itself never causes a load.
+   * - TIME_NOW_HI read without a TIME_NOW_LO read before it
+     - Returns the high word latched by the last TIME_NOW_LO read (0 after reset).
+   * - window register or camera CTRL written during a line
+     - The line uses the values taken at its header beat. A header that reaches the link pins
+       after the write's B response uses the new values. A header that arrives while the
+       write is in progress may use either. The order is free.
+   * - camera CTRL.enable cleared during a line
+     - The line is finished and stored normally. Lines whose header follows are skipped.
+   * - row read and row write on one bank pair of a camera
+     - The read goes first and the write waits one cycle. Nothing changes at any port.
+   * - staging write of an incoming row and a W-side read on one bank
+     - The write goes first and the read waits one cycle behind a prefetch FIFO. W does not
+       bubble.
+   * - RING_READ written during traffic
+     - Picks before the write's B response may use the old value, and picks after it use the
+       new one. Because software only moves RING_READ forward, the old value is never too
+       generous.
+   * - RING_BASE_LO, RING_BASE_HI or RING_SIZE written while the camera is not idle
+     - Not allowed. The outcome is undefined and the testbench never does it.
+   * - AXI_ATTR written during traffic
+     - Bursts formed after the write carry the new value, bursts already formed the old one.
+       A line's bursts may differ.
+   * - merge CTRL.enable cleared during traffic
+     - No line is picked after the write's B response. Lines already picked are written and
+       their descriptors sent.
+   * - line header during a time load or ts reset
+     - The line carries the time-invalid bit and the held host time.

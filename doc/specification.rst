@@ -1,0 +1,1368 @@
+Hymettus-MFA specification
+==========================
+
+Hymettus-MFA is the frame aggregator of the inspection frame grabber. Four line-scan camera
+links enter on the south edge as 32-bit AXI4-Stream, one beat per cycle. A camera partition
+parses each line's header, unpacks Mono10p or Mono12p pixels to 16 bits, stores the line in
+its own buffer and tags it with host time and the encoder count taken at the line's first
+beat. The merge partition picks completed lines oldest first, writes each line into its
+camera's ring in host memory through a 128-bit AXI4 write master, and sends one 128-bit
+descriptor per line on an AXI4-Stream. The top holds the AXI4-Lite register file, the 64-bit
+host-time counter on its own clock, the quadrature encoder decoder, and the bus flops between
+the edge and the partitions.
+
+We build it in ASAP7 at 1.06 GHz (943 ps) as three levels. The camera partition is hardened
+once and placed four times with the same orientation, the merge partition once, and the top
+is signed off with both as hard blocks and then flat. Two revisions are delivered in the same
+outlines and pins: the base, and the final revision, which adds a second window and 2:1
+binning to the camera.
+
+The ports and registers seen at the top, the line format on a link, the descriptor and the
+layout of host memory are specified in *Hymettus-MFA interface*. What the chip must provide
+is in *Hymettus-MFA integration notes*. Sizes, areas and positions in this document are first
+figures. The floorplan scripts derive the final values from the first synthesis by the rules
+given here, and the outlines freeze after the first routed pass.
+
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 22 16 10 20
+
+   * - Level
+     - Module
+     - Instances
+     - Own cells
+     - Macros
+     - Sign-off configuration
+   * - camera partition
+     - ``camera``
+     - ``u_camera0`` to ``u_camera3``
+     - 21,000
+     - 8
+     - ``camera``
+   * - merge partition
+     - ``merge``
+     - ``u_merge``
+     - 19,000
+     - 6
+     - ``merge``
+   * - top
+     - ``hymettus``
+     -
+     - 12,000
+     - 0
+     - ``hymettus``
+
+As placed, that is 4 x 21,000 + 19,000 + 12,000 = 115,000 cells and 4 x 8 + 6 = 38 macros.
+The final revision adds about 1,750 cells to each camera (8% of its logic), which gives
+122,000 cells. The camera takes no parameter and learns nothing from its instance number.
+The merge knows each camera by the port it is on.
+
+All memories are the kit's ``fakeram_256x64`` (256 words of 64 bits, single port,
+16.72 x 42.0 um, pins on one long edge on M4), instantiated only through the wrapper
+``sram_256x64``. Read data is valid in the cycle after a read and undefined after a write or
+an idle cycle. The macro has a typical timing view only, so figures that rest on its timing
+are estimates. Clock gates and synchronizers also sit behind wrappers
+(``clock_gate``, ``bit_synchronizer``, ``reset_synchronizer``).
+
+The camera's eight macros form its 16 KB line buffer: four bank pairs of 256 rows of
+128 bits, 1,024 rows in all, which hold two 8 KB lines. The merge's six macros are the 8 KB
+staging buffer (two banks of 256 rows of 128 bits, each bank two macros side by side) and
+the 256-entry descriptor queue (two macros side by side).
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 36
+
+   * - Clock
+     - Source
+     - Period
+     - Clocks
+   * - ``core_clk``
+     - port
+     - 0.943 ns
+     - both partitions, the top's bus flops, register links, host-time conversion, encoder
+   * - ``cfg_clk``
+     - own port, ``core_clk`` divided by two in the chip's clock generator
+     - 1.886 ns
+     - AXI4-Lite slave and the top's register file
+   * - ``ts_clk``
+     - port, asynchronous to both
+     - 4.000 ns
+     - host-time counter and its load
+
+The rising edges of ``cfg_clk`` coincide with rising edges of ``core_clk``. The constraints
+define ``cfg_clk`` at its port as a clock generated from ``core_clk`` divided by two, so paths
+between ``cfg_clk`` and ``core_clk`` are ordinary single-cycle paths of 943 ps without
+synchronizers. The two ports must arrive within 20 ps of each other at every corner. The
+constraints apply that requirement as a source latency range of -20 ps to +20 ps on
+``cfg_clk``. The AXI4-Lite ports are constrained against ``cfg_clk``.
+
+Partitions see only ``core_clk``. Host time and the encoder count reach them already in the
+core domain. The asynchronous crossings are all in the top, and each has one scheme:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Crossing
+     - Signals
+     - Scheme
+   * - ts to core
+     - host time, 64 bits
+     - registered Gray copy, two-stage synchronizer per bit, registered Gray-to-binary
+       conversion in the core domain
+   * - ts to core
+     - ``time_valid``
+     - two-stage synchronizer, delayed in the core domain to line up with the conversion
+   * - cfg to ts
+     - time load request and 64-bit value
+     - request toggle and an arm bit, each through a two-stage synchronizer, value held
+       stable until acknowledged
+   * - ts to cfg
+     - time load acknowledge
+     - two-stage synchronizer
+   * - pins to core
+     - ``encoder_a``, ``encoder_b``, ``encoder_index``
+     - two-stage synchronizer per pin
+   * - pins to each domain
+     - ``core_rst_n``, ``ts_rst_n``
+     - ``reset_synchronizer`` in each domain that the pin resets
+
+The constraints bound the skew of the Gray bus into its synchronizers to less than one core
+period, and the delay of the held load value to less than one ts period, which the ts side
+reads one ts cycle after the synchronized request.
+
+Functional clock gates are ``clock_gate`` cells with the test enable on the partition's
+``scan_en``. Because the flops have synchronous resets, a gated group's enable includes the
+reset (enable = load or not ``rst_n``), so that reset reaches the group.
+
+
+Resets
+------
+
+``core_rst_n`` resets the core and cfg domains and ``ts_rst_n`` resets the ts domain. Both
+are asynchronous and active low at the pins, and both need their clocks running. Each pin
+reaches only a ``reset_synchronizer``. A registered reset tree then resets the flops
+synchronously, because the kit's scan flops have no asynchronous reset. Pure data pipelines
+have no reset when their valid bits are reset. No memory content is cleared, because all
+pointers and valid bits are reset and read data is used only after a read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Domain
+     - Reset tree
+   * - core
+     - ``core_rst_n`` to ``reset_synchronizer`` on ``core_clk``, then one top flop for each
+       destination (each camera, the merge, the top's own core logic). A partition registers
+       its ``rst_n`` port once more before use. A partition flop is reset four core edges
+       after the synchronizer first samples the pin low, a top core flop three.
+   * - cfg
+     - ``core_rst_n`` to ``reset_synchronizer`` on ``cfg_clk``, then one cfg tree flop, three
+       cfg edges in all.
+   * - ts
+     - ``ts_rst_n`` to ``reset_synchronizer`` on ``ts_clk``, then a control flop for
+       ``time_valid`` and the load sequence, then a counter flop. The counter enters and
+       leaves reset one ts cycle after the control flops, so ``time_valid`` falls before the
+       counter clears.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+The pin is asynchronous, so a domain may sample it one cycle late. The longest handshake
+that ``core_rst_n`` must clear is the register link, whose request toggles are cfg flops and
+whose sampled copies are top core flops. After the pin falls, the cfg toggles clear at most
+five cfg edges (ten core cycles) later: up to one cfg cycle to the first sample, one cfg
+cycle lost to a metastable sample, two synchronizer stages and the tree flop. After the pin
+rises, the top core logic is held in reset for at least two more core edges. The core side is
+therefore still in reset when the cfg toggles clear, and no false request is seen, when the
+pin stays low for at least 8 core cycles. The credit loops and the midpoint flops lie in the
+core domain alone and are reset from one synchronizer, so they need no more. We require
+``core_rst_n`` low for at least 16 core cycles (8 cfg cycles), twice that figure, which also
+covers the partitions' extra reset register. This is the length that the testbench uses.
+
+In the ts domain the control flops are held in reset from at most five ts edges after
+``ts_rst_n`` falls, and the counter flops one edge later. After the pin rises the control
+flops are held for two more edges and the counter for three. The ts logic needs the pin low
+for only 2 ts cycles, so that its synchronizer is sure to see it. We require 4 ts cycles
+(16 ns), which also holds the control flops and the counter in reset together for at least
+one cycle. While the ts domain is in reset ``time_valid`` is 0, and a low of 16 ns is seen by
+the core synchronizer many times over.
+
+The core tree flops are equal, so synthesis must keep them as separate registers, or it joins
+them into one.
+
+Ports in reset
+~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset. ``linkK_tready``,
+``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``desc_tvalid``,
+``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` are low from the cycle after their
+logic enters reset until its internal reset has ended. Each of them is driven by a flop that
+is itself reset, so it falls within a few cycles of the reset pin and stays low while any
+flop behind it is still in reset.
+
+``core_rst_n`` is also the reset of the links, the AXI4 master, the descriptor stream and the
+AXI4-Lite slave in the AXI sense. Whatever is attached to them is reset with it, a burst cut
+by reset is abandoned on both sides, and lines in flight and descriptors not yet accepted
+are lost.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_rst_n`` alone (``ts_rst_n`` high):
+
+* All registers of the top, the cameras and the merge return to their reset values, so the
+  cameras and the merge are disabled and the rings are off. Counters read 0.
+* Stored lines, lines in flight, queued descriptors and outstanding bursts are lost.
+* The ts counter keeps counting. The core view restarts: ``time_valid`` (core view) is 0 and
+  ``host_time`` to the partitions reads 0 for the first two core cycles after the release.
+  The epoch restarts at 0.
+* A time load in flight completes with the held value if the ts side saw its request before
+  the arm bit fell, and is dropped otherwise. The ts side never takes the reset as a new
+  request (see Host time below).
+* The encoder count restarts at 0.
+
+``ts_rst_n`` alone (``core_rst_n`` high):
+
+* ``time_valid`` falls, the counter is 0 when the reset ends, and ``time_valid`` rises one ts
+  cycle after the release.
+* While the core view of ``time_valid`` is 0, ``host_time`` to the partitions holds its last
+  value. The epoch counts up once at the fall of the core view.
+* Lines whose header beat arrives while ``time_valid`` is 0 carry the time-invalid status
+  bit. Lines keep flowing, and the core and cfg domains keep running.
+* A time load whose request reaches the ts domain while it is in reset is acknowledged
+  without a load, so the pending bit clears and the counter starts from 0.
+
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - as above
+   * - ``shift``
+     - 1
+     - 1
+     - every clock port at 10 ns (100 MHz) from the tester
+
+The RTL has the scan ports. ``scan_out`` is tied to 0 in the RTL, the flops are swapped for
+scan flops after the floorplan, and the chains are stitched by location after the first
+global placement. A chain never mixes clock domains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 14 26 30
+
+   * - Level
+     - Chains
+     - Domain
+     - Top pins
+     - Base flops allowed
+   * - camera K
+     - 6
+     - core
+     - ``scan_in[6K+5:6K]``
+     - 5,454
+   * - merge
+     - 8
+     - core
+     - ``scan_in[31:24]``
+     - 7,272
+   * - top
+     - 4
+     - core
+     - ``scan_in[35:32]``
+     - 3,636
+   * - top
+     - 1
+     - cfg
+     - ``scan_in[36]``
+     - 909
+   * - top
+     - 1
+     - ts
+     - ``scan_in[37]``
+     - 909
+
+``scan_out`` follows the same map, which gives ``SCAN_CHAINS`` = 4 x 6 + 8 + 6 = 38 pins. The
+rule is that no chain holds more than 1,000 flops with 10% more flops than the base, so that
+the final revision fits the frozen pins. A base chain therefore holds at most
+1,000 / 1.1 = 909 flops, and the last column is the chain count times 909. The counts are
+first figures, confirmed after the first synthesis and frozen with the pins.
+
+Our first flop estimates fit. A camera has about 3,500 flops, of which 1,440 are the tag
+queue. The merge is the tightest at about 6,500, because its head buffers alone hold
+4 x 8 x 120 = 3,840 flops. The top's core domain has about 2,700 flops (1,008 midpoint
+flops, about 900 in the south slices, and the register links, time conversion and encoder),
+and its cfg and ts domains a few hundred each. Shifting a full chain takes
+1,000 x 10 ns = 10 us.
+
+
+Camera partition
+----------------
+
+A camera takes one link beat per cycle and never stalls its link. It writes at most one
+128-bit row every two cycles into its line buffer, and returns rows to the merge one per
+cycle on request.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 16 54
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``, ``rst_n``
+     - in
+     - 1
+     - ``rst_n`` comes from a top flop and is registered again inside
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 6
+     - ``scan_out`` is 0 in the RTL
+   * - ``link_tdata``, ``link_tkeep``
+     - in
+     - 32, 4
+     - ``link_tkeep`` is carried and not used
+   * - ``link_tuser``, ``link_tlast``, ``link_tvalid``
+     - in
+     - 1
+     - ``link_tuser`` marks the header beat
+   * - ``link_tready``
+     - out
+     - 1
+     - registered, 1 whenever the camera is out of reset
+   * - ``host_time``
+     - in
+     - 64
+     - core view of host time
+   * - ``time_valid``
+     - in
+     - 1
+     - 0 around a load or a ts reset
+   * - ``time_epoch``
+     - in
+     - 4
+     - counts loads and ts resets
+   * - ``encoder_count``
+     - in
+     - 32
+     -
+   * - ``tag_valid``, ``tag_data``
+     - out
+     - 1, 120
+     - at most one tag per cycle, sent only with a credit
+   * - ``tag_credit``
+     - in
+     - 1
+     - one pulse returns one credit
+   * - ``row_grant``
+     - in
+     - 1
+     - one pulse asks for the next row of the oldest unread line
+   * - ``row_valid``, ``row_data``
+     - out
+     - 1, 128
+     - exactly ``CAMERA_ROW_LATENCY`` = 3 cycles after ``row_grant``
+   * - ``reg_valid``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 10, 32
+     - one-cycle request, word address
+   * - ``reg_rvalid``, ``reg_rdata``
+     - out
+     - 1, 32
+     - exactly 2 cycles after ``reg_valid``, for reads and writes, with ``reg_rdata`` 0
+       for writes
+   * - ``interrupt``
+     - out
+     - 1
+     - registered level, OR of (IRQ_STATUS and IRQ_ENABLE)
+
+Inputs are sampled into the partition's input register and outputs are driven by flops. A
+count of N cycles between ports counts the rising edges from the cycle in which the input is
+at its port to the edge from which the output register drives the result. For example, a
+``row_grant`` at the port in cycle t is sampled at edge t+1, and the row is driven from edge
+t+3, so it is at the port in cycle t+3.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Module
+     - Contents
+   * - ``camera``
+     - port registers, internal reset register, unit instances
+   * - ``camera_parser``
+     - header checks, beat counting, line context, admission, free rows
+   * - ``camera_unpacker``
+     - Mono10p and Mono12p unpacking, window compare, lane compaction
+   * - ``camera_packer``
+     - row assembly, two-row write buffer, tag push
+   * - ``camera_line_buffer``
+     - eight macros, read and write arbitration, row output register
+   * - ``camera_tag_queue``
+     - ``TAG_ENTRIES`` tag entries in flops, credits, tag output register
+   * - ``camera_registers``
+     - register map, counters, interrupt status and output
+
+Pipeline
+~~~~~~~~
+
+A beat at ``link_tdata`` in cycle t passes these stage registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Stage
+     - Register
+     - Edge
+   * - input
+     - link input register
+     - t+1
+   * - header
+     - beat register, error events, line context
+     - t+2
+   * - unpack
+     - four pixel lanes with their keep flags
+     - t+3
+   * - window
+     - compacted pixels and their count
+     - t+4
+   * - pack
+     - partial row, write buffer
+     - t+5
+   * - write and push
+     - row written to its bank pair, tag pushed
+     - t+6
+   * - tag output
+     - ``tag_valid``, ``tag_data``
+     - t+7
+
+Without contention, ``tag_valid`` is at the port exactly 7 cycles after the line's last beat
+was at the port, so a line of B payload beats sent back to back after its header gives its
+tag B + 7 cycles after the header. Three cases change this:
+
+* A last row whose write is blocked by a read on the same bank pair is written one cycle
+  later, and the tag follows one cycle later (8 cycles).
+* When window 0 ends before the last beat and every row of the line is already written, the
+  tag is pushed when the last beat reaches the packer (6 cycles). The tag is not pushed
+  before the last beat has been checked, because a short or long line is still dropped.
+* Without a credit, a pushed tag waits in the queue, and the first credit sends it in the
+  next cycle.
+
+Header parser
+~~~~~~~~~~~~~
+
+The parser is the only control-heavy unit. It works on the input register. The line format
+and its error cases are defined in *Hymettus-MFA interface*, section Line format on a link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - State
+     - Meaning
+   * - IDLE
+     - No line is open. A beat without ``tuser`` is a stray beat and counts one sync error
+       while CTRL.enable is 1. The parser stays in IDLE.
+   * - LINE
+     - A line with a good header is open. Payload beats count down from the expected
+       number.
+   * - SKIP
+     - The line is skipped up to the next ``tuser`` beat. Used after a sync, format or width
+       error, after a window or space drop, and for headers that arrive while CTRL.enable
+       is 0.
+   * - SKIP_LONG
+     - A long line is skipped up to and including ``tlast``, or up to the next ``tuser``
+       beat. The parser then returns to IDLE.
+
+A ``tuser`` beat is parsed as a header in every state. The header stage checks sync, format
+and width, loads the expected beat count, captures host time, ``time_valid``, the epoch, the
+encoder count and the window settings into the line context, and computes the line's
+geometry: the stored pixel count, the first and last kept column, and whether window 0
+leaves no pixel.
+
+Admission runs one cycle later from the registered line context. A window error drops the
+line. Otherwise the line is admitted if its rows fit into the free rows and a tag entry is
+free, and it is dropped for no space if not. The space check compares the stored pixel
+count with eight times the free rows, which is the same as comparing rows. An admitted line
+reserves its rows and one tag entry in the cycle after admission. Two admissions are at
+least two cycles apart, so the next one already sees the reservation.
+
+A header followed directly by another header, or a line whose first payload beat ends it, is
+a short line that is dropped in its own admission cycle and reserves nothing. When an
+admitted line is dropped as short or long, the parser gives its rows and its tag entry back
+in the cycle in which it sees the drop. A drop marker travels down the pipeline, and the
+packer returns its row pointer to the line's first row when the marker arrives. Rows of that
+line still in the write buffer are written anyway. They land in the dropped line's own rows,
+ahead of any write of the next line, and nothing reads them because the line never pushed a
+tag.
+
+Unpacking and packing
+~~~~~~~~~~~~~~~~~~~~~
+
+The unpacker keeps the top eight bits of the previous beat and a phase code for the number of
+carried bits (0, 2, 4, 6 or 8 for Mono10p, and 0, 8 or 4 for Mono12p). Each beat then yields
+3 or 4 Mono10p pixels, or 2 or 3 Mono12p pixels, at fixed positions. Each lane carries its
+column, and a lane is kept when its column lies between the line's first and last kept
+column. Kept lanes are contiguous, so the window stage shifts them down to lane 0.
+
+The packer places up to four pixels a cycle behind the partial row, and a full row of eight
+pixels goes to the write buffer. At the end of a line the remaining pixels go out as a last
+row with zero bytes after the line's length, so one cycle can deposit two rows. Pixels are
+held as 12 bits, and the high four bits of every 16-bit pixel are zero on ``row_data``.
+
+The final revision adds a second compare pair per lane in the unpack stage, and binning adds
+a pair average ahead of the compaction.
+
+Line buffer
+~~~~~~~~~~~
+
+The buffer holds 1,024 rows of 128 bits in four bank pairs. Row r is in pair r mod 4 at
+address r div 4, with bytes 0 to 7 in the even bank. Lines are packed back to back in this
+ring, so two 8 KB lines fit in ping-pong and short lines fit many at a time.
+
+A read always goes first. The write buffer holds two rows and writes its oldest row when no
+read uses that pair in the same cycle. Reads walk the ring one row at a time, so a blocked
+write finds its pair free in the next cycle. At one Mono10p beat per cycle the packer makes
+at most 0.4 rows per cycle, so two entries are enough and the link is not stalled. Assertions
+check that the write buffer never overflows and that every row read belongs to a line whose
+tag was pushed at least ``CAMERA_ROW_LATENCY`` cycles earlier.
+
+A line's rows are freed one by one as the merge reads them. The free-row count is the rows
+that no admitted line has reserved.
+
+Tag queue and read port
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tag queue holds ``TAG_ENTRIES`` tags of 120 bits in flops. An entry is written with the
+line context when the line's reservation is applied, becomes visible to the output when the
+line's last row is written, and is freed when the tag is sent to the merge. Tags leave in line
+order, one per cycle, while a credit is held. The camera holds ``HEAD_DEPTH`` = 8 credits
+after reset, each tag sent uses one, and each ``tag_credit`` pulse returns one.
+
+The merge asks for rows with one ``row_grant`` pulse per row, always for the oldest unread
+line. A grant at the port in cycle g is in the input register from g+1, the macros are read in
+cycle g+1, and the row output register drives ``row_valid`` and ``row_data`` from edge g+3.
+The pair select behind the macros is a register, so only a four-way AND-OR sits between the
+macro outputs and the row register.
+
+Registers, reset and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request at the port in cycle r is answered from edge r+2, and a write takes effect at the
+same edge. A CTRL write applies to headers at the link port from cycle r+1 on, and a window
+write from cycle r+2 on, because the window span is computed one cycle ahead. Error events
+reach the counters and IRQ_STATUS at edge t+3 for a beat at the port in cycle t, window and
+space drops one cycle later. ``interrupt`` follows IRQ_STATUS by one cycle, and LINES_STORED
+counts a line in the cycle after its tag is pushed. Each 32-bit counter is two 16-bit halves,
+and the high half steps on a registered flag that marks the low half as all ones, so no carry
+runs through 32 bits in one cycle.
+
+``link_tready`` falls in the cycle after ``rst_n`` falls and rises two cycles after it rises,
+so no beat is taken while the internal reset is active.
+
+Clock gates sit on the tag entries, the tag output register, the write buffer rows, the row
+output register, the line context, the configuration registers and each counter.
+
+Tag layout
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - [63:0]
+     - host time at the header beat
+   * - [95:64]
+     - encoder count at the header beat
+   * - [109:96]
+     - stored byte length, 2 to 8,192
+   * - [113:110]
+     - epoch at the header beat
+   * - [119:114]
+     - status: [0] time invalid (``time_valid`` was 0 at the header beat), [1] Mono12p,
+       [2] window applied, [3] binned (final revision), [5:4] zero
+
+The offsets are in the package ``hymettus_pkg``.
+
+
+Merge partition
+---------------
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 14 44
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - as the camera
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - ``scan_out`` is 0 in the RTL
+   * - ``host_time``
+     - in
+     - 32
+     - low 32 bits of the core view of host time
+   * - ``time_epoch``
+     - in
+     - 4
+     - current epoch
+   * - ``camK_tag_valid``, ``camK_tag_data``
+     - in
+     - 1, 120
+     - K = 0 to 3
+   * - ``camK_tag_credit``
+     - out
+     - 1
+     - one pulse per head popped
+   * - ``camK_row_grant``
+     - out
+     - 1
+     - one pulse per row
+   * - ``camK_row_valid``, ``camK_row_data``
+     - in
+     - 1, 128
+     - at the merge port exactly 5 cycles after ``camK_row_grant``
+   * - ``reg_*``, ``interrupt``
+     - 
+     -
+     - as the camera
+   * - ``m_axi_aw*``, ``m_axi_w*``, ``m_axi_bready``
+     - out
+     -
+     - registered, as at the top
+   * - ``m_axi_awready``, ``m_axi_wready``, ``m_axi_b*``
+     - in
+     -
+     - as at the top
+   * - ``desc_tdata``, ``desc_tvalid``
+     - out
+     - 128, 1
+     - registered
+   * - ``desc_tready``
+     - in
+     - 1
+     -
+
+Every merge output that has a ready is a proper AXI4-Stream source: valid and data hold
+until ready. The ready that the merge sees comes from a flop in the top's slice, one cycle
+late, and the slice's two-entry skid buffer absorbs the beat in flight.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Module
+     - Contents
+   * - ``merge``
+     - partition top, reset and time input registers
+   * - ``merge_head_buffer``
+     - eight tags per camera, one credit returned per pop
+   * - ``merge_pick``
+     - registered compares, one-cycle pick, ring write pointers
+   * - ``merge_descriptor_queue``
+     - 256 entries in memory, bypass, registered stream output
+   * - ``merge_line_queue``
+     - 16 picked lines, read by the row scheduler and the burst side
+   * - ``merge_row_scheduler``
+     - row grants, staging credits, grant schedule delay line
+   * - ``merge_staging``
+     - 512-row staging memory and the eight-row prefetch window
+   * - ``merge_burst_generator``
+     - bursts split at 4 KB boundaries and the ring end
+   * - ``merge_burst_queue``
+     - outstanding bursts, W beat counts, responses, RING_DONE
+   * - ``merge_write_data``
+     - W beats, ``wlast`` and the last-beat strobe
+   * - ``merge_output_buffer``
+     - output register with spare entries behind it (AW, W, descriptor stream)
+   * - ``merge_registers``
+     - register map, interrupt
+
+Head buffers and pick
+~~~~~~~~~~~~~~~~~~~~~
+
+Each camera has a head buffer of ``HEAD_DEPTH`` = 8 tags, filled on credits. One
+``camK_tag_credit`` pulse is driven in the cycle after each pop. A head entry keeps host time
+bits 47:0, the encoder count, the length, the epoch and the status, because host time bits
+63:48 are neither compared nor sent. Entries are clock gated one by one.
+
+The eligibility and order rules are given in *Hymettus-MFA interface*, section Line order.
+The pick is split over two cycles. The first registers every compare from the current heads
+and pointers: the six pairwise order bits (stored for camera pairs i < j, the reverse being
+the complement, so the relation stays antisymmetric when two times differ by exactly 2^31),
+the aged and stale bits, the ring room check, and the write pointer after the line. The
+second cycle combines these bits into a one-hot pick, pops the head, advances the ring's
+write pointer, returns the credit, builds and pushes the descriptor, and hands the line to
+the line queue. The registered values hold only while the head is unchanged, which the head
+buffer reports with a settled flag. A new head is therefore not eligible in its first cycle,
+and the same camera is never picked in two consecutive cycles.
+
+Two heads that are not aged lie within 2^30 ticks of each other, so their order is total and
+exactly one head is picked whenever one is eligible. The wrap-safe compare is right for
+heads up to 2^31 ticks (8.6 s at 250 MHz) apart, so aging at half that (4.3 s) keeps a
+waiting head from ranking as the newest. The epoch has four bits, so a head that waited
+through exactly 16 loads or ts resets is not seen as stale by its epoch, and the time compare
+still ages it.
+
+The descriptor queue and the line queue compute their free flags one cycle ahead and keep
+one entry in hand, so a pick never finds them full. A change of RING_READ reaches the room
+check one cycle after the register takes it.
+
+Row scheduler and staging
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler counts free staging rows, 512 after reset. A grant takes one row and a staging
+read gives one back, so staging is reserved per row at grant time, not per line. It grants
+one row per cycle to the oldest line in the line queue that has rows left, whenever the count
+is not 0. The next line's grants follow in the next cycle, because the line queue is read
+through its pointer and needs no reload cycle, so short lines from different cameras arrive
+back to back. The grant decision is registered in the grant register, which drives the port
+register ``camK_row_grant`` one cycle later. The row reaches the row input register exactly
+``ROW_LATENCY`` cycles after the grant register, so the 4:1 row multiplexer and the staging
+write are steered by the grant register delayed by seven stages. An assertion checks that the
+steered camera's ``row_valid`` is set and that no row arrives unscheduled.
+
+Staging row r is in bank r mod 2 at address (r div 2) mod 256, each bank two macros side by
+side. An incoming row is written in the cycle it is in the input register. Each bank reads
+its own next row when it is not written in that cycle, the row is already written, and the
+row is less than eight rows ahead of the next W beat. The prefetch window has eight slots.
+Slot k holds rows with r mod 8 = k, so even slots fill only from bank 0 and odd slots only
+from bank 1, and the macro output loads straight into the slot register. A bank that loses a
+cycle to a write is made up by the other bank reading ahead, so reads keep one row per cycle
+while two rows are readable. A read issued in cycle c is in its slot in cycle c+2 and can
+load the W output register at the next edge. Three slots cover the read latency and the
+other five absorb write collisions and ready stalls.
+
+AXI4 write master
+~~~~~~~~~~~~~~~~~
+
+Bursts are cut at every 256-row boundary of the ring offset, which is a 4 KB boundary of the
+address because rings are 4 KB aligned. The ring end is such a boundary too, so a burst that
+reaches it is followed by one at offset 0. The first burst of a line is generated straight
+from the line queue entry, so a line of one burst takes one cycle. The address is
+RING_BASE[63:12] + o[23:8] in bits 63:12, o[7:0] in bits 11:4 and 0 in bits 3:0, for a burst
+that starts at ring offset o. ``awcache`` and ``awprot`` are taken from AXI_ATTR when the
+burst is generated and travel with it.
+
+The burst queue has 32 entries and holds each burst from its generation to its write
+response, so the limit of 32 outstanding bursts is counted from generation rather than from
+the AW handshake. An entry holds the camera, ``awlen``, a last-of-line flag, the line length
+modulo 16 and the ring offset after the burst. W beats follow the bursts in generation order
+and may reach the port before their AW. ``wstrb`` is all ones but on the last beat of a line
+whose length is not a multiple of 16, where it covers the first (length mod 16) bytes.
+
+``bready`` is set in the first cycle after the partition's reset register releases, and it
+stays set. Every sampled ``bvalid`` pops the oldest burst. When that burst is the last of its
+line, RING_DONE of its camera is set to the offset after the burst and LINES_WRITTEN of that
+camera counts up. Both show in the register map in the cycle after the response is sampled.
+A response other than OKAY sets IRQ_STATUS[0] and loads ERROR_INFO when IRQ_STATUS[0] is
+clear or cleared in the same cycle.
+
+Descriptor queue and outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The descriptor is built at the pick from the head, the camera number, the ring offset before
+the advance (RING_WRITE), and the registered aged and stale bits used by the pick. Its layout
+is in *Hymettus-MFA interface*, section Descriptor. The queue counts 256 descriptors from the
+pick to the stream handshake. A descriptor goes straight to the output side when the memory
+holds nothing and no memory read is on its way, and is written to memory otherwise. The
+output side is the ``desc_tdata`` register and two spare entries. Memory reads are issued
+while the output side, with reads in flight, has fewer than three entries, and a pick has
+priority for the memory port. The memory output is registered before it enters the output
+side. Descriptors leave at one per cycle in bypass. When the memory is in use, a pick in
+every cycle stops the reads, so the drain rate falls to about one every two cycles until the
+picks stop.
+
+AW, W and the descriptor stream each leave through an output register with spare entries
+behind it, one spare for AW and W and two for the stream. The producers look only at the
+registered entry count, and the ready input reaches only the output register and its spare
+pointer. Valid and payload hold until the handshake.
+
+Registers and latencies
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Register writes take effect at the edge that also drives ``reg_rvalid``, two cycles after
+``reg_valid`` at the port. A write to RING_BASE_LO, RING_BASE_HI or RING_SIZE clears
+RING_WRITE and RING_DONE of that camera at the same edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Path
+     - Cycles
+   * - ``camK_tag_valid`` at the port to ``desc_tvalid``
+     - 3
+   * - pick to ``camK_tag_credit``
+     - 1
+   * - grant register to ``camK_row_grant``
+     - 1
+   * - grant register to row input register
+     - 7
+   * - row input register to slot register, without collision
+     - 3
+   * - slot register to ``m_axi_wvalid``
+     - 1
+   * - ``reg_valid`` to ``reg_rvalid``
+     - 2
+   * - sampled ``bvalid`` to RING_DONE
+     - 1
+
+The three cycles from tag to descriptor are the head buffer write, the registered compares
+and the descriptor output register.
+
+
+Top
+---
+
+The top contains these units:
+
+* The AXI4-Lite slave and register file on ``cfg_clk``. Address bits 15:12 pick the top
+  (0), camera 0 to 3 (1 to 4), the merge (5) or a DECERR (6 to 15). Top registers are read
+  and written in the cfg domain in one cycle. Each access to a partition goes over a
+  register link (see below).
+* The host-time counter and its crossing (see Host time below).
+* The quadrature encoder decoder: two-stage synchronizers, a glitch filter, x4 decoding and a
+  32-bit signed up and down count, with index and quadrature-error events. When both inputs
+  change in one sample the count holds. Decoding starts seven cycles after reset, once the
+  filter holds the input levels, so an input that is high at reset gives no false step or
+  error. A pin edge reaches the count in about eight core cycles. Count clears and
+  ENC_STATUS clears cross from cfg as a toggle with held fields and become one-cycle pulses
+  in the core domain, so a W1C applies once.
+* Interrupt combining: each partition's ``interrupt`` is registered in the core domain, and
+  ``irq`` is a cfg flop of the OR of (IRQ_STATUS and IRQ_ENABLE).
+* The core reset tree and the cfg and ts reset flops.
+* The bus flops. A register slice stands at each south pin group. A link slice is plain
+  flops, and its ``tready`` is a flop of the camera's ``link_tready``. The slice passes a beat
+  to the camera only when the pin's ``tready`` was 1 in that cycle, so a beat offered while
+  ``tready`` is still low is not taken twice. The AW, W and descriptor slices are two-entry
+  skid buffers. Their output register drives the pins, the ready to the merge is a flop, and
+  the skid entry catches the one beat that the registered ready lets through after a stall.
+  The B slice is single flops for the response, ``bvalid`` and ``bready``, and passes on
+  accepted responses only. It needs no skid entry because the merge holds ``bready`` high
+  out of reset. One
+  midpoint flop stands on each camera-to-merge signal (``tag_valid``, ``tag_data``,
+  ``tag_credit``, ``row_grant``, ``row_valid``, ``row_data``), the same for all four cameras,
+  so that ``ROW_LATENCY`` is one number.
+
+The top puts no second flop in front of a partition input register, because partition ports
+are registered inside. The south slice feeds the camera's input register directly, and
+the merge's input register is its head buffer.
+
+Clock gates sit on TIME_LOAD_LO, TIME_LOAD_HI, the TIME_NOW_HI holding register, the held
+load value, and the request and response fields of every register link.
+
+Register link
+~~~~~~~~~~~~~
+
+The cfg side keeps one request toggle per link and holds the write flag, word address and
+write data until the access ends. Because ``cfg_clk`` edges coincide with ``core_clk``
+edges, the core side samples the toggle directly. Counting core edges from the cfg edge c
+that flips the toggle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Event
+   * - c+1
+     - ``reg_valid`` and the request fields leave the top's link flops, ``reg_valid`` high
+       for exactly one core cycle
+   * - c+3
+     - the partition drives ``reg_rvalid``
+   * - c+4
+     - the top's link flop flips the response toggle and holds the data
+   * - c+6
+     - the cfg side sees the toggle and loads ``s_axil_rdata`` or raises ``s_axil_bvalid``
+
+The response toggle and data hold until the next access, so the response is seen whatever
+the phase of ``reg_rvalid`` against ``cfg_clk``. A partition sees one write per access.
+
+Host time
+~~~~~~~~~
+
+The counter is 64 bits on ``ts_clk`` and counts once per ts cycle. Its high word takes the
+carry by selection, to keep the path to the Gray register short. The Gray copy is registered
+from the next count, so it always equals the Gray code of the counter. In the core domain
+the pipeline is a two-stage synchronizer on every Gray bit and on ``time_valid``, the first
+half of the prefix XOR (shifts 1, 2 and 4) registered with ``time_valid`` delayed beside it,
+and the second half (shifts 8, 16 and 32) into ``host_time``. A count is seen at
+``host_time`` within five core edges (4.7 ns) of the ts edge that set it: one core period for
+sampling, one edge for a synchronizer that resolves late, and the three stages after it. The
+core view is monotonic between ts resets and lags the counter by at most one ts period plus
+4.7 ns, never more than two counts.
+
+A load or a ts reset changes many Gray bits at once. The ts domain therefore drops
+``time_valid`` one ts cycle before any jump and raises it one ts cycle after.
+``time_valid`` crosses beside the Gray bits through its own synchronizer, delayed in the core
+domain to line up with the conversion. While the core view of ``time_valid`` is 0,
+``host_time`` to the partitions holds its last value. The Gray bits and ``time_valid`` pass
+identical synchronizers, so their arrival differs by at most one core cycle. A jump follows
+the fall of ``time_valid`` by one ts cycle (4.24 core cycles), so the core view stops loading
+``host_time`` at least three core cycles before the first changed bit arrives, and the same
+margin holds at the rise. The epoch is a 4-bit counter in the
+core domain that counts up at each fall of the core view of ``time_valid``. It goes with
+``host_time`` to the cameras and the merge.
+
+Software loads the counter by writing TIME_LOAD_LO and TIME_LOAD_HI and then TIME_CTRL with
+bit 0 set. The write copies both words into a held load value and marks the load as wanted.
+The cfg side then flips the request toggle, which reaches the ts domain through a two-stage
+synchronizer. The ts side drops ``time_valid``, loads the counter from the held value in the
+next cycle, raises ``time_valid`` one cycle later, and returns the toggle as the acknowledge
+through another synchronizer. The held value has no reset and changes only while no load is
+pending, so the ts side never reads it while it moves, even across a core reset.
+
+A plain toggle pair would turn a reset of either side into a false request. Two measures
+prevent it:
+
+* The ts side keeps a copy of the synchronized toggle that is never reset. A ts reset
+  therefore makes no request, and a request that arrives during a ts reset is acknowledged
+  without a load.
+* The cfg side sends an arm bit beside the toggle, through its own synchronizer. In reset
+  the arm bit falls one cfg cycle before the toggle clears, so the ts side sees it low no
+  later than it sees the toggle move, and consumes that move without a load. The arm bit
+  rises again when the acknowledge matches the toggle, and a load wanted before then
+  waits.
+
+
+Sizes and depths
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Constant
+     - Value
+     - Derivation
+   * - ``TAG_ENTRIES``
+     - 12
+     - Sets how many short lines a camera holds while the merge cannot pick it. Allowed 8 to
+       16, tuned after the first synthesis. Each entry is 120 flops.
+   * - ``CAMERA_ROW_LATENCY``
+     - 3
+     - Input register, macro read, output register.
+   * - ``ROW_LATENCY``
+     - 7
+     - Edges from the row scheduler's grant register to the merge's row input register.
+   * - ``HEAD_DEPTH``
+     - 8
+     - Covers the 7-cycle credit loop.
+   * - ``BUFFER_ROWS``
+     - 1,024
+     - Two lines of 512 rows in ping-pong.
+   * - ``STAGING_ROWS``
+     - 512
+     - One line of 8,192 bytes.
+   * - ``DESCRIPTOR_ENTRIES``
+     - 256
+     - The depth of two macros side by side.
+   * - line queue
+     - 16
+     - Picked lines waiting for their grants and bursts. Its free flag is part of the
+       eligibility.
+   * - ``MAX_OUTSTANDING_BURSTS``
+     - 32
+     - A B round trip of 32 cycles (34 ns) at one single-beat burst per cycle.
+   * - ``EPOCH_BITS``
+     - 4
+     - Sixteen epochs, far more loads or ts resets than happen while one line waits.
+
+The credit loop runs through seven registered stages: the pick, the credit register, the
+midpoint flop, the camera's input register, the camera's tag register, the midpoint flop
+and the head buffer. A camera whose tags are queued sees its first replacement tag seven
+cycles after a pick. Eight entries cover that loop even at one pick per cycle, and the merge
+picks one camera at most every second cycle, so a head with tags behind it does not run empty
+and its camera is not skipped while another camera is picked.
+
+The row loop has seven stages after the scheduler's grant register: the grant port
+register, the midpoint flop, the camera's input register, the macro read, the camera's
+output register, the midpoint flop and the merge's row input register. At the merge's
+ports, ``camK_row_valid`` follows ``camK_row_grant`` by five cycles (one midpoint flop,
+three camera cycles, one midpoint flop). The midpoint flops are the same for every camera,
+so one fixed latency steers the row multiplexer and each row arrives in a known cycle
+without a handshake.
+
+A line stores at most 4,096 pixels, which is 8,192 bytes or 512 rows. The camera buffer
+holds two such lines, so a long line can be written while the one before is read. The merge
+reads a row per cycle, 2.5 times faster than a camera writes Mono10p at one beat per cycle,
+so the line being read is gone before the next fills the buffer. Staging holds one full
+line, and because it is reserved per row, lines from different cameras share it.
+
+At link rate a camera receives a 2-beat line (1 pixel) at most every 2 / 0.37 = 5.4 cycles.
+``TAG_ENTRIES`` + ``HEAD_DEPTH`` = 20 tags then cover about 108 cycles in which the merge
+does not pick that camera, for example while its ring is full or the descriptor queue is
+full, before the camera drops lines for want of a tag entry. The tag queue's 1,440 flops are
+about 40% of the camera's flops. That cost is why the depth is tuned after the first
+synthesis.
+
+
+Budgets
+-------
+
+Line latency
+~~~~~~~~~~~~
+
+Line latency is counted from the cycle of a line's last beat at the top's link pins to the
+first cycle of its ``desc_tvalid`` at the top's pins, with one camera active, the ring and
+descriptor queue free and ``desc_tready`` high. The limit is 16 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Stage
+     - Cycles
+   * - top link slice
+     - 1
+   * - camera input register
+     - 1
+   * - header parser
+     - 1
+   * - unpacker
+     - 2
+   * - packer
+     - 1
+   * - last row write and tag push
+     - 1
+   * - camera tag output register
+     - 1
+   * - top midpoint flop
+     - 1
+   * - merge head buffer
+     - 1
+   * - pick (registered compares)
+     - 1
+   * - descriptor output register
+     - 1
+   * - top descriptor slice
+     - 1
+   * - total
+     - 13
+
+The count assumes a camera that holds a credit, which is the case without contention because
+the merge returns each credit at the pick. A last row whose write is blocked by a read of an
+earlier line on the same bank pair adds one cycle (14). The rest of the 3 cycles of margin is
+not spent.
+
+Throughput
+~~~~~~~~~~
+
+The write master moves 16 B x 1.06 GHz = 17.0 GB/s. Four links of 12.5 Gb/s carrying Mono10
+pixels unpacked to 16 bits offer 4 x 12.5 x 1.6 / 8 = 10 GB/s. A link of 12.5 Gb/s fills
+12.5 / (32 x 1.06) = 0.37 of the beats of a 32-bit link at 1.06 GHz, so at link rate the
+cameras offer 4 x 0.37 x 51.2 = 75 bits per cycle against the 128 that can leave, 59% of the
+write master.
+
+The bench offers one beat per cycle on all four links, 3.2 Mono10 pixels a beat, which is
+4 x 3.2 x 16 = 205 bits per cycle. That is more than the 128 bits that can leave, so cameras
+drop whole lines for want of space and the write master runs every cycle. The goal is at
+least 990 W beats per 1,000 cycles in that window, with no cycle in which a link's
+``tvalid`` is high and its ``tready`` low outside reset.
+
+Boundary timing
+~~~~~~~~~~~~~~~
+
+Timing is closed at the slow corner (0.63 V, 100 C) with 5% OCV for setup, and at the slow
+and fast corners for hold. Uncertainty is 30 ps for setup and 8 ps for hold. Every partition
+port is a flop, so each partition and the top budget a fixed share of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Path
+     - Inside the partition
+     - Outside, in the top
+   * - partition input port to input register
+     - 40%, 377 ps
+     - 60%, 566 ps
+   * - output register to partition output port
+     - 40%, 377 ps
+     - 60%, 566 ps
+
+The partition constraints therefore put an external delay of 566 ps on the ``core_clk``
+ports. The partition keeps 377 ps less the uncertainty for the port flop and its wire to the
+pin, which is short because port flops sit at their pins. The top's larger share covers the
+longest hop, from camera 0 to its midpoint flop, which is about half of the 350 um run to the
+merge.
+
+Each partition's clock insertion delay is a budget number, 150 ps at the slow corner from its
+``core_clk`` pin to its flops, with its port registers within 20 ps of that mean. The top's
+tree brings ``core_clk`` to each partition pin in at most 100 ps and clocks its own boundary
+flops (south slices, midpoint flops, register-link flops and the time and encoder flops) at
+the same 250 ps arrival. Short boundary hops then do not become hold fixes. Both numbers
+are first figures, to be confirmed on the first clock tree. At the top's edge this leaves:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Pins
+     - External delay
+     - Left in the top
+   * - ``link*`` inputs
+     - 380 ps
+     - 943 - 30 - 380 + 250 = 783 ps from pin to slice flop
+   * - ``m_axi_*``, ``desc_*`` outputs
+     - 470 ps
+     - 943 - 30 - 470 - 250 = 193 ps for clock to output and wire
+   * - ``m_axi_*``, ``desc_*`` inputs
+     - 470 ps
+     - 943 - 30 - 470 + 250 = 693 ps from pin to slice flop
+   * - ``s_axil_*`` both ways
+     - 850 ps
+     - against ``cfg_clk``, 1,886 - 30 - 850 - 250 = 756 ps for outputs
+
+The outputs to the host are the tightest, so their slice flops stand in the south band
+directly above their pins. The cfg flops that talk to core flops are clocked at the same
+arrival as those core flops, within the 20 ps port skew that the source latency range
+carries.
+
+
+Floorplan
+---------
+
+Utilization is standard-cell area (taps in, fill and decap out) over core area less macro
+area, measured on the routed database with clock, repair and hold buffers included. The
+camera's 50% at base becomes 54% after the final revision's 8% more logic, so the camera
+outline is sized once, at base, for both revisions.
+
+Top
+~~~
+
+The die is 2:1 with the long side south, about 446 x 223 um at first. The height is the
+south band of 20 um, the partitions' 152 um, a 10 um channel and a north band of 40 um,
+which is 222 um. The width then follows from the aspect ratio. The row of partitions needs
+4 x 76 + 66 = 370 um plus four channels of 10 um, 410 um. The 36 um left, 18 um at each end,
+are kept for the growth that the first synthesis may show.
+
+* The four cameras stand in a row above the south band, camera K directly above link K's
+  pins, all with the same orientation. The merge stands at the east end above the AXI4 and
+  descriptor pins.
+* The south band holds the link slices under each camera and the AW, W, B and descriptor
+  slices under the merge.
+* Channels between partitions are 10 um wide (limit 12 um). They carry power, the clock and
+  reset and the scan wires between the bands.
+* The north band holds the register file, host time, the encoder, the midpoint flops and the
+  reset tree, and carries the four camera-to-merge buses east on M2, M4 and M6. About 1,000
+  bus wires reach the merge. A 40 um band has 1,111 tracks on M2, 833 on M4 and 625 on M6,
+  so the buses take about 40% of the horizontal tracks and leave the rest to the top's logic.
+* The top crosses a partition only on M7, which runs north and south. Top pins are on M5
+  and M7.
+
+The south edge carries 536 pins (4 x 40 link pins, then 91 AW, 147 W, 8 B and 130 descriptor
+pins). The 376 host pins spread over the 84 um under the merge and the east end, 4.5 pins per
+um against 36 tracks per um on M5 and M7 together.
+
+Camera
+~~~~~~
+
+The camera core is 1:2 and about 76 x 152 um at first. Its eight macros take
+8 x 16.72 x 42.0 = 5,618 um2. About 2,700 um2 of cells at 50% need 5,400 um2 beside them, so
+the core needs 11,018 um2, which at 1:2 is about 74 x 148 um. At that height a column holds
+three 42 um macros (126 um) but not four (168 um), so the eight banks stand in three
+columns. Three columns of 16.72 um and two pin channels of about 13 um give
+3 x 16.72 + 2 x 13 = 76 um, and the 1:2 aspect gives 152 um. The core is then 11,552 um2,
+with 5,934 um2 beside the macros, 45.5% at 2,700 um2 of cells. The difference from 50% is
+kept for the first routed pass.
+
+* Three macros stand against the west edge (mirrored, pins east), three against the east
+  edge (pins west) and two in the center column, with pins facing a channel.
+* The logic areas are south of the macros (ingress, parser, unpacker, packer) and north of
+  them (tag queue, read engine, port registers). The center column's free height adds to
+  both.
+* Link pins are on the south edge under the ingress, everything else on the north edge.
+  Pins are on M3 and M5. The north edge takes about 450 pins over 76 um.
+* Each macro has a placement keep-out of 1 um on all sides (first figure).
+
+Merge
+~~~~~
+
+The merge core is as tall as the camera's (152 um) and about 66 um wide at 46%, which it
+needs because it is wire-bound. Its six macros (4,213 um2) stand in two columns of three
+from the south edge, west column mirrored with pins east and east column with pins west,
+facing a center channel of about 32 um. That gives 2 x 16.72 + 32 = 65.4 um, so 66 um. The
+core is 10,032 um2, with 5,819 um2 beside the macros, which at 46% holds about 2,680 um2 of
+cells. The first synthesis sets the width.
+
+* The camera buses enter on the north edge (M3 and M5), about 1,100 pins over 66 um, the
+  densest edge of the design. That is 17 pins per um against 49 tracks per um on M3 and M5,
+  about 35% of them.
+* The AXI4 and descriptor ports leave on the south edge right above their top pins.
+* The head buffers, pick and row scheduler sit in the 26 um north band. The staging banks
+  take the lower two macros of each column, the descriptor queue the top macro of each
+  column, and the row multiplexer and the write master sit in the center channel.
+* Each macro has the same 1 um keep-out as in the camera.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Level
+     - Signal layers
+     - Pins
+     - Power
+   * - camera, merge
+     - M1 to M6
+     - M3 and M5
+     - M1 and M2 rails, M5 and M6 straps, supply pins on M6
+   * - top
+     - M1 to M7
+     - M5 and M7
+     - M7 to M9 straps, joins each partition from M7, fed on M9
+
+The top is fed at the bump positions, on a 50 um pitch, along the M9 straps under each bump
+pad. These points are given to sign-off as power sources, several per pad rather than one
+per bump.
+
+Static IR drop is limited to 3% per rail in all. The drops of the levels add, so the limit is
+split into 0.7% inside each partition and 2.3% in the top. Each active macro is taken at
+2 mW, 76 mW for the 38 macros. At 1.1 to 1.5 W/mm2 the die's 0.1 mm2 draws 110 to 150 mW,
+and feeding the top along the straps rather than at one point per bump keeps the top's share
+with margin.
+
+At most 28% of cells are SLVT at every level. LVT is unrestricted.
+
+
+Final revision
+--------------
+
+The final revision changes only the camera's write-packing path, about 8% more of its logic.
+Its outline, pins, the merge's database and the top-level budgets are frozen. Window settings
+arrive over the existing register link at addresses that the base reserves, so no pin is
+added. The merge is unchanged because it only passes the binned status bit on.
+
+* Window 1 (WINDOW1_FIRST, WINDOW1_LAST) is enabled by WINDOW_CTRL[1] and applies only with
+  window 0 enabled. Its pixels are packed right after window 0's pixels.
+* Each enabled window is clipped to the line (last becomes at most width - 1). An enabled
+  window with first > last after clipping is a window error.
+* Two enabled windows that share a column after clipping are a window error. Windows must
+  not overlap, so a stored line is at most 4,096 pixels (8 KB) in both revisions.
+* With binning (WINDOW_CTRL[2]), pixels are paired within each window from its first column,
+  and each pair is stored as (a + b + 1) >> 1. An unpaired last pixel of a window is
+  dropped.
+* A line that stores 0 pixels is a window error.
+* Tag status bit 3 marks a binned line, and the camera's ID reads 0x43414D02.
+
+In the base these addresses and bits read 0 and ignore writes. Test runs for the second
+window and binning are planned with the final revision.
+
+
+Verification
+------------
+
+The self-checking testbench drives the top and checks lines, descriptors, bursts and
+register accesses against the reference model. It runs twelve times, all together in under
+40 s, and each run ends in ``BENCH PASS``. Mono12p lines appear in several runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - What it drives and checks
+   * - ``+test=workload``
+     - one Mono10p beat per cycle on all four links, host always ready, throughput figures
+       and the activity for power
+   * - ``+test=latency``
+     - one camera at a time without contention, short and 4,096-pixel lines on every camera,
+       the largest line latency
+   * - ``+test=host_stall``
+     - random ready patterns on AW, W and the descriptor stream, delayed B responses
+   * - ``+test=ring_wrap``
+     - ring wrap, the 4 KB split, RING_DONE and flow control by RING_READ
+   * - ``+test=mixed_lengths``
+     - long lines on camera 0 and short lines on cameras 1 to 3, every line delivered in age
+       order
+   * - ``+test=time_wrap``
+     - host time loaded near the 2^32 wrap, an aged head, a stale epoch
+   * - ``+test=header_errors``
+     - all error cases of the line format, with counters and interrupts
+   * - ``+test=axi_errors``
+     - error responses, the sticky bit, ERROR_INFO and ``irq``
+   * - ``+test=registers``
+     - all registers, a W1C meeting a new event, the DECERR range
+   * - ``+test=reset_core``
+     - ``core_rst_n`` alone mid-burst with the host models reset with it, an access in the
+       first cycle after
+   * - ``+test=reset_ts``
+     - ``ts_rst_n`` alone mid-traffic at several phases of ``ts_clk``
+   * - ``+test=reset_both``
+     - both resets together at their minimum lengths, then traffic and an access in the
+       first cycle after
+
+The top's limits hold these figures as goals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Figure
+     - Goal
+     - Run
+   * - ``write_beats_per_kcycle``
+     - at least 990
+     - ``+test=workload``
+   * - ``link_stall_cycles``
+     - 0
+     - ``+test=workload``
+   * - ``line_latency_cycles``
+     - at most 16
+     - ``+test=latency``
+
+The project's own scripts measure what sign-off does not: utilization by the definition
+above, channel widths, SLVT share, skew and insertion delay at each level, flat timing across
+the levels, scan shift through every chain, a four-state check that no control output is
+unknown after reset, and identical pin positions between the two revisions.
