@@ -90,6 +90,9 @@ module merge
   logic [3:0][LENGTH_BITS-1:0] head_length;
   logic [3:0][EPOCH_BITS-1:0]  head_epoch;
   logic [3:0][TAG_STATUS_BITS-1:0] head_status;
+  logic [3:0][31:0]     second_time;
+  logic [3:0][LENGTH_BITS-1:0] second_length;
+  logic [3:0][EPOCH_BITS-1:0]  second_epoch;
 
   logic                 enable;
   logic [3:0]           cache;
@@ -191,20 +194,23 @@ module merge
   // HEAD BUFFERS
   for (genvar camera = 0; camera < 4; camera++) begin : g_head
     merge_head_buffer u_head (
-      .clk          (core_clk),
-      .rst_n        (reset_n),
-      .scan_en      (scan_en),
-      .tag_valid    (tag_valid[camera]),
-      .tag_data     (tag_data[camera]),
-      .pop          (pick_select[camera]),
-      .head_valid   (head_valid[camera]),
-      .head_settled (head_settled[camera]),
-      .head_time    (head_time[camera]),
-      .head_encoder (head_encoder[camera]),
-      .head_length  (head_length[camera]),
-      .head_epoch   (head_epoch[camera]),
-      .head_status  (head_status[camera]),
-      .credit       (tag_credit[camera])
+      .clk           (core_clk),
+      .rst_n         (reset_n),
+      .scan_en       (scan_en),
+      .tag_valid     (tag_valid[camera]),
+      .tag_data      (tag_data[camera]),
+      .pop           (pick_select[camera]),
+      .head_valid    (head_valid[camera]),
+      .head_settled  (head_settled[camera]),
+      .head_time     (head_time[camera]),
+      .head_encoder  (head_encoder[camera]),
+      .head_length   (head_length[camera]),
+      .head_epoch    (head_epoch[camera]),
+      .head_status   (head_status[camera]),
+      .second_time   (second_time[camera]),
+      .second_length (second_length[camera]),
+      .second_epoch  (second_epoch[camera]),
+      .credit        (tag_credit[camera])
     );
   end
 
@@ -219,6 +225,9 @@ module merge
     .head_length     (head_length),
     .head_epoch      (head_epoch),
     .head_status     (head_status),
+    .second_time     (second_time),
+    .second_length   (second_length),
+    .second_epoch    (second_epoch),
     .host_time       (host_time_q),
     .time_epoch      (time_epoch_q),
     .enable          (enable),

@@ -9,12 +9,15 @@ module merge_head_buffer
   input  logic [TAG_BITS-1:0]        tag_data,
   input  logic                       pop,
   output logic                       head_valid,
-  output logic                       head_settled,    // head was the same in the previous cycle
+  output logic                       head_settled,    // head was in the buffer in the previous cycle
   output logic [47:0]                head_time,
   output logic [31:0]                head_encoder,
   output logic [LENGTH_BITS-1:0]     head_length,
   output logic [EPOCH_BITS-1:0]      head_epoch,
   output logic [TAG_STATUS_BITS-1:0] head_status,
+  output logic [31:0]                second_time,
+  output logic [LENGTH_BITS-1:0]     second_length,
+  output logic [EPOCH_BITS-1:0]      second_epoch,
   output logic                       credit
 );
 
@@ -24,10 +27,16 @@ module merge_head_buffer
   logic [FIELD_BITS-1:0]   incoming;
   logic [FIELD_BITS-1:0]   entry [HEAD_DEPTH];
   logic [FIELD_BITS-1:0]   head;
+  logic [FIELD_BITS-1:0]   second;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] second_pointer;
   logic [POINTER_BITS:0]   count;
   logic                    unused_time_high;
+  logic [TAG_STATUS_BITS-1:0] second_status;
+  logic [31:0]             second_encoder;
+  logic [15:0]             second_time_high;
+  logic                    unused_second_fields;
 
   // TAG FIELDS KEPT
   // Host time above bit 47 is neither compared nor sent, so it is not stored.
@@ -67,6 +76,7 @@ module merge_head_buffer
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      second_pointer <= POINTER_BITS'(1);
       count <= '0;
       head_settled <= 1'b0;
       credit <= 1'b0;
@@ -75,18 +85,26 @@ module merge_head_buffer
         write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= second_pointer;
+        second_pointer <= second_pointer + 1'b1;
       end
       count <= count + (POINTER_BITS + 1)'(tag_valid) - (POINTER_BITS + 1)'(pop);
-      head_settled <= !(pop || (tag_valid && (count == '0)));
+      // The pick compares the second entry ahead, so only a tag that becomes the head in the
+      // edge it is written has not been compared yet.
+      head_settled <= !(tag_valid && ((count == '0) || ((count == (POINTER_BITS + 1)'(1)) && pop)));
       credit <= pop;
     end
   end
 
-  // HEAD
+  // HEAD AND SECOND ENTRY
   assign head = entry[read_pointer];
   assign head_valid = (count != '0);
   assign {head_status, head_epoch, head_length, head_encoder, head_time} = head;
+
+  // Only what the compares need is read from the second entry.
+  assign second = entry[second_pointer];
+  assign {second_status, second_epoch, second_length, second_encoder, second_time_high, second_time} = second;
+  assign unused_second_fields = ^{second_status, second_encoder, second_time_high};
 
   // CHECKS
   always_ff @(posedge clk) begin
