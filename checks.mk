@@ -1,0 +1,29 @@
+# PROJECT CHECKS
+# Checks that the sign-off command does not make, on what the flow has built for each level. Each fails when its
+# input is missing. SCAN_STAGE picks the placed or a later DEF for the scan shift, and SCAN_DEF and FLOORPLAN_DEF
+# name another DEF of the level.
+CHECK_LEVELS := camera merge hymettus
+SCAN_STAGE ?= place
+
+.PHONY: checks xcheck scan-check floorplan-check \
+	$(foreach level,$(CHECK_LEVELS),xcheck-$(level)-rtl xcheck-$(level)-netlist scan-check-$(level) floorplan-check-$(level))
+
+checks: xcheck scan-check floorplan-check
+
+# FOUR-STATE RESET
+# XCHECK_REPLACE names RTL files that stand in for those of the same name.
+xcheck: $(foreach level,$(CHECK_LEVELS),xcheck-$(level)-rtl xcheck-$(level)-netlist)
+$(CHECK_LEVELS:%=xcheck-%-rtl): xcheck-%-rtl:
+	tools/checks/xcheck.sh $* rtl $(XCHECK_REPLACE)
+$(CHECK_LEVELS:%=xcheck-%-netlist): xcheck-%-netlist:
+	tools/checks/xcheck.sh $* netlist
+
+# SCAN SHIFT
+scan-check: $(foreach level,$(CHECK_LEVELS),scan-check-$(level))
+$(CHECK_LEVELS:%=scan-check-%): scan-check-%:
+	python3 scripts/check_scan.py $* $(SCAN_DEF) --stage $(SCAN_STAGE)
+
+# FLOORPLAN AND SCAN TARGETS
+floorplan-check: $(foreach level,$(CHECK_LEVELS),floorplan-check-$(level))
+$(CHECK_LEVELS:%=floorplan-check-%): floorplan-check-%:
+	python3 scripts/check_floorplan.py $* $(FLOORPLAN_DEF)
