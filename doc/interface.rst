@@ -392,9 +392,9 @@ head is eligible when all of these hold:
   >= ceil(n / 16) rows,
 * the descriptor queue (256 entries) and the queue of picked lines (16 entries) have a free
   entry,
-* the head has been in place for at least one cycle. A head that entered an empty buffer or
-  took the place of a picked head is not eligible in its first cycle, so the same camera is
-  never picked in two consecutive cycles.
+* the head was in the head buffer in the previous cycle. Only a tag that arrives into an
+  empty buffer, or into a one-entry buffer whose head is picked in that cycle, becomes the
+  head at once and waits one cycle. A camera can be picked in consecutive cycles.
 
 A head is aged when (host_time - head_time) mod 2^32 >= 2^30, on the low 32 bits of host
 time, or when its epoch differs from the current epoch. Both are registered compares, made
@@ -403,10 +403,9 @@ Otherwise the head that goes before every other eligible head wins. For cameras 
 i goes before head j unless (time_j - time_i) mod 2^32 >= 2^31, so equal times go to the
 lower camera.
 
-In the cycle after a pick of camera i the other cameras compete as usual, and one of their
-heads can be picked even when camera i's next head is older. For example, with all heads
-present and lines at times 50 on camera 3, 100 and 110 on camera 0, and 120 on cameras 1 and
-2, the picks are cameras 3, 0, 1, 0, 2.
+Lines therefore leave in age order, one per cycle, also from one camera. For example, with
+one-row lines at times 10, 20, 30 and 40 queued on camera 0 and one at 100 on camera 1, the
+picks are 10, 20, 30, 40 and 100 in five consecutive cycles.
 
 Descriptors leave, and lines are written, in pick order.
 

@@ -734,15 +734,30 @@ bits 47:0, the encoder count, the length, the epoch and the status, because host
 63:48 are neither compared nor sent. Entries are clock gated one by one.
 
 The eligibility and order rules are given in *Hymettus-MFA interface*, section Line order.
-The pick is split over two cycles. The first registers every compare from the current heads
-and pointers: the six pairwise order bits (stored for camera pairs i < j, the reverse being
-the complement, so the relation stays antisymmetric when two times differ by exactly 2^31),
-the aged and stale bits, the ring room check, and the write pointer after the line. The
-second cycle combines these bits into a one-hot pick, pops the head, advances the ring's
-write pointer, returns the credit, builds and pushes the descriptor, and hands the line to
-the line queue. The registered values hold only while the head is unchanged, which the head
-buffer reports with a settled flag. A new head is therefore not eligible in its first cycle,
-and the same camera is never picked in two consecutive cycles.
+The pick is split over two cycles. The first registers every compare from the current heads,
+the second entries behind them and the ring pointers:
+
+* the six pairwise order bits between heads (stored for camera pairs i < j, the reverse being
+  the complement, so the relation stays antisymmetric when two times differ by exactly 2^31),
+* twelve order bits between the second entry of camera i and the head of every other camera
+  j, equal times going to the lower camera,
+* the aged and stale bits of the head and of the second entry,
+* the ring room check of the head, and the check that the second entry fits once the head is
+  written, rows(head) + rows(second) <= (RING_READ - RING_WRITE - 1) mod RING_SIZE,
+* the write pointer after the head and the write pointer after the second entry,
+* a one-hot register of the camera picked in the previous cycle.
+
+The second cycle combines these bits into a one-hot pick, pops the head, advances the ring's
+write pointer, returns the credit, builds and pushes the descriptor, and hands the line to the
+line queue. In the cycle after camera p was picked, p's head is its former second entry, so
+p's order bits, aged, stale, room and next write pointer come from the second-entry registers.
+Only one camera is picked per cycle, so that is one 2:1 select per pair and per camera.
+
+A tag waits one cycle before it can be picked only when it becomes the head at the edge at
+which it is written: it arrives into an empty head buffer, or into a one-entry buffer whose
+head is picked in that cycle. Every other head can be picked in the cycle after the previous
+pick, so the same camera can be picked in consecutive cycles and short lines leave in time
+order, one per cycle.
 
 Two heads that are not aged lie within 2^30 ticks of each other, so their order is total and
 exactly one head is picked whenever one is eligible. The wrap-safe compare is right for
