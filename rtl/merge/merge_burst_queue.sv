@@ -81,8 +81,8 @@ module merge_burst_queue #(
       if (data_pop) begin
         data_pointer <= data_pointer + 1'b1;
       end
-      // One push can land before this flag is seen, so it keeps one entry in hand.
-      space <= (used <= (POINTER_BITS + 1)'(ENTRIES - 2));
+      // The flag is seen one cycle late, so this cycle's push is counted in.
+      space <= ((used + (POINTER_BITS + 1)'(push)) < (POINTER_BITS + 1)'(ENTRIES));
     end
   end
 
