@@ -1,0 +1,124 @@
+include tools/tools.mk
+-include checks.mk
+
+BUILD := build
+PARTITIONS := camera merge
+LEVELS := $(PARTITIONS) hymettus
+CORNERS := SS TT FF
+
+PACKAGE := rtl/hymettus_pkg.sv
+COMMON := $(sort $(wildcard rtl/common/*.sv))
+FLOW_LIBRARY := $(filter-out flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+
+# DESIGNS
+camera_top := camera
+camera_sources := $(PACKAGE) $(COMMON) $(sort $(wildcard rtl/camera/*.sv))
+camera_blackboxes :=
+merge_top := merge
+merge_sources := $(PACKAGE) $(COMMON) $(sort $(wildcard rtl/merge/*.sv))
+merge_blackboxes :=
+hymettus_top := hymettus
+hymettus_sources := $(PACKAGE) $(COMMON) $(sort $(wildcard rtl/camera/*.sv rtl/merge/*.sv rtl/top/*.sv))
+hymettus_blackboxes := camera merge
+
+.PHONY: all ci placed views early clean-stamps FORCE $(LEVELS) $(addsuffix -synth,$(LEVELS)) \
+	$(addsuffix -floorplan,$(LEVELS)) $(addsuffix -place,$(LEVELS)) $(addsuffix -clock,$(LEVELS)) \
+	$(addsuffix -early,$(LEVELS)) $(addsuffix -views,$(PARTITIONS))
+
+all: placed
+placed: $(LEVELS)
+views: $(addsuffix -views,$(PARTITIONS))
+early: $(addsuffix -early,$(LEVELS))
+
+# Checks of every landing: the bench, the flow through placement at every level, and each level's constraints and taps.
+ci:
+	signoff run signoff/hymettus.toml --only lock,design,bench
+	$(MAKE) placed
+	$(MAKE) -k early
+
+# CONTENT STAMPS
+# A stage reruns only when the content of one of its inputs changes: its stamp is rewritten only then.
+$(BUILD)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(INPUTS_$*)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# STAGES OF ONE LEVEL
+define level_stages
+INPUTS_$(1)/synth := $$($(1)_sources) constraints/$(1)_func.sdc $(SYNTHESIS_SCRIPT) tools/tools.mk
+INPUTS_$(1)/floorplan := $(BUILD)/$(1)/synth.v constraints/$(1)_func.sdc $(FLOW_LIBRARY) \
+	flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $$($(1)_floorplan_inputs)
+INPUTS_$(1)/place := $(BUILD)/$(1)/floorplan.odb constraints/$(1)_func.sdc $(FLOW_LIBRARY) flow/$(1)/setup.tcl \
+	$$($(1)_floorplan_inputs)
+INPUTS_$(1)/clock := $(BUILD)/$(1)/place.odb constraints/$(1)_func.sdc $(FLOW_LIBRARY) flow/$(1)/setup.tcl \
+	flow/$(1)/clock.tcl $$($(1)_floorplan_inputs)
+
+$(BUILD)/$(1)/synth.sum: $$(INPUTS_$(1)/synth)
+$(BUILD)/$(1)/floorplan.sum: $$(INPUTS_$(1)/floorplan)
+$(BUILD)/$(1)/place.sum: $$(INPUTS_$(1)/place)
+$(BUILD)/$(1)/clock.sum: $$(INPUTS_$(1)/clock)
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
+	$$(call synthesize,$(1),$$($(1)_top),$$($(1)_sources),constraints/$(1)_func.sdc,$$($(1)_blackboxes),$$@)
+	python3 scripts/vt_share.py $$@
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sum
+	$$(call route,$(1),flow/$(1)/floorplan.tcl,$(BUILD)/$(1)/floorplan.log)
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sum
+	$$(call route,$(1),flow/lib/place.tcl,$(BUILD)/$(1)/place.log)
+
+$(BUILD)/$(1)/clock.odb: $(BUILD)/$(1)/clock.sum
+	$$(call route,$(1),flow/$(1)/clock.tcl,$(BUILD)/$(1)/clock.log)
+
+$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/lib/picture.tcl
+	PICTURE_DEF=$(BUILD)/$(1)/place.def PICTURE_PNG=$$@ PICTURE_LEFS='$$($(1)_picture_lefs)' \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+
+$(1)-synth: $(BUILD)/$(1)/synth.v
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
+$(1)-place: $(BUILD)/$(1)/place.odb
+$(1)-clock: $(BUILD)/$(1)/clock.odb
+$(1): $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.png
+
+# Constraints and taps of the placed level, by the sign-off command's early run.
+$(1)-early: $(BUILD)/$(1)/place.odb
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def
+endef
+
+# TIMING VIEWS OF A PARTITION
+# Each corner is written in a session of its own, so that no view takes the slow corner's clock-to-output. Views of
+# the placed partition serve the top's placement; its clock tree needs views of the clock stage (VIEW_STAGE=clock),
+# since before the tree the clock pin carries every register's load.
+VIEW_STAGE ?= place
+define partition_views
+INPUTS_$(1)/views := $(BUILD)/$(1)/$(VIEW_STAGE).odb constraints/$(1)_func.sdc $(FLOW_LIBRARY) flow/$(1)/setup.tcl
+$(BUILD)/$(1)/views.sum: $$(INPUTS_$(1)/views)
+$(BUILD)/$(1)/$(1)_SS.lib $(BUILD)/$(1)/$(1).lef &: $(BUILD)/$(1)/views.sum
+	VIEW_CORNER=SS VIEW_STAGE=$(VIEW_STAGE) $$(call route,$(1),flow/lib/views.tcl,$(BUILD)/$(1)/views_SS.log)
+$(BUILD)/$(1)/$(1)_TT.lib: $(BUILD)/$(1)/views.sum
+	VIEW_CORNER=TT VIEW_STAGE=$(VIEW_STAGE) $$(call route,$(1),flow/lib/views.tcl,$(BUILD)/$(1)/views_TT.log)
+$(BUILD)/$(1)/$(1)_FF.lib: $(BUILD)/$(1)/views.sum
+	VIEW_CORNER=FF VIEW_STAGE=$(VIEW_STAGE) $$(call route,$(1),flow/lib/views.tcl,$(BUILD)/$(1)/views_FF.log)
+$(1)-views: $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) $(BUILD)/$(1)/$(1).lef
+$(1): $(1)-views
+endef
+
+# The merge is as tall as the camera; the top stands on the partitions' views and the south pin order.
+merge_floorplan_inputs := $(BUILD)/camera/outline.tcl
+hymettus_floorplan_inputs := flow/hymettus/south_pins.txt \
+	$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef \
+	$(foreach corner,$(CORNERS),$(BUILD)/$(partition)/$(partition)_$(corner).lib))
+hymettus_picture_lefs := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef)
+
+$(BUILD)/camera/outline.tcl: $(BUILD)/camera/floorplan.odb
+
+$(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
+
+# PIN ORDER
+flow/hymettus/south_pins.txt: scripts/pin_order.py
+	python3 scripts/pin_order.py > $@
+
+clean-stamps:
+	rm -f $(foreach level,$(LEVELS),$(BUILD)/$(level)/*.sum)

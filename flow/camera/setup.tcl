@@ -1,0 +1,19 @@
+set design camera
+set sdc_file constraints/camera_func.sdc
+
+# FLOORPLAN
+set target_utilization 0.50
+set tree_and_repair_share 0.10
+set aspect_ratio 2.0            ;# height over width
+set core_margin 1.08
+set pin_layers {M3 M5}
+
+# PLACEMENT
+set place_density 0.62
+
+# SCAN
+set scan_domains {core_clk {0 1 2 3 4 5}}
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6

@@ -1,0 +1,23 @@
+set design hymettus
+set sdc_file constraints/hymettus_func.sdc
+set partitions {camera merge}
+
+# FLOORPLAN
+set south_band 20.0             ;# link and host pin slices
+set north_band 40.0             ;# least, for the top logic and the camera-to-merge buses
+set aspect_ratio 0.5            ;# height over width
+set channel 10.0
+set end_margin 10.0
+set core_margin 1.08
+set pin_layers {M5 M7}
+
+# PLACEMENT
+set place_density 0.55
+
+# SCAN
+# The top's own chains by the chain map: 32 to 35 core_clk, 36 cfg_clk, 37 ts_clk.
+set scan_domains {core_clk {36 37 38 39} cfg_clk {40} ts_clk {41}}
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7

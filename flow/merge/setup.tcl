@@ -1,0 +1,18 @@
+set design merge
+set sdc_file constraints/merge_func.sdc
+
+# FLOORPLAN
+set target_utilization 0.46
+set tree_and_repair_share 0.10
+set core_margin 1.08
+set pin_layers {M3 M5}
+
+# PLACEMENT
+set place_density 0.62
+
+# SCAN
+set scan_domains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11}}
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
