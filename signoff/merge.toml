@@ -1,0 +1,49 @@
+include = "signoff/merge.limits.toml"
+design = "designs/merge.json"
+
+[files]
+synth = "build/merge/synth.v"
+def = "build/merge/final.def"
+gds = "build/merge/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/merge_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/merge_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
+
+# PORT BUDGETS
+# Every partition port is a flop at both ends; the top's side takes 60% of the period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0943]
+output_ns = [0.0, 0.0943]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4715]
+output_ns = [0.0, 0.4715]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
