@@ -118,8 +118,8 @@ middle of the edge and the PCIe controller at its east end.
 North edge, west to east, LSB west within each group: ``core_clk``, ``cfg_clk``,
 ``core_rst_n``, ``ts_clk``, ``ts_rst_n``, the AXI4-Lite ports (``s_axil_aw*``,
 ``s_axil_w*``, ``s_axil_b*``, ``s_axil_ar*``, ``s_axil_r*``, 120 pins), ``encoder_a``,
-``encoder_b``, ``encoder_index``, ``irq``, ``scan_en``, ``test_mode``, ``scan_in[37:0]``,
-``scan_out[37:0]``. That is 207 pins.
+``encoder_b``, ``encoder_index``, ``irq``, ``scan_en``, ``test_mode``, ``scan_in[41:0]``,
+``scan_out[41:0]``. That is 215 pins.
 
 The block's timing assumes these budgets outside it, with a ``BUFx4_ASAP7_75t_R`` driving
 each input and 10 fF on each output:

@@ -283,37 +283,36 @@ global placement. A chain never mixes clock domains.
      - ``scan_in[6K+5:6K]``
      - 5,454
    * - merge
-     - 8
+     - 12
      - core
-     - ``scan_in[31:24]``
-     - 7,272
+     - ``scan_in[35:24]``
+     - 10,908
    * - top
      - 4
      - core
-     - ``scan_in[35:32]``
+     - ``scan_in[39:36]``
      - 3,636
    * - top
      - 1
      - cfg
-     - ``scan_in[36]``
+     - ``scan_in[40]``
      - 909
    * - top
      - 1
      - ts
-     - ``scan_in[37]``
+     - ``scan_in[41]``
      - 909
 
-``scan_out`` follows the same map, which gives ``SCAN_CHAINS`` = 4 x 6 + 8 + 6 = 38 pins. The
+``scan_out`` follows the same map, which gives ``SCAN_CHAINS`` = 4 x 6 + 12 + 6 = 42 pins. The
 rule is that no chain holds more than 1,000 flops with 10% more flops than the base, so that
 the final revision fits the frozen pins. A base chain therefore holds at most
 1,000 / 1.1 = 909 flops, and the last column is the chain count times 909. The counts are
 first figures, confirmed after the first synthesis and frozen with the pins.
 
-Our first flop estimates fit. A camera has about 3,500 flops, of which 1,440 are the tag
-queue. The merge is the tightest at about 6,500, because its head buffers alone hold
-4 x 8 x 120 = 3,840 flops. The top's core domain has about 2,700 flops (1,008 midpoint
-flops, about 900 in the south slices, and the register links, time conversion and encoder),
-and its cfg and ts domains a few hundred each. Shifting a full chain takes
+The first synthesis set the counts. A camera has 3,439 flops (1,920 of them the tag queue at
+16 entries), so six chains hold about 575 each. The merge has 9,078 flops, more than the
+7,272 that eight chains allow, so it has twelve chains of about 757. The top's own flops are
+3,071 in all, split over four core chains, one cfg chain and one ts chain. Shifting a full chain takes
 1,000 x 10 ns = 10 us.
 
 
@@ -1138,17 +1137,20 @@ port is a flop, so each partition and the top budget a fixed share of the period
      - Inside the partition
      - Outside, in the top
    * - partition input port to input register
-     - 40%, 377 ps
-     - 60%, 566 ps
+     - 50%, 471 ps
+     - 50%, 471 ps
    * - output register to partition output port
-     - 40%, 377 ps
-     - 60%, 566 ps
+     - 50%, 471 ps
+     - 50%, 471 ps
 
-The partition constraints therefore put an external delay of 566 ps on the ``core_clk``
-ports. The partition keeps 377 ps less the uncertainty for the port flop and its wire to the
-pin, which is short because port flops sit at their pins. The top's larger share covers the
-longest hop, from camera 0 to its midpoint flop, which is about half of the 350 um run to the
-merge.
+The partition constraints therefore put an external delay of 471 ps on the ``core_clk``
+ports. Port flops sit at their pins, so most partition ports need far less than their half.
+The exception is the merge's ready inputs (``m_axi_awready``, ``m_axi_wready``,
+``desc_tready``), which, as in any AXI4 source, load the output register directly and so
+reach about 150 flops' enables inside the partition. The top's half covers the longest hop,
+from camera 0 to its midpoint flop, about half of the 350 um run to the merge. Scan ports
+take 10% of the period outside in functional mode, where only the scan inputs of flops that
+the enable holds off see them.
 
 Each partition's clock insertion delay is a budget number, 150 ps at the slow corner from its
 ``core_clk`` pin to its flops, with its port registers within 20 ps of that mean. The top's

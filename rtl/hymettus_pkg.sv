@@ -48,7 +48,7 @@ package hymettus_pkg;
 
   // SCAN CHAINS
   localparam int CAMERA_SCAN_CHAINS = 6;
-  localparam int MERGE_SCAN_CHAINS = 8;
+  localparam int MERGE_SCAN_CHAINS = 12;
   localparam int TOP_SCAN_CHAINS = 6;
   localparam int SCAN_CHAINS = 4 * CAMERA_SCAN_CHAINS + MERGE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
