@@ -35,7 +35,7 @@ foreach module $::env(SYNTH_BLACKBOXES) { lappend blackboxes -blackbox $module }
 read_rtl -top $top {*}$blackboxes {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize
+synthesize -stages $reports/stages
 report_results
 report_cell_usage > $reports/synth_cells.rpt
 report_estimate > $reports/synth_estimate.rpt
