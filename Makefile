@@ -30,11 +30,17 @@ placed: $(LEVELS)
 views: $(addsuffix -views,$(PARTITIONS))
 early: $(addsuffix -early,$(LEVELS))
 
-# Checks of every landing: the bench, the flow through placement at every level, and each level's constraints and taps.
+# Checks of every landing: the bench at every level, the flow through placement with the equivalence of the camera's
+# placed netlist, each level's constraints and taps, and the project's own floorplan, scan and reset checks.
 ci:
-	signoff run signoff/hymettus.toml --only lock,design,bench
+	$(MAKE) -j3 $(addprefix ci-bench-,$(LEVELS))
 	$(MAKE) placed
+	$(MAKE) equivalence-camera
 	$(MAKE) -k early
+	$(MAKE) -k floorplan-check scan-check xcheck
+
+ci-bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/ci-$*
 
 # CONTENT STAMPS
 # A stage reruns only when the content of one of its inputs changes: its stamp is rewritten only then.
@@ -52,11 +58,16 @@ INPUTS_$(1)/place := $(BUILD)/$(1)/floorplan.odb constraints/$(1)_func.sdc $(FLO
 	$$($(1)_floorplan_inputs)
 INPUTS_$(1)/clock := $(BUILD)/$(1)/place.odb constraints/$(1)_func.sdc $(FLOW_LIBRARY) flow/$(1)/setup.tcl \
 	flow/$(1)/clock.tcl $$($(1)_floorplan_inputs)
+INPUTS_$(1)/route := $(BUILD)/$(1)/clock.odb constraints/$(1)_func.sdc $(FLOW_LIBRARY) flow/$(1)/setup.tcl \
+	$$($(1)_floorplan_inputs)
+INPUTS_$(1)/gds := $(BUILD)/$(1)/final.odb flow/lib/gds.tcl $$($(1)_gds_inputs)
 
 $(BUILD)/$(1)/synth.sum: $$(INPUTS_$(1)/synth)
 $(BUILD)/$(1)/floorplan.sum: $$(INPUTS_$(1)/floorplan)
 $(BUILD)/$(1)/place.sum: $$(INPUTS_$(1)/place)
 $(BUILD)/$(1)/clock.sum: $$(INPUTS_$(1)/clock)
+$(BUILD)/$(1)/route.sum: $$(INPUTS_$(1)/route)
+$(BUILD)/$(1)/gds.sum: $$(INPUTS_$(1)/gds)
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
 	$$(call synthesize,$(1),$$($(1)_top),$$($(1)_sources),constraints/$(1)_func.sdc,$$($(1)_blackboxes),$$@)
@@ -71,14 +82,22 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sum
 $(BUILD)/$(1)/clock.odb: $(BUILD)/$(1)/clock.sum
 	$$(call route,$(1),flow/$(1)/clock.tcl,$(BUILD)/$(1)/clock.log)
 
-$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/lib/picture.tcl
-	PICTURE_DEF=$(BUILD)/$(1)/place.def PICTURE_PNG=$$@ PICTURE_LEFS='$$($(1)_picture_lefs)' \
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def &: $(BUILD)/$(1)/route.sum
+	$$(call route,$(1),flow/lib/route.tcl,$(BUILD)/$(1)/route.log)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sum
+	$$(call route,$(1),flow/lib/gds.tcl,$(BUILD)/$(1)/gds.log)
+
+$(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.def flow/lib/picture.tcl
+	PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_LEFS='$$($(1)_picture_lefs)' \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/picture.tcl > $$(@:.png=_picture.log) 2>&1
 
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-place: $(BUILD)/$(1)/place.odb
 $(1)-clock: $(BUILD)/$(1)/clock.odb
+$(1)-route: $(BUILD)/$(1)/final.odb
+$(1)-gds: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
 $(1): $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.png
 
 # Constraints and taps of the placed level, by the sign-off command's early run.
@@ -90,7 +109,7 @@ endef
 # Each corner is written in a session of its own, so that no view takes the slow corner's clock-to-output. Views of
 # the placed partition serve the top's placement; its clock tree needs views of the clock stage (VIEW_STAGE=clock),
 # since before the tree the clock pin carries every register's load.
-VIEW_STAGE ?= place
+VIEW_STAGE ?= final
 define partition_views
 INPUTS_$(1)/views := $(BUILD)/$(1)/$(VIEW_STAGE).odb constraints/$(1)_func.sdc $(FLOW_LIBRARY) flow/$(1)/setup.tcl
 $(BUILD)/$(1)/views.sum: $$(INPUTS_$(1)/views)
@@ -122,3 +141,5 @@ flow/hymettus/south_pins.txt: scripts/pin_order.py
 
 clean-stamps:
 	rm -f $(foreach level,$(LEVELS),$(BUILD)/$(level)/*.sum)
+
+include tools/equivalence.mk
