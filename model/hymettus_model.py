@@ -1,0 +1,332 @@
+from dataclasses import dataclass, field
+
+MONO10 = 1
+MONO12 = 2
+SYNC = 0xA5
+MAX_WIDTH = 4096
+BUFFER_ROWS = 1024
+TAG_ENTRIES = 12
+HEAD_DEPTH = 8
+
+COUNTERS = ("LINES_STORED", "DROP_NO_SPACE", "ERR_SYNC", "ERR_FORMAT", "ERR_WIDTH", "ERR_SHORT", "ERR_LONG", "ERR_WINDOW")
+COUNTER_WORD = {name: 0x10 + index for index, name in enumerate(COUNTERS)}
+
+IRQ_NO_SPACE = 1
+IRQ_HEADER = 2
+IRQ_LENGTH = 4
+IRQ_WINDOW = 8
+
+STATUS_TIME_INVALID = 1
+STATUS_MONO12 = 2
+STATUS_WINDOWED = 4
+
+
+def bits_of(format_code):
+    return 12 if format_code == MONO12 else 10
+
+
+def payload_beats(format_code, width):
+    return (width * bits_of(format_code) + 31) // 32
+
+
+def header_word(format_code, width, sync=SYNC, reserved=0):
+    return (sync & 0xFF) << 24 | (format_code & 0xF) << 20 | (reserved & 0x7F) << 13 | (width & 0x1FFF)
+
+
+def pack_pixels(format_code, pixels):
+    bits = bits_of(format_code)
+    stream = 0
+    for index, value in enumerate(pixels):
+        stream |= (value & ((1 << bits) - 1)) << (index * bits)
+    return [(stream >> (32 * word)) & 0xFFFFFFFF for word in range(payload_beats(format_code, len(pixels)))]
+
+
+def unpack_pixels(format_code, width, words):
+    bits = bits_of(format_code)
+    stream = 0
+    for index, word in enumerate(words):
+        stream |= (word & 0xFFFFFFFF) << (32 * index)
+    return [(stream >> (index * bits)) & ((1 << bits) - 1) for index in range(width)]
+
+
+def rows_of(pixels):
+    """16-byte rows, pixel i at bytes 2i (low) and 2i+1, zero past the line's end."""
+    rows = []
+    for start in range(0, len(pixels), 8):
+        row = 0
+        for offset, value in enumerate(pixels[start:start + 8]):
+            row |= value << (16 * offset)
+        rows.append(row)
+    return rows
+
+
+@dataclass
+class Beat:
+    data: int
+    user: bool = False
+    last: bool = False
+    keep: int = 0xF
+
+
+@dataclass
+class StoredLine:
+    camera: int
+    header_beat: int
+    last_beat: int
+    format_code: int
+    pixels: list
+    status: int
+    host_time: int = 0
+    encoder: int = 0
+    epoch: int = 0
+
+    @property
+    def length(self):
+        return 2 * len(self.pixels)
+
+    @property
+    def rows(self):
+        return rows_of(self.pixels)
+
+
+@dataclass
+class Camera:
+    number: int
+    enable: bool = False
+    window_enable: bool = False
+    window_first: int = 0
+    window_last: int = 0
+    held_rows: int = 0
+    held_lines: int = 0
+    counters: dict = field(default_factory=lambda: dict.fromkeys(COUNTERS, 0))
+    irq_status: int = 0
+    beats: int = 0
+    state: str = "idle"
+    line: dict = None
+
+    def count(self, name, irq_bit):
+        self.counters[name] += 1
+        self.irq_status |= irq_bit
+
+    def release(self):
+        """The merge has read every stored line."""
+        self.held_rows = 0
+        self.held_lines = 0
+
+    def beat(self, beat, host_time=0, encoder=0, epoch=0, time_valid=True, held=False):
+        """Takes one beat and returns the line it completes, if any. held: the merge is not reading."""
+        index = self.beats
+        self.beats += 1
+        if beat.user:
+            if self.state == "open":
+                self.count("ERR_SHORT", IRQ_LENGTH)
+            return self._header(beat, index, host_time, encoder, epoch, time_valid, held)
+        if self.state == "idle":
+            self.count("ERR_SYNC", IRQ_HEADER)
+            return None
+        if self.state == "skip":
+            return None
+        if self.state == "skip_long":
+            if beat.last:
+                self.state = "idle"
+            return None
+        line = self.line
+        line["words"].append(beat.data)
+        expected = payload_beats(line["format"], line["width"])
+        if len(line["words"]) < expected:
+            if beat.last:
+                self.count("ERR_SHORT", IRQ_LENGTH)
+                self.state = "idle"
+            return None
+        if not beat.last:
+            self.count("ERR_LONG", IRQ_LENGTH)
+            self.state = "skip_long"
+            return None
+        self.state = "idle"
+        pixels = unpack_pixels(line["format"], line["width"], line["words"])
+        stored = pixels[line["first"]:line["last"] + 1]
+        self.counters["LINES_STORED"] += 1
+        if held:
+            self.held_rows += (2 * len(stored) + 15) // 16
+            self.held_lines += 1
+        return StoredLine(self.number, line["header_beat"], index, line["format"], stored, line["status"],
+                          line["time"], line["encoder"], line["epoch"])
+
+    def _header(self, beat, index, host_time, encoder, epoch, time_valid, held):
+        word = beat.data
+        sync = word >> 24 & 0xFF
+        format_code = word >> 20 & 0xF
+        width = word & 0x1FFF
+        self.state = "skip"
+        if not self.enable:
+            return None
+        if sync != SYNC:
+            self.count("ERR_SYNC", IRQ_HEADER)
+            return None
+        if format_code not in (MONO10, MONO12):
+            self.count("ERR_FORMAT", IRQ_HEADER)
+            return None
+        if width == 0 or width > MAX_WIDTH:
+            self.count("ERR_WIDTH", IRQ_HEADER)
+            return None
+        first, last = 0, width - 1
+        if self.window_enable:
+            if self.window_first > self.window_last or self.window_first >= width:
+                self.count("ERR_WINDOW", IRQ_WINDOW)
+                return None
+            first, last = self.window_first, min(self.window_last, width - 1)
+        rows = (2 * (last - first + 1) + 15) // 16
+        if held and (rows > BUFFER_ROWS - self.held_rows or self.held_lines >= TAG_ENTRIES):
+            self.count("DROP_NO_SPACE", IRQ_NO_SPACE)
+            return None
+        if beat.last:
+            self.count("ERR_SHORT", IRQ_LENGTH)
+            self.state = "idle"
+            return None
+        status = (0 if time_valid else STATUS_TIME_INVALID) | (STATUS_MONO12 if format_code == MONO12 else 0)
+        status |= STATUS_WINDOWED if self.window_enable else 0
+        self.state = "open"
+        self.line = {"format": format_code, "width": width, "first": first, "last": last, "words": [],
+                     "header_beat": index, "status": status, "time": host_time, "encoder": encoder, "epoch": epoch}
+        return None
+
+
+def older(a, b):
+    """Whether host time a is older than b by the wrap-safe compare on the low 32 bits."""
+    return (a - b) % (1 << 32) >= 1 << 31
+
+
+def aged(head_time, head_epoch, now, epoch):
+    return (now - head_time) % (1 << 32) >= 1 << 30 or head_epoch != epoch
+
+
+def pick(heads, now, epoch):
+    """Index of the camera picked from heads (a StoredLine or None per camera)."""
+    waiting = [k for k, line in enumerate(heads) if line is not None]
+    if not waiting:
+        return None
+    old = [k for k in waiting if aged(heads[k].host_time, heads[k].epoch, now, epoch)]
+    if old:
+        return min(old)
+    best = waiting[0]
+    for k in waiting[1:]:
+        if older(heads[k].host_time, heads[best].host_time):
+            best = k
+    return best
+
+
+@dataclass
+class Ring:
+    base: int
+    size: int
+    write: int = 0
+
+
+class Merge:
+    """Places picked lines into the rings and writes them into host memory."""
+
+    def __init__(self, rings):
+        self.rings = rings
+        self.memory = {}
+        self.strobes = {}
+        self.descriptors = []
+
+    def place(self, line, now, epoch):
+        ring = self.rings[line.camera]
+        offset = ring.write
+        rows = line.rows
+        is_aged = (now - line.host_time) % (1 << 32) >= 1 << 30
+        stale = line.epoch != epoch
+        status = line.status | (0x40 if is_aged else 0) | (0x80 if stale else 0)
+        descriptor = (line.host_time & (1 << 48) - 1) | (line.encoder & 0xFFFFFFFF) << 48 | offset << 80
+        descriptor |= line.length << 104 | line.camera << 118 | status << 120
+        self.descriptors.append(descriptor)
+        for index, row in enumerate(rows):
+            address = ring.base // 16 + (offset + index) % ring.size
+            strobe = 0xFFFF
+            if index == len(rows) - 1 and line.length % 16:
+                strobe = (1 << line.length % 16) - 1
+            self.memory[address] = row
+            self.strobes[address] = strobe
+        ring.write = (offset + len(rows)) % ring.size
+        return descriptor
+
+    def run(self, lines_by_camera, now=0, epoch=0):
+        """Picks every waiting line in the order of the pick rule, all heads present at once."""
+        queues = [list(lines) for lines in lines_by_camera]
+        order = []
+        while any(queues):
+            camera = pick([queue[0] if queue else None for queue in queues], now, epoch)
+            line = queues[camera].pop(0)
+            self.place(line, now, epoch)
+            order.append(line)
+        return order
+
+
+class Hymettus:
+    """Four cameras and the merge: beats in, descriptors, host memory and counters out."""
+
+    def __init__(self, ring_bases, ring_sizes):
+        self.cameras = [Camera(k, enable=True) for k in range(4)]
+        self.merge = Merge([Ring(base, size) for base, size in zip(ring_bases, ring_sizes)])
+        self.waiting = [[] for _ in range(4)]
+        self.held = False
+
+    def beat(self, camera, beat, host_time=0, encoder=0, epoch=0, time_valid=True):
+        line = self.cameras[camera].beat(beat, host_time, encoder, epoch, time_valid, self.held)
+        if line is not None:
+            self.waiting[camera].append(line)
+        return line
+
+    def pick_all(self, now=0, epoch=0):
+        """Picks every stored line as if all heads were present at once, and frees the buffers."""
+        order = self.merge.run(self.waiting, now, epoch)
+        self.waiting = [[] for _ in range(4)]
+        for camera in self.cameras:
+            camera.release()
+        return order
+
+    def counters(self):
+        return [dict(camera.counters) for camera in self.cameras]
+
+
+def bursts(address, rows):
+    """AXI bursts (address, beats) of one line's rows, split at 4 KB and at 256 beats."""
+    result = []
+    while rows:
+        room = (4096 - address % 4096) // 16
+        beats = min(rows, room, 256)
+        result.append((address, beats))
+        address += 16 * beats
+        rows -= beats
+    return result
+
+
+def self_test():
+    pixels = [(index * 37) & 0x3FF for index in range(13)]
+    assert unpack_pixels(MONO10, 13, pack_pixels(MONO10, pixels)) == pixels
+    assert payload_beats(MONO12, 4096) == 1536 and payload_beats(MONO10, 4096) == 1280
+    camera = Camera(0, enable=True)
+    words = pack_pixels(MONO10, pixels)
+    assert camera.beat(Beat(header_word(MONO10, 13), user=True)) is None
+    for index, word in enumerate(words):
+        line = camera.beat(Beat(word, last=index == len(words) - 1))
+    assert line.pixels == pixels and line.length == 26
+    assert bursts(0xFF0, 3) == [(0xFF0, 1), (0x1000, 2)]
+    assert older(0xFFFFFFF0, 0x10) and not older(0x10, 0xFFFFFFF0)
+    heads = [StoredLine(k, 0, 0, MONO10, [0], 0, host_time=t) for k, t in enumerate((50, 40, 40, 60))]
+    assert pick(heads, 100, 0) == 1
+    heads[3].epoch = 1
+    assert pick(heads, 100, 0) == 3
+    block = Hymettus([0x1000 * (k + 1) * 16 for k in range(4)], [256] * 4)
+    for camera, start in ((2, 30), (0, 10), (1, 20)):
+        block.beat(camera, Beat(header_word(MONO12, 3), user=True), host_time=start)
+        for index, word in enumerate(pack_pixels(MONO12, [1, 2, 3])):
+            block.beat(camera, Beat(word, last=index == 1))
+    assert [line.camera for line in block.pick_all(now=40)] == [0, 1, 2]
+    assert len(block.merge.descriptors) == 3 and block.merge.rings[0].write == 1
+
+
+if __name__ == "__main__":
+    self_test()
+    print("model self-test passed")
