@@ -727,7 +727,8 @@ The merge's byte address is 0x5000 + 4 x word. Camera K's ring registers are at 
      - STATUS
      - RO
      - 0
-     - [5:0] bursts formed and not yet answered by a B, [16:8] descriptors queued
+     - [5:0] bursts formed and not yet answered by a B, [16:8] descriptors picked and not
+       yet taken by the top's descriptor slice (see below)
    * - 0x002
      - IRQ_STATUS
      - W1C
@@ -789,6 +790,12 @@ The merge's byte address is 0x5000 + 4 x word. Camera K's ring registers are at 
      - counter
      - 0
      - lines whose last B has arrived
+
+STATUS[16:8] counts a descriptor from the cycle after its pick until the top's register
+slice on the descriptor stream takes it, so the queue memory and the merge's three output
+registers are included. The slice holds up to two descriptors, which are not counted. While
+``desc_tready`` is held low, the field therefore reads two less than the descriptors waiting
+for the host, once two or more wait.
 
 The merge picks a line of camera K only while CTRL.enable is 1 and K's RING_SIZE is not 0.
 Writing RING_BASE_LO, RING_BASE_HI or RING_SIZE sets K's RING_WRITE and RING_DONE to 0.

@@ -520,13 +520,15 @@ reserves its rows and one tag entry in the cycle after admission. Two admissions
 least two cycles apart, so the next one already sees the reservation.
 
 A header followed directly by another header, or a line whose first payload beat ends it, is
-a short line that is dropped in its own admission cycle and reserves nothing. When an
-admitted line is dropped as short or long, the parser gives its rows and its tag entry back
-in the cycle in which it sees the drop. A drop marker travels down the pipeline, and the
-packer returns its row pointer to the line's first row when the marker arrives. Rows of that
-line still in the write buffer are written anyway. They land in the dropped line's own rows,
-ahead of any write of the next line, and nothing reads them because the line never pushed a
-tag.
+a short line that is dropped in its own admission cycle and reserves nothing. A header beat
+that carries ``tlast`` opens no line, and the parser returns to IDLE. Its admission still
+runs, so a window or space drop is counted first, and otherwise it counts as short and
+reserves nothing. When an admitted line is dropped as short or long, the parser gives its
+rows and its tag entry back in the cycle in which it sees the drop. A drop marker travels
+down the pipeline, and the packer returns its row pointer to the line's first row when the
+marker arrives. Rows of that line still in the write buffer are written anyway. They land in
+the dropped line's own rows, ahead of any write of the next line, and nothing reads them
+because the line never pushed a tag.
 
 Unpacking and packing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1335,16 +1337,18 @@ register accesses against the reference model. It runs twelve times, all togethe
        and the activity for power
    * - ``+test=latency``
      - one camera at a time without contention, short and 4,096-pixel lines on every camera,
-       the largest line latency
+       the largest line latency, twelve queued lines of one camera picked one per cycle
    * - ``+test=host_stall``
-     - random ready patterns on AW, W and the descriptor stream, delayed B responses
+     - random ready patterns on AW, W and the descriptor stream, delayed B responses, the
+       exact STATUS counts with descriptors and B responses held back
    * - ``+test=ring_wrap``
      - ring wrap, the 4 KB split, RING_DONE and flow control by RING_READ
    * - ``+test=mixed_lengths``
      - long lines on camera 0 and short lines on cameras 1 to 3, every line delivered in age
        order
    * - ``+test=time_wrap``
-     - host time loaded near the 2^32 wrap, an aged head, a stale epoch
+     - host time loaded near the 2^32 wrap, an aged head, a stale epoch, four stale heads
+       taken lowest camera first
    * - ``+test=header_errors``
      - all error cases of the line format, with counters and interrupts
    * - ``+test=axi_errors``

@@ -312,6 +312,11 @@ def self_test():
     for index, word in enumerate(words):
         line = camera.beat(Beat(word, last=index == len(words) - 1))
     assert line.pixels == pixels and line.length == 26
+    camera.beat(Beat(header_word(MONO10, 13), user=True, last=True))
+    for index, word in enumerate(words):
+        assert camera.beat(Beat(word, last=index == len(words) - 1)) is None
+    assert camera.counters["ERR_SHORT"] == 1 and camera.counters["ERR_SYNC"] == len(words)
+    assert camera.counters["LINES_STORED"] == 1 and camera.held_rows == 0
     assert bursts(0xFF0, 3) == [(0xFF0, 1), (0x1000, 2)]
     assert older(0xFFFFFFF0, 0x10) and not older(0x10, 0xFFFFFFF0)
     heads = [StoredLine(k, 0, 0, MONO10, [0], 0, host_time=t) for k, t in enumerate((50, 40, 40, 60))]

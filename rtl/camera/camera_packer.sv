@@ -184,9 +184,22 @@ module camera_packer (
   assign commit_direct = mark_tail && remaining == 2'd0;
   assign line_commit = commit_written || commit_direct;
 
+  // CHECKS
+  // Checks start one cycle after a reset of three cycles or more has ended. Until the pin's low
+  // comes through the reset tree, a random start can show short lows, which do not count.
+  logic [2:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], !reset_n};
+    reset_seen <= reset_seen || (&reset_history);
+    checks_on <= reset_seen && reset_n;
+  end
+
   // The link rate leaves room for one blocked write per row, so the buffer never overflows.
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (checks_on && reset_n) begin
       assert (3'(remaining) + 3'(deposits) <= 3'd2)
         else $error("write buffer overflow");
     end

@@ -60,6 +60,7 @@ module camera_parser
   logic [10:0]   beats_left;
   logic          expected_last;          // the next data beat should carry tlast
   logic          admission_pending;
+  logic          admission_short;        // the header beat carried tlast
   logic          reserve_pending;
   logic [4:0]    tags_used;
 
@@ -136,13 +137,17 @@ module camera_parser
   logic admit_reject_space;
   logic admit_reject;
   logic admit_pass;
+  logic admit_short;
 
   assign space_ok = context_pixels <= {free_rows, 3'b000};
   assign tag_space_ok = tags_used < 5'(TAG_ENTRIES);
   assign admit_reject_window = admission_pending && context_window_error;
   assign admit_reject_space = admission_pending && !context_window_error && !(space_ok && tag_space_ok);
   assign admit_reject = admit_reject_window || admit_reject_space;
-  assign admit_pass = admission_pending && !context_window_error && space_ok && tag_space_ok;
+  assign admit_pass = admission_pending && !context_window_error && space_ok && tag_space_ok && !admission_short;
+  // A header beat with tlast opens no line and reserves nothing. It still goes through
+  // admission, so that a window or space drop counts ahead of the short line.
+  assign admit_short = admission_short && !admit_reject;
 
   // BEAT CLASSIFICATION
   logic in_line;
@@ -158,7 +163,7 @@ module camera_parser
   assign line_long = in_line && data_beat && expected_last && !link_last;
   assign line_short = in_line && (header_beat || (data_beat && !expected_last && link_last));
   assign line_drop = line_long || line_short;
-  assign stray_beat = state == IDLE && data_beat && enable;
+  assign stray_beat = state == IDLE && data_beat && enable && !(admission_short && admit_reject);
 
   // A line dropped in its own admission cycle never reserved anything.
   assign rollback = line_drop && !admission_pending;
@@ -166,9 +171,11 @@ module camera_parser
   // STATE MACHINE
   always_comb begin
     state_next = state;
-    if (header_beat) begin
+    if (header_valid && link_last) begin
+      state_next = IDLE;
+    end else if (header_beat) begin
       state_next = header_valid ? LINE : SKIP;
-    end else if (in_line && admit_reject) begin
+    end else if ((in_line || admission_short) && admit_reject) begin
       state_next = SKIP;
     end else if (data_beat) begin
       case (state)
@@ -197,6 +204,7 @@ module camera_parser
       beats_left <= 11'd0;
       expected_last <= 1'b0;
       admission_pending <= 1'b0;
+      admission_short <= 1'b0;
       reserve_pending <= 1'b0;
       line_accepted <= 1'b0;
     end else begin
@@ -209,6 +217,7 @@ module camera_parser
         expected_last <= beats_left == 11'd2;
       end
       admission_pending <= header_valid;
+      admission_short <= header_valid && link_last;
       reserve_pending <= admit_pass && !line_drop;
       if (admission_pending) begin
         line_accepted <= admit_pass && !line_drop;
@@ -306,7 +315,7 @@ module camera_parser
       event_sync <= (header_beat && enable && !sync_ok) || stray_beat;
       event_format <= header_beat && enable && sync_ok && !format_ok;
       event_width <= header_beat && enable && sync_ok && format_ok && !width_ok;
-      event_short <= line_short && !admit_reject;
+      event_short <= (line_short && !admit_reject) || admit_short;
       event_long <= line_long && !admit_reject;
       event_window <= admit_reject_window;
       event_no_space <= admit_reject_space;

@@ -136,6 +136,8 @@ def error_lines(case, camera):
     case.line(camera, M10, 32, end_with_last=False)
     case.line(camera, M10, 17)
     case.line(camera, M10, 10, payload=0, header_last=True)
+    case.line(camera, M12, 5, header_last=True)
+    case.line(camera, M10, 9, payload=2, header_last=True, end_with_last=False)
     case.line(camera, other, 4096 if camera == 1 else 5)
 
 
@@ -159,6 +161,7 @@ def header_errors():
         case.line(camera, M10, max(first, 1))
         case.line(camera, M12, first + 1)
         case.line(camera, M12, 800, last_at=49)
+        case.line(camera, M10, 100, header_last=True)
         case.line(camera, M10, 4096)
     case.settle()
     case.drain()
@@ -189,6 +192,7 @@ def header_errors():
     for camera in range(4):
         for _ in range(3):
             case.line(camera, M12 if camera % 2 else M10, 4096)
+        case.line(camera, M10, 4096 if camera % 2 else 8, payload=0, header_last=True)
     case.settle(100)
     case.write_merge(True)
     case.drain()
