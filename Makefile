@@ -21,26 +21,36 @@ hymettus_top := hymettus
 hymettus_sources := $(PACKAGE) $(COMMON) $(sort $(wildcard rtl/camera/*.sv rtl/merge/*.sv rtl/top/*.sv))
 hymettus_blackboxes := camera merge
 
-.PHONY: all ci placed views early clean-stamps FORCE $(LEVELS) $(addsuffix -synth,$(LEVELS)) \
+.PHONY: all ci placed views signoff early clean-stamps FORCE $(LEVELS) $(addsuffix -synth,$(LEVELS)) \
 	$(addsuffix -floorplan,$(LEVELS)) $(addsuffix -place,$(LEVELS)) $(addsuffix -clock,$(LEVELS)) \
+	$(addsuffix -route,$(LEVELS)) $(addsuffix -gds,$(LEVELS)) $(addsuffix -handoff,$(LEVELS)) \
 	$(addsuffix -early,$(LEVELS)) $(addsuffix -views,$(PARTITIONS))
 
 all: placed
 placed: $(LEVELS)
-views: $(addsuffix -views,$(PARTITIONS))
+views: $(addsuffix -views,$(PARTITIONS)) $(addsuffix -gds,$(LEVELS)) $(addsuffix -handoff,$(LEVELS))
 early: $(addsuffix -early,$(LEVELS))
 
-# Checks of every landing: the bench at every level, the flow through placement with the equivalence of the camera's
-# placed netlist, each level's constraints and taps, and the project's own floorplan, scan and reset checks.
+# Checks of every landing: the flow through placement at every level with the equivalence of the camera's placed
+# netlist, the bench with its coverage and mutants at every level (the top's design lists the partitions' views, so
+# placement comes first), each level's constraints and taps, and the project's own floorplan, scan and reset checks.
 ci:
-	$(MAKE) -j3 $(addprefix ci-bench-,$(LEVELS))
 	$(MAKE) placed
 	$(MAKE) equivalence-camera
+	$(MAKE) -j3 $(addprefix ci-bench-,$(LEVELS))
 	$(MAKE) -k early
 	$(MAKE) -k floorplan-check scan-check xcheck
 
+# Every level from a clean checkout to GDS and its hand-off views, then the sign-off command at the partitions and the
+# top, one whole run at a time, and the project's own checks.
+signoff: views
+	signoff run signoff/camera.toml --record
+	signoff run signoff/merge.toml --record
+	signoff run signoff/hymettus.toml --record
+	$(MAKE) checks
+
 ci-bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/ci-$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-$*
 
 # CONTENT STAMPS
 # A stage reruns only when the content of one of its inputs changes: its stamp is rewritten only then.
@@ -61,6 +71,7 @@ INPUTS_$(1)/clock := $(BUILD)/$(1)/place.odb constraints/$(1)_func.sdc $(FLOW_LI
 INPUTS_$(1)/route := $(BUILD)/$(1)/clock.odb constraints/$(1)_func.sdc $(FLOW_LIBRARY) flow/$(1)/setup.tcl \
 	$$($(1)_floorplan_inputs)
 INPUTS_$(1)/gds := $(BUILD)/$(1)/final.odb flow/lib/gds.tcl $$($(1)_gds_inputs)
+INPUTS_$(1)/handoff := $(BUILD)/$(1)/final.odb flow/lib/handoff.tcl constraints/$(1)_func.sdc
 
 $(BUILD)/$(1)/synth.sum: $$(INPUTS_$(1)/synth)
 $(BUILD)/$(1)/floorplan.sum: $$(INPUTS_$(1)/floorplan)
@@ -68,6 +79,7 @@ $(BUILD)/$(1)/place.sum: $$(INPUTS_$(1)/place)
 $(BUILD)/$(1)/clock.sum: $$(INPUTS_$(1)/clock)
 $(BUILD)/$(1)/route.sum: $$(INPUTS_$(1)/route)
 $(BUILD)/$(1)/gds.sum: $$(INPUTS_$(1)/gds)
+$(BUILD)/$(1)/handoff.sum: $$(INPUTS_$(1)/handoff)
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
 	$$(call synthesize,$(1),$$($(1)_top),$$($(1)_sources),constraints/$(1)_func.sdc,$$($(1)_blackboxes),$$@)
@@ -88,6 +100,9 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def &: $(BUILD)/$(1)/route.sum
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sum
 	$$(call route,$(1),flow/lib/gds.tcl,$(BUILD)/$(1)/gds.log)
 
+$(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.sdc $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/handoff.sum
+	$$(call route,$(1),flow/lib/handoff.tcl,$(BUILD)/$(1)/handoff.log)
+
 $(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.def flow/lib/picture.tcl
 	PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_LEFS='$$($(1)_picture_lefs)' \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/picture.tcl > $$(@:.png=_picture.log) 2>&1
@@ -98,6 +113,7 @@ $(1)-place: $(BUILD)/$(1)/place.odb
 $(1)-clock: $(BUILD)/$(1)/clock.odb
 $(1)-route: $(BUILD)/$(1)/final.odb
 $(1)-gds: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
+$(1)-handoff: $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.sdc $(BUILD)/$(1)/final.spef
 $(1): $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.png
 
 # Constraints and taps of the placed level, by the sign-off command's early run.
@@ -129,6 +145,7 @@ hymettus_floorplan_inputs := flow/hymettus/south_pins.txt \
 	$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef \
 	$(foreach corner,$(CORNERS),$(BUILD)/$(partition)/$(partition)_$(corner).lib))
 hymettus_picture_lefs := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef)
+hymettus_gds_inputs := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final.gds)
 
 $(BUILD)/camera/outline.tcl: $(BUILD)/camera/floorplan.odb
 

@@ -99,19 +99,19 @@ set_output_delay {*}$cfg_outside -min 0 $axil_outputs
 set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
 # Scan data carries nothing in this mode, but the timer still traces it through SI, so it takes only a tenth of the
-# core period outside. The chain map gives each bit its clock: 0 to 35 core_clk, 36 cfg_clk, 37 ts_clk.
+# core period outside. The chain map gives each bit its clock: 0 to 39 core_clk, 40 cfg_clk, 41 ts_clk.
 set scan_delay [expr {0.1 * $core_period}]
-set core_scan_in [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[36] scan_in[37]}]]
-set core_scan_out [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[36] scan_out[37]}]]
+set core_scan_in [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[40] scan_in[41]}]]
+set core_scan_out [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[40] scan_out[41]}]]
 set_input_delay {*}$core_outside -max $scan_delay $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max $scan_delay $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$cfg_outside -max $scan_delay [get_ports {scan_in[36]}]
-set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[36]}]
-set_output_delay {*}$cfg_outside -max $scan_delay [get_ports {scan_out[36]}]
-set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[36]}]
-set_input_delay {*}$ts_outside -max $scan_delay [get_ports {scan_in[37]}]
-set_input_delay {*}$ts_outside -min 0 [get_ports {scan_in[37]}]
-set_output_delay {*}$ts_outside -max $scan_delay [get_ports {scan_out[37]}]
-set_output_delay {*}$ts_outside -min 0 [get_ports {scan_out[37]}]
+set_input_delay {*}$cfg_outside -max $scan_delay [get_ports {scan_in[40]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[40]}]
+set_output_delay {*}$cfg_outside -max $scan_delay [get_ports {scan_out[40]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[40]}]
+set_input_delay {*}$ts_outside -max $scan_delay [get_ports {scan_in[41]}]
+set_input_delay {*}$ts_outside -min 0 [get_ports {scan_in[41]}]
+set_output_delay {*}$ts_outside -max $scan_delay [get_ports {scan_out[41]}]
+set_output_delay {*}$ts_outside -min 0 [get_ports {scan_out[41]}]

@@ -43,26 +43,26 @@ set_max_delay -ignore_clock_latency $core_period -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # SCAN PORTS
-# Chain map: bits 0 to 35 core_clk, 36 cfg_clk, 37 ts_clk. The tester and the scan routing get half of the period.
+# Chain map: bits 0 to 39 core_clk, 40 cfg_clk, 41 ts_clk. The tester and the scan routing get half of the period.
 set outside_delay [expr {0.5 * $period}]
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 set ts_outside [at_mean_arrival ts_clk]
-set core_scan_in [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[36] scan_in[37]}]]
-set core_scan_out [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[36] scan_out[37]}]]
+set core_scan_in [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[40] scan_in[41]}]]
+set core_scan_out [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[40] scan_out[41]}]]
 set_input_delay {*}$core_outside -max $outside_delay $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max $outside_delay $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$cfg_outside -max $outside_delay [get_ports {scan_in[36]}]
-set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[36]}]
-set_output_delay {*}$cfg_outside -max $outside_delay [get_ports {scan_out[36]}]
-set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[36]}]
-set_input_delay {*}$ts_outside -max $outside_delay [get_ports {scan_in[37]}]
-set_input_delay {*}$ts_outside -min 0 [get_ports {scan_in[37]}]
-set_output_delay {*}$ts_outside -max $outside_delay [get_ports {scan_out[37]}]
-set_output_delay {*}$ts_outside -min 0 [get_ports {scan_out[37]}]
+set_input_delay {*}$cfg_outside -max $outside_delay [get_ports {scan_in[40]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[40]}]
+set_output_delay {*}$cfg_outside -max $outside_delay [get_ports {scan_out[40]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[40]}]
+set_input_delay {*}$ts_outside -max $outside_delay [get_ports {scan_in[41]}]
+set_input_delay {*}$ts_outside -min 0 [get_ports {scan_in[41]}]
+set_output_delay {*}$ts_outside -max $outside_delay [get_ports {scan_out[41]}]
+set_output_delay {*}$ts_outside -min 0 [get_ports {scan_out[41]}]
 
 # OTHER PORTS
 set clock_ports [get_ports {core_clk cfg_clk ts_clk}]

@@ -3,13 +3,17 @@ set sdc_file constraints/camera_func.sdc
 
 # FLOORPLAN
 set target_utilization 0.50
-set tree_and_repair_share 0.10
 set aspect_ratio 2.0            ;# height over width
 set core_margin 1.08
 set pin_layers {M3 M5}
 
 # PLACEMENT
 set place_density 0.62
+
+# TIMING REPAIR
+# Setup and hold are repaired at the slow and fast corners together; the margin covers the difference between the
+# estimated and the extracted wires.
+set hold_margin 5
 
 # SCAN
 set scan_domains {core_clk {0 1 2 3 4 5}}

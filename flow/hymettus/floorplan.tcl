@@ -32,6 +32,20 @@ for {set camera 0} {$camera < 4} {incr camera} {
 set merge_x [snap_up [expr {$end_margin + 4 * ($camera_width + $channel)}] 0.432]
 place_macro -macro_name u_merge -location [list $merge_x $row_y] -orientation R0 -exact
 
+# Strips above and below the partitions stay thin, so that the wires of their dense north edges (about 450 pins a
+# camera and 1,100 at the merge) can fan out into the bands; the first routes overflowed right there.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set unit [[ord::get_db] getDbuPerMicron]
+  set x1 [expr {double([$box xMin]) / $unit}]
+  set x2 [expr {double([$box xMax]) / $unit}]
+  set y1 [expr {double([$box yMin]) / $unit}]
+  set y2 [expr {double([$box yMax]) / $unit}]
+  soft_blockage $x1 $y2 $x2 [expr {$y2 + $pin_escape}]
+  soft_blockage $x1 [expr {$y1 - $pin_escape / 2}] $x2 $y1
+}
+
 # PINS
 # South edge from the pin-order file, west to east and LSB west: each link's pins under its camera's link pins, the
 # AXI4 and descriptor pins under the merge's own. North pins go where their logic is.

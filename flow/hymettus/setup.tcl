@@ -10,12 +10,16 @@ set channel 10.0
 set end_margin 10.0
 set core_margin 1.08
 set pin_layers {M5 M7}
+set pin_escape 8.0             ;# thin strip above each partition
 
 # PLACEMENT
 set place_density 0.55
 
+# TIMING REPAIR
+set hold_margin 5
+
 # SCAN
-# The top's own chains by the chain map: 32 to 35 core_clk, 36 cfg_clk, 37 ts_clk.
+# The top's own chains by the chain map: 36 to 39 core_clk, 40 cfg_clk, 41 ts_clk.
 set scan_domains {core_clk {36 37 38 39} cfg_clk {40} ts_clk {41}}
 
 # ROUTING

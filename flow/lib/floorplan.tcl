@@ -1,40 +1,82 @@
-# Standard-cell area, flops and memory inputs of the linked netlist.
-proc netlist_figures {} {
-  set block [ord::get_db_block]
-  set unit [[$block getDataBase] getDbuPerMicron]
-  set cell_area 0.0
-  set flops 0
-  set memory_inputs 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr memory_inputs }
-      }
-      continue
-    }
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
-    if {[string match DFF* [$master getName]]} { incr flops }
-  }
-  return [dict create cell_area $cell_area flops $flops memory_inputs $memory_inputs]
-}
-
 proc master_area {name} {
   set master [[ord::get_db] findMaster $name]
   set unit [[ord::get_db] getDbuPerMicron]
   expr {double([$master getWidth]) * [$master getHeight] / $unit / $unit}
 }
 
-# Cell area expected on the routed layout: the netlist plus scan flops, clock tree and repair buffers, hold buffers
-# in front of the memories (about five a memory input).
-proc layout_cell_area {tree_and_repair_share} {
-  set figures [netlist_figures]
-  set scan [expr {[dict get $figures flops] * ([master_area SDFHx1_ASAP7_75t_R] - [master_area DFFHQNx1_ASAP7_75t_R])}]
-  set hold [expr {5 * [dict get $figures memory_inputs] * [master_area BUFx2_ASAP7_75t_R]}]
-  set netlist [dict get $figures cell_area]
-  set total [expr {$netlist * (1 + $tree_and_repair_share) + $scan + $hold}]
-  puts [format "cell area: netlist %.0f, scan %.0f, tree and repair %.0f, hold %.0f, layout %.0f um2" \
-    $netlist $scan [expr {$netlist * $tree_and_repair_share}] $hold $total]
+# Standard-cell area of the block, taps included.
+proc cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set area [expr {$area + [master_area [[$inst getMaster] getName]]}]
+  }
+  return $area
+}
+
+# Cell area after global placement and design repair, measured in a trial on the provisional outline and then taken
+# back. The trial places pins freely, places the taps and repairs as the placement stage does.
+proc placed_and_repaired_area {density} {
+  global pin_layers
+  begin_trial
+  place_pins -hor_layers M4 -ver_layers $pin_layers
+  place_taps
+  global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+  estimate_parasitics -placement
+  repair_design -slew_margin 10 -cap_margin 10
+  set area [cell_area]
+  end_trial -undo
+  return $area
+}
+
+# Clock sinks and the nets that drive memory inputs from logic (tie cells and the clock left out).
+proc clock_and_memory_figures {} {
+  set sinks 0
+  set memory_nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[string match SDFH* [$master getName]] || [string match DFF* [$master getName]]} { incr sinks }
+    if {![$master isBlock]} continue
+    incr sinks
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [driven_by_tie $net]} continue
+      dict set memory_nets [$net getName] 1
+    }
+  }
+  list $sinks [dict size $memory_nets]
+}
+
+proc driven_by_tie {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+# Data inputs of the block, the clock left out.
+proc data_inputs {} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] eq "SIGNAL" && [$bterm getName] ne "core_clk"} { incr count }
+  }
+  return $count
+}
+
+# Cell area expected on the routed layout: the placed and repaired area, one tree buffer for every ten clock sinks
+# (the trial trees built about that many, BUFx6f on average), five hold buffers on each net into a memory, whose pins need about 50 ps of
+# hold, and four on each data input. The inputs' minimum delay is 0 at the mean register arrival, and the trial
+# trees clocked the input registers behind clock gates up to 40 ps later than that.
+proc layout_cell_area {placed_area} {
+  lassign [clock_and_memory_figures] sinks memory_nets
+  set inputs [data_inputs]
+  set buffer [master_area BUFx2_ASAP7_75t_R]
+  set tree [expr {$sinks / 10.0 * [master_area BUFx6f_ASAP7_75t_L]}]
+  set hold [expr {(5 * $memory_nets + 4 * $inputs) * $buffer}]
+  set total [expr {$placed_area + $tree + $hold}]
+  puts [format "cell area: placed and repaired %.0f, tree %.0f (%d sinks), hold %.0f (%d memory nets, %d inputs), layout %.0f um2" \
+    $placed_area $tree $sinks $hold $memory_nets $inputs $total]
   return $total
 }
 
@@ -151,4 +193,10 @@ proc partition_grid {} {
   define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram_256x64 -halo {1 1 1 1}
   add_pdn_connect -grid memories -layers {M4 M5}
   pdngen
+}
+
+# Width and height of a master in microns.
+proc master_size {master} {
+  set unit [[ord::get_db] getDbuPerMicron]
+  list [expr {double([$master getWidth]) / $unit}] [expr {double([$master getHeight]) / $unit}]
 }

@@ -9,9 +9,15 @@ stitch_scan_chains $scan_domains 1000
 set chain_bits [concat {*}[dict values $scan_domains]]
 
 # REPAIR
+# Every switching port gets a buffer of its own. The test pins are freed from their case analysis while the design is
+# repaired, so that scan_en, which reaches every scan flop, gets a buffer tree; its slew counts in shift mode.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 hold_slvt_share 0.28
+set test_pins [get_ports {scan_en test_mode}]
+unset_case_analysis $test_pins
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_pins
 detailed_placement
 improve_placement
 check_placement -verbose

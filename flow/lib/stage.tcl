@@ -19,13 +19,20 @@ proc open_netlist {} {
   kit_dont_use
 }
 
-# A saved stage of this level at one corner.
-proc open_stage {stage {corner SS}} {
+# A saved stage of this level at one corner, or at several (setup and hold are then repaired at all of them).
+proc open_stage {stage {corners SS}} {
   global build_dir sdc_file
-  read_kit $corner
-  read_partition_views $corner
+  if {[llength $corners] == 1} {
+    read_kit $corners
+    read_partition_views $corners
+  } else {
+    read_kit_corners $corners
+  }
   read_db $build_dir/$stage.odb
+  # Behind a tree the port budgets count from the mean register arrival, which the constraints read only when told.
+  if {$stage ni {floorplan place}} { set ::clock_tree_built 1 }
   read_sdc $sdc_file
+  if {$stage ni {floorplan place}} { set_propagated_clock [all_clocks] }
   read_kit_parasitics
   kit_dont_use
 }
@@ -37,6 +44,25 @@ proc read_partition_views {corner} {
   foreach partition $partitions {
     read_lef build/$partition/$partition.lef
     read_liberty build/$partition/${partition}_$corner.lib
+  }
+}
+
+# Cells and views of several corners, each Liberty under its own corner.
+proc read_kit_corners {corners} {
+  global kit_dir kit_lib_dir kit_vts partitions
+  define_corners {*}$corners
+  read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+  foreach flavor {R L SL} { read_lef $kit_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef }
+  read_lef $kit_dir/lef/fakeram_256x64.lef
+  if {[info exists partitions]} {
+    foreach partition $partitions { read_lef build/$partition/$partition.lef }
+  }
+  foreach corner $corners {
+    foreach file [kit_liberty $corner $kit_vts] { read_liberty -corner $corner $file }
+    read_liberty -corner $corner $kit_lib_dir/fakeram_256x64.lib
+    if {[info exists partitions]} {
+      foreach partition $partitions { read_liberty -corner $corner build/$partition/${partition}_$corner.lib }
+    }
   }
 }
 
@@ -67,7 +93,8 @@ proc report_stage {stage {estimate 1}} {
   dict for {key value} $summary { puts "$stage $key $value" }
 }
 
-# Figures of a stage: cells, flops, areas, utilization by the specification's rule (cells and taps over the core less macros).
+# Figures of a stage: cells, flops, areas, utilization by the specification's rule (cells and taps over the core less
+# macros, fill left out).
 proc stage_summary {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -79,6 +106,7 @@ proc stage_summary {} {
   set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
     set area [expr {double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]

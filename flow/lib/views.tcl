@@ -16,8 +16,14 @@ close $source
 close $copy
 set sdc_file $view_sdc
 
-open_stage $::env(VIEW_STAGE) $corner
-estimate_parasitics -placement
+# Routed stages are timed on extracted wires, earlier ones on estimates.
+set stage $::env(VIEW_STAGE)
+open_stage $stage $corner
+if {$stage eq "final"} {
+  extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef

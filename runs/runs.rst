@@ -1,0 +1,159 @@
+Runs
+====
+
+Every run of the layout flow that decided something. Figures are at the slow
+corner (SS, 0.63 V, 100 C): setup from the router's extraction for routed
+runs and from placement estimates otherwise, hold as the worse of SS and FF.
+Sign-off figures, where a run was judged, are in the last column. The flow
+scripts of the runs after the trials were not yet committed; the commit is
+the checkout they ran on. Utilization is the specification's: cells and taps
+over the core less the macros, fill left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 15 7 7 7 7 6 7 7 6 14 30
+
+   * - Level
+     - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Util.
+     - Date, commit
+     - Record, sign-off
+   * - camera
+     - trial
+     - placed
+     - +128.3
+     - 0
+     - 
+     - 0
+     - 
+     - 1,912.5
+     - 30.5%
+     - 12-25, before 2a86038
+     - ``trial_placement.rst``
+   * - merge
+     - trial
+     - placed
+     - +14.9
+     - 0
+     - 
+     - 0
+     - 
+     - 5,239.9
+     - 42.6%
+     - 12-25, before 2a86038
+     - ``trial_placement.rst``
+   * - hymettus
+     - trial
+     - placed
+     - +79.7
+     - 0
+     - 
+     - 0
+     - 
+     - 2,519.4
+     - 5.2%
+     - 12-25, before 2a86038
+     - ``trial_placement.rst``
+   * - camera
+     - 1, LVT tree, memory on leaf net
+     - GDS
+     - +120.7
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 2,101.7
+     - 48.9%
+     - 12-25, 2a86038
+     - ``camera_signoff.rst``; FAIL: clocks, electrical, gatesim, structure, record; setup +126.5, hold +8.0
+   * - merge
+     - 1, LVT tree, memory on leaf net
+     - routed
+     - +16.3
+     - 0
+     - -0.1 (estimate)
+     - 0
+     - 0
+     - 5,790.8
+     - 46.0%
+     - 12-25, 2a86038
+     - ``outlines_and_trees.rst``; not judged
+   * - camera
+     - 2, SLVT tree, memory buffers, port buffers
+     - GDS
+     - +98.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 2,103.2
+     - 48.9%
+     - 12-25, 9de4169
+     - ``camera_signoff.rst``; FAIL: gatesim, structure; setup +105.2, hold +7.2
+   * - merge
+     - 2, as camera 2
+     - GDS
+     - +18.4
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 5,711.8
+     - 45.3%
+     - 12-25, 9de4169
+     - ``merge_signoff.rst``; FAIL: gatesim, structure; setup +24.9, hold +6.4; rebuilt at 647e21c with the same layout: PASS
+   * - camera
+     - 3, new camera RTL in the work tree
+     - GDS
+     - +101.7
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 2,109.9
+     - 49.1%
+     - 12-25, 647e21c
+     - ``camera_signoff.rst``; PASS; setup +122.5, hold +3.7
+   * - hymettus
+     - 1, density 0.55
+     - global route
+     - 
+     - 
+     - 
+     - 50,344
+     - 
+     - 2,521.8
+     - 5.1%
+     - 12-25, 9de4169
+     - ``top_route.rst``; GRT-0232
+   * - hymettus
+     - 2, density 0.30
+     - routed
+     - -106.5
+     - -10,922.8
+     - 
+     - not kept
+     - 1,089
+     - 3,949.3
+     - 8.0%
+     - 12-25, 9de4169
+     - ``top_route.rst``; not judged
+   * - hymettus
+     - 3, pin escape strips, balanced cfg tree
+     - GDS
+     - +53.0
+     - 0
+     - +10.2 (estimate)
+     - 0
+     - 0
+     - 3,260.4
+     - 6.6%
+     - 12-25, 647e21c
+     - ``top_route.rst``; FAIL so far: structure, crossings (configuration)
