@@ -47,3 +47,9 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["link_tkeep", "reg_wdata", "test_mode"]
+reason = "tkeep is carried on the link but the line length comes from the header; camera registers are at most 14 bits wide, so reg_wdata[31:14] is never stored; test_mode has no use inside the camera, whose clock gates take scan_en"
