@@ -48,7 +48,7 @@ proc clock_root {iterm} {
 
 # First stage of a two-flop synchronizer, which must never end a chain.
 proc synchronizer_first_stage {inst} {
-  string match {*u_sync*stage1*} [$inst getName]
+  string match {*_sync.stage1*} [$inst getName]
 }
 
 # Scan flops of one clock domain in a serpentine over bands of rows, so that consecutive flops of a chain lie close.
