@@ -152,8 +152,9 @@ Bench runs are named by their ``+test`` argument, sign-off checks by their names
      - Skew between the ``core_clk`` and ``cfg_clk`` ports was not bounded, and it falls
        straight on the single-cycle paths between the two domains.
      - serious
-     - The constraints apply a source latency range of -20 ps to +20 ps on ``cfg_clk``. The
-       integration notes require the two ports to arrive within 20 ps at every corner.
+     - The constraints add 20 ps of uncertainty between ``core_clk`` and ``cfg_clk`` in both
+       directions. The integration notes require the two ports to arrive within 20 ps at every
+       corner.
      - the constraint, timed by ``slack`` and ``sdc`` on the top, and the integration
        requirement
    * - S5

@@ -29,8 +29,8 @@ Clocks
      - asynchronous to both, from the host's time reference
 
 ``cfg_clk`` must reach its port within 20 ps of ``core_clk`` at its port, early or late, at
-every corner. The block's constraints carry that requirement as a source latency range of
--20 ps to +20 ps on ``cfg_clk``, and the paths between the two clocks are timed as ordinary
+every corner. The block's constraints carry that requirement as 20 ps of clock uncertainty
+between ``core_clk`` and ``cfg_clk`` in both directions, and the paths between the two clocks are timed as ordinary
 single-cycle paths on that basis. The AXI4-Lite master must run on the same ``cfg_clk``, in
 the same phase.
 

@@ -102,8 +102,8 @@ The rising edges of ``cfg_clk`` coincide with rising edges of ``core_clk``. The 
 define ``cfg_clk`` at its port as a clock generated from ``core_clk`` divided by two, so paths
 between ``cfg_clk`` and ``core_clk`` are ordinary single-cycle paths of 943 ps without
 synchronizers. The two ports must arrive within 20 ps of each other at every corner. The
-constraints apply that requirement as a source latency range of -20 ps to +20 ps on
-``cfg_clk``. The AXI4-Lite ports are constrained against ``cfg_clk``.
+constraints carry that requirement as 20 ps of clock uncertainty between the two clocks in
+both directions. The AXI4-Lite ports are constrained against ``cfg_clk``.
 
 Partitions see only ``core_clk``. Host time and the encoder count reach them already in the
 core domain. The asynchronous crossings are all in the top, and each has one scheme:
@@ -1154,12 +1154,17 @@ from camera 0 to its midpoint flop, about half of the 350 um run to the merge. S
 take 10% of the period outside in functional mode, where only the scan inputs of flops that
 the enable holds off see them.
 
-Each partition's clock insertion delay is a budget number, 150 ps at the slow corner from its
-``core_clk`` pin to its flops, with its port registers within 20 ps of that mean. The top's
-tree brings ``core_clk`` to each partition pin in at most 100 ps and clocks its own boundary
-flops (south slices, midpoint flops, register-link flops and the time and encoder flops) at
-the same 250 ps arrival. Short boundary hops then do not become hold fixes. Both numbers
-are first figures, to be confirmed on the first clock tree. At the top's edge this leaves:
+Each partition's clock insertion delay is a budget number, from its ``core_clk`` pin to its
+flops at the slow corner, with its port registers within 5% of the period of that mean. The
+first figure was 150 ps; the first routed trees, with SLVT buffers on M5, measured 178 ps in the
+camera and 194.5 ps in the merge (106.5 ps and 118 ps at the fast corner), and these are now the
+budget. The top's tree clocks its own boundary flops (south slices, midpoint flops,
+register-link flops and the time and encoder flops) at the partitions' arrival as their views
+give it, 377.5 ps from the top's ``core_clk`` pin at the slow corner, so that short boundary hops
+do not become hold fixes.
+
+Port delays count from the mean clock arrival at the registers that the ports reach, so the
+insertion delay does not come out of the budgets. At the top's edge this leaves:
 
 .. list-table::
    :header-rows: 1
@@ -1170,21 +1175,22 @@ are first figures, to be confirmed on the first clock tree. At the top's edge th
      - Left in the top
    * - ``link*`` inputs
      - 380 ps
-     - 943 - 30 - 380 + 250 = 783 ps from pin to slice flop
+     - 943 - 30 - 380 = 533 ps from pin to slice flop
    * - ``m_axi_*``, ``desc_*`` outputs
      - 470 ps
-     - 943 - 30 - 470 - 250 = 193 ps for clock to output and wire
+     - 943 - 30 - 470 = 443 ps for clock to output and wire
    * - ``m_axi_*``, ``desc_*`` inputs
      - 470 ps
-     - 943 - 30 - 470 + 250 = 693 ps from pin to slice flop
+     - 943 - 30 - 470 = 443 ps from pin to slice flop
    * - ``s_axil_*`` both ways
      - 850 ps
-     - against ``cfg_clk``, 1,886 - 30 - 850 - 250 = 756 ps for outputs
+     - against ``cfg_clk``, 1,886 - 30 - 850 = 1,006 ps
 
 The outputs to the host are the tightest, so their slice flops stand in the south band
 directly above their pins. The cfg flops that talk to core flops are clocked at the same
-arrival as those core flops, within the 20 ps port skew that the source latency range
-carries.
+arrival as those core flops. The 20 ps port-to-port skew between ``core_clk`` and ``cfg_clk``
+is carried as clock uncertainty between the two clocks in both directions, since a source
+latency on a generated clock would replace the latency that the timer measures.
 
 
 Floorplan
