@@ -47,7 +47,18 @@ signoff: views
 	signoff run signoff/camera.toml --record
 	signoff run signoff/merge.toml --record
 	signoff run signoff/hymettus.toml --record
-	$(MAKE) checks
+	$(MAKE) -k checks flat-timing
+
+# FLAT TIMING
+# The top's final netlist with every partition's netlist and parasitics, each mode at the slow and fast corner.
+flat-timing: $(foreach corner,SS FF,$(foreach mode,func shift,flat-timing-$(mode)-$(corner)))
+
+flat-timing-%: $(BUILD)/hymettus/final.v $(BUILD)/camera/final.v $(BUILD)/merge/final.v
+	@mkdir -p $(BUILD)/flat
+	FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_BUILD=$(BUILD) \
+	FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} sta -no_splash -exit flow/lib/flat_timing.tcl > $(BUILD)/flat/$*.log 2>&1 \
+	|| (grep -A1 '^FLAT' $(BUILD)/flat/$*.log; exit 1)
+	@grep '^FLAT' $(BUILD)/flat/$*.log
 
 ci-bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-$*
