@@ -1196,6 +1196,37 @@ latency on a generated clock would replace the latency that the timer measures.
 Floorplan
 ---------
 
+The outlines and pin positions are frozen at commit ``404a87e``, confirmed on the routed
+databases of that commit. Both revisions use them unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Die area (um2)
+     - Utilization, routed
+   * - camera
+     - 71.71 x 144.72
+     - 69.55 x 142.56
+     - 10,378
+     - 49.1% (target 50%)
+   * - merge
+     - 120.10 x 144.72
+     - 117.94 x 142.56
+     - 17,380
+     - 45.3% (target 46%)
+   * - top
+     - 466.99 x 235.44
+     - 464.83 x 233.28
+     - 109,948
+     - 6.9%
+
+The south pin order is the file ``flow/hymettus/south_pins.txt``, written by
+``scripts/pin_order.py`` from the port table of *Hymettus-MFA interface*. The figures that
+follow in this section are the first ones, from which the flow derived the outlines above.
+
 Utilization is standard-cell area (taps in, fill and decap out) over core area less macro
 area, measured on the routed database with clock, repair and hold buffers included. The
 camera's 50% at base becomes 54% after the final revision's 8% more logic, so the camera
