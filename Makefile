@@ -8,7 +8,7 @@ CORNERS := SS TT FF
 
 PACKAGE := rtl/hymettus_pkg.sv
 COMMON := $(sort $(wildcard rtl/common/*.sv))
-FLOW_LIBRARY := $(filter-out flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+FLOW_LIBRARY := $(filter-out flow/lib/picture.tcl flow/lib/flat_timing.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 
 # DESIGNS
 camera_top := camera

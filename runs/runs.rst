@@ -157,3 +157,27 @@ over the core less the macros, fill left out.
      - 6.6%
      - 12-25, 647e21c
      - ``top_route.rst``; FAIL so far: structure, crossings (configuration)
+   * - hymettus
+     - 4, chains kept off every synchronizer
+     - GDS
+     - +73.7 (sign-off)
+     - 0
+     - +7.3 at FF (sign-off)
+     - 0
+     - 0 router markers; DRC not reported
+     - 3,414.1
+     - 6.9%
+     - 12-25, db555a3
+     - ``top_signoff.rst``; run 2 passed every check that reported before the commit
+   * - all levels
+     - flat timing
+     - GDS
+     - +19.5
+     - 0
+     - -1.1 at FF
+     - 
+     - 
+     - 
+     - 
+     - 12-25, db555a3
+     - ``flat_timing.rst``; listed in ``signoff/pending``
