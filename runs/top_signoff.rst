@@ -19,20 +19,27 @@ unclocked pins of its view and are listed as static.
 At the same time a clean CI run found a chain of the top ending on the encoder's index
 synchronizer (``own_checks.rst``). The stitching was mended and the top rebuilt (layout 4).
 
-Run 2 (``-j 8``, with ``--record``), on layout 4 and the bench of commit ``b3f75ca``, had
-reported these when the session's work was committed::
+Run 2 (``-j 8``, with ``--record``), on layout 4 and the bench of commit ``b3f75ca``, ended
+in SIGNOFF FAIL with 28 checks passed and one failed::
 
     PASS  structure    7 of 7 items passed, 47 s
     PASS  bench        17 of 17 items passed, 272 s
     PASS  gatesim      24 of 24 items passed, 313 s
     PASS  mutants      2 of 2 items passed, 568 s
     PASS  crossings    8 of 8 items passed, 641 s
-    PASS  lvs, slack, clocks, electrical, sdc, constrained, exceptions, macros, grid, power
     PASS  ir           2 of 2 items passed, 1743 s      (2.23% on VSS, limit 2.3%)
     PASS  routing      6 of 6 items passed, 2021 s
+    FAIL  drc          3 of 4 items passed, 2739 s
+            fail rule/V6.S.1-2-3: 37939 of 'Min. spacing between V6 : 45nm' at (209.20, 186.03) ...
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL hymettus (not signed off): 28 passed; failed: drc
 
-Its slack at SS is +73.7 ps for setup and +37.5 ps for hold, and +7.3 ps for hold at FF. The
-DRC check on the top's GDS had not finished; it and the checks that follow it (levels,
-goals, record) are not judged here, so the top is not signed off. The IR drop was fed at the
-top's 19 M9 pin shapes per rail, not at the planned bump points, and 2.23% against 2.3% leaves
-little room for that change; it is listed in ``signoff/pending``.
+Its slack at SS is +73.7 ps for setup and +37.5 ps for hold, and +7.3 ps for hold at FF.
+
+The V6 markers stand 66 nm apart in x (209.089, 209.155, 209.221), where the M6 to M7 cuts
+need 45 nm of spacing. The macro grid's M6 to M7 connection already has a cut pitch of
+0.078 um; the top grid's stacked connection from M2 to M7 had none, so its via arrays used
+the default pitch. That connection now has the same cut pitch (layout 5). The IR drop was fed
+at the top's 19 M9 pin shapes per rail, not at the planned bump points, and 2.23% against
+2.3% leaves little room for that change; it is listed in ``signoff/pending``.
