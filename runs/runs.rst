@@ -181,3 +181,15 @@ over the core less the macros, fill left out.
      - 
      - 12-25, db555a3
      - ``flat_timing.rst``; listed in ``signoff/pending``
+   * - hymettus
+     - 5, cut pitch on the M2 to M7 supply vias
+     - GDS
+     - +19.3 (sign-off)
+     - 0
+     - +1.3 (sign-off)
+     - 0
+     - not reported
+     - 3,419.7
+     - 6.9%
+     - 12-25, 68cb182
+     - ``top_layout5.rst``; slack passed alone, drc not finished

@@ -14,15 +14,20 @@ notes `doc/integration.rst` and the review table `doc/design_review.rst`. Run re
 
 ## Status
 
-Figures below come from the layouts that commit `db555a3` builds (later commits change no layout input),
-the bench of commit `b3f75ca`, and the sign-off runs recorded in `runs/` (camera run 3, merge run 2,
-top run 2). The RTL was frozen at commit `225546e`; later RTL changes need a reason from a
+Figures below come from the partition layouts that commit `db555a3` builds (no later commit changes
+them), the top's layout 4 of that commit unless marked, the bench of commit `b3f75ca`, and the sign-off
+runs recorded in `runs/` (camera run 3, merge run 2, top run 2). The top's layout 5 (commit `68cb182`)
+changes its supply vias, and the routing moves with them. The RTL was frozen at commit `225546e`; later RTL changes need a reason from a
 report, a review or a failing test. Outlines and pin positions are frozen at commit `404a87e` (camera
 71.71 x 144.72 um, merge 120.10 x 144.72 um, top 466.99 x 235.44 um).
 
 - **camera**: SIGNOFF PASS (whole run on its routed layout, which a clean checkout rebuilds byte for byte).
 - **merge**: SIGNOFF PASS (likewise).
-- **top (`hymettus`)**: whole run 2 on the layout of commit `db555a3` was still in its DRC check when this commit was made. Every check that had reported passed: lock, size, structure, equiv, rtl, design, bench, gatesim, coverage, mutants, placement, crossings, lvs, grid, power, parasitics, electrical, slack, corners, clocks, constrained, exceptions, sdc, macros, ir and routing. Its verdict is not known, so the top is not signed off.
+- **top (`hymettus`)**: whole run 2 on layout 4 (commit `db555a3`) gave SIGNOFF FAIL with 28 checks passed
+  and one failed: DRC, on V6 spacing in the top grid's stacked M2 to M7 supply vias. Layout 5 (commit
+  `68cb182`) gives those vias the cut pitch that the partitions' grid already had. On layout 5 the `slack` check alone passed (setup +19.3 ps at SS, hold +1.3 ps), and the
+  `drc` check alone had not finished when this commit was made.
+  The top is not signed off until a whole run passes on layout 5.
 - After the bench was strengthened (commit `b3f75ca`), the function checks (bench, gate simulation,
   coverage, mutants) were run again at both partitions and passed; their layout checks were not rerun.
 - The design is **not yet signed off as a whole**: the open items are listed in `signoff/pending`
@@ -41,8 +46,8 @@ command unless the source says otherwise.
 
 | Target | Limit | camera | merge | top | Source |
 |---|---|---|---|---|---|
-| core_clk setup slack at SS | >= 0 at 943 ps | +122.5 ps | +24.9 ps | +73.7 ps | sign-off `slack` |
-| hold slack, SS and FF | >= 0 | +17.6 / +3.7 ps | +21.6 / +6.4 ps | +37.5 / +7.3 ps | sign-off `slack` |
+| core_clk setup slack at SS | >= 0 at 943 ps | +122.5 ps | +24.9 ps | +73.7 ps (layout 4) | sign-off `slack` |
+| hold slack, SS and FF | >= 0 | +17.6 / +3.7 ps | +21.6 / +6.4 ps | +37.5 / +7.3 ps (layout 4) | sign-off `slack` |
 | scan shift mode (100 MHz) | >= 0 | +4.62 ns / +3.7 ps | +4.56 ns / +6.4 ps | passes | sign-off `slack` |
 | uncertainty, derates, port budgets | 30/8 ps, 5% (10% SRAM), 380/470/850 ps | met | met | met | sign-off `sdc` |
 | line latency, contention-free | <= 16 cycles | 13 | | | bench `latency` |
@@ -56,7 +61,7 @@ command unless the source says otherwise.
 | clock insertion / skew at SS | budget 178 / 194.5 ps | 178 / 24.6 ps | 194.5 / 17.4 ps | 380 ps at the boundary flops / 13.5 ps | sign-off `clocks` |
 | scan chains | <= 909 flops each | 6 of 575 | 12 of 757 | 42 chains, longest 757 | scan check |
 | routing layers | M1-M6 partitions, M1-M7 top | met | met | met | sign-off `routing` |
-| DRC, LVS | none beyond a stock block's | 0, pass | 0, pass | LVS pass; DRC not reported | sign-off `drc`, `lvs` |
+| DRC, LVS | none beyond a stock block's | 0, pass | 0, pass | LVS pass; DRC failed on layout 4 (V6), layout 5 not yet reported | sign-off `drc`, `lvs` |
 | coverage, lines and branches | >= 90% | 99.4% / 98.8% (whole bench) | | | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 | 96.7% / 80% | 96.7% / 90% | 30 of 30 / 20 of 20 | sign-off `mutants` |
 | flat timing across the levels (`make flat-timing`) | >= 0 | setup +19.5 ps at SS, hold **-1.1 ps** at FF | | | `runs/flat_timing.rst`, `signoff/pending` |
