@@ -24,7 +24,7 @@ hymettus_blackboxes := camera merge
 .PHONY: all ci placed views signoff early clean-stamps FORCE $(LEVELS) $(addsuffix -synth,$(LEVELS)) \
 	$(addsuffix -floorplan,$(LEVELS)) $(addsuffix -place,$(LEVELS)) $(addsuffix -clock,$(LEVELS)) \
 	$(addsuffix -route,$(LEVELS)) $(addsuffix -gds,$(LEVELS)) $(addsuffix -handoff,$(LEVELS)) \
-	$(addsuffix -early,$(LEVELS)) $(addsuffix -views,$(PARTITIONS))
+	$(addsuffix -early,$(LEVELS)) $(addsuffix -views,$(PARTITIONS)) hymettus-eco
 
 all: placed
 placed: $(LEVELS)
@@ -47,7 +47,7 @@ signoff: views
 	signoff run signoff/camera.toml --record
 	signoff run signoff/merge.toml --record
 	signoff run signoff/hymettus.toml --record
-	$(MAKE) -k checks flat-timing
+	$(MAKE) -k checks flat-timing CHECK_AT=routed
 
 # FLAT TIMING
 # The top's final netlist with every partition's netlist and parasitics, each mode at the slow and fast corner.
@@ -81,8 +81,8 @@ INPUTS_$(1)/clock := $(BUILD)/$(1)/place.odb constraints/$(1)_func.sdc $(FLOW_LI
 	flow/$(1)/clock.tcl $$($(1)_floorplan_inputs)
 INPUTS_$(1)/route := $(BUILD)/$(1)/clock.odb constraints/$(1)_func.sdc $(FLOW_LIBRARY) flow/$(1)/setup.tcl \
 	$$($(1)_floorplan_inputs)
-INPUTS_$(1)/gds := $(BUILD)/$(1)/final.odb flow/lib/gds.tcl $$($(1)_gds_inputs)
-INPUTS_$(1)/handoff := $(BUILD)/$(1)/final.odb flow/lib/handoff.tcl constraints/$(1)_func.sdc
+INPUTS_$(1)/gds := $(BUILD)/$(1)/$$($(1)_routed).odb flow/lib/gds.tcl $$($(1)_gds_inputs)
+INPUTS_$(1)/handoff := $(BUILD)/$(1)/$$($(1)_routed).odb flow/lib/handoff.tcl constraints/$(1)_func.sdc
 
 $(BUILD)/$(1)/synth.sum: $$(INPUTS_$(1)/synth)
 $(BUILD)/$(1)/floorplan.sum: $$(INPUTS_$(1)/floorplan)
@@ -109,10 +109,10 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def &: $(BUILD)/$(1)/route.sum
 	$$(call route,$(1),flow/lib/route.tcl,$(BUILD)/$(1)/route.log)
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sum
-	$$(call route,$(1),flow/lib/gds.tcl,$(BUILD)/$(1)/gds.log)
+	ROUTED_STAGE=$$($(1)_routed) $$(call route,$(1),flow/lib/gds.tcl,$(BUILD)/$(1)/gds.log)
 
 $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.sdc $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/handoff.sum
-	$$(call route,$(1),flow/lib/handoff.tcl,$(BUILD)/$(1)/handoff.log)
+	ROUTED_STAGE=$$($(1)_routed) $$(call route,$(1),flow/lib/handoff.tcl,$(BUILD)/$(1)/handoff.log)
 
 $(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.def flow/lib/picture.tcl
 	PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_LEFS='$$($(1)_picture_lefs)' \
@@ -123,7 +123,7 @@ $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-place: $(BUILD)/$(1)/place.odb
 $(1)-clock: $(BUILD)/$(1)/clock.odb
 $(1)-route: $(BUILD)/$(1)/final.odb
-$(1)-gds: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
+$(1)-gds: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$$($(1)_routed).png
 $(1)-handoff: $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.sdc $(BUILD)/$(1)/final.spef
 $(1): $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.png
 
@@ -159,6 +159,19 @@ hymettus_picture_lefs := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)
 hymettus_gds_inputs := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final.gds)
 
 $(BUILD)/camera/outline.tcl: $(BUILD)/camera/floorplan.odb
+
+# ROUTED STAGE
+# The routed database that GDS, hand-off views and sign-off read: the route stage's, or at the top that of a timing
+# ECO round on extracted wires after it.
+camera_routed := final
+merge_routed := final
+hymettus_routed := eco
+INPUTS_hymettus/eco := $(BUILD)/hymettus/final.odb constraints/hymettus_func.sdc $(FLOW_LIBRARY) \
+	flow/hymettus/setup.tcl flow/hymettus/eco.tcl $(hymettus_floorplan_inputs)
+$(BUILD)/hymettus/eco.sum: $(INPUTS_hymettus/eco)
+$(BUILD)/hymettus/eco.odb $(BUILD)/hymettus/eco.def &: $(BUILD)/hymettus/eco.sum
+	$(call route,hymettus,flow/hymettus/eco.tcl,$(BUILD)/hymettus/eco.log)
+hymettus-eco: $(BUILD)/hymettus/eco.odb
 
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))

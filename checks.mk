@@ -1,9 +1,11 @@
 # PROJECT CHECKS
 # Checks that the sign-off command does not make, on what the flow has built for each level. Each fails when its
-# input is missing. SCAN_STAGE picks the placed or a later DEF for the scan shift, and SCAN_DEF and FLOORPLAN_DEF
-# name another DEF of the level.
+# input is missing. CHECK_AT=routed reads each level's routed DEF (the one sign-off reads) in place of the placed
+# one, and SCAN_DEF and FLOORPLAN_DEF name another DEF of the level.
 CHECK_LEVELS := camera merge hymettus
-SCAN_STAGE ?= place
+CHECK_AT ?= placed
+check_def = $(BUILD)/$(1)/$(if $(filter routed,$(CHECK_AT)),$($(1)_routed),place).def
+check_stage = $(if $(filter routed,$(CHECK_AT)),final,place)
 
 .PHONY: checks xcheck scan-check floorplan-check \
 	$(foreach level,$(CHECK_LEVELS),xcheck-$(level)-rtl xcheck-$(level)-netlist scan-check-$(level) floorplan-check-$(level))
@@ -21,9 +23,9 @@ $(CHECK_LEVELS:%=xcheck-%-netlist): xcheck-%-netlist:
 # SCAN SHIFT
 scan-check: $(foreach level,$(CHECK_LEVELS),scan-check-$(level))
 $(CHECK_LEVELS:%=scan-check-%): scan-check-%:
-	python3 scripts/check_scan.py $* $(SCAN_DEF) --stage $(SCAN_STAGE)
+	python3 scripts/check_scan.py $* $(or $(SCAN_DEF),$(call check_def,$*)) --stage $(check_stage)
 
 # FLOORPLAN AND SCAN TARGETS
 floorplan-check: $(foreach level,$(CHECK_LEVELS),floorplan-check-$(level))
 $(CHECK_LEVELS:%=floorplan-check-%): floorplan-check-%:
-	python3 scripts/check_floorplan.py $* $(FLOORPLAN_DEF)
+	python3 scripts/check_floorplan.py $* $(or $(FLOORPLAN_DEF),$(call check_def,$*))

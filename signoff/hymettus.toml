@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/hymettus/synth.v"
-def = "build/hymettus/final.def"
+def = "build/hymettus/eco.def"
 gds = "build/hymettus/final.gds"
 
 [[macro]]

@@ -17,6 +17,11 @@ set place_density 0.55
 
 # TIMING REPAIR
 set hold_margin 5
+# The routed top is repaired once more on extracted wires. Its views time a camera's outputs about 20 ps earlier than
+# flat timing of the same netlists does (camera 2 to its midpoint: +19.3 ps at the top, -0.6 ps flat, layout 5), and
+# hold inside a partition reads a few ps worse flat than alone, so the top keeps these margins over its views.
+set eco_setup_margin 30
+set eco_hold_margin 12
 
 # SCAN
 # The top's own chains by the chain map: 36 to 39 core_clk, 40 cfg_clk, 41 ts_clk.

@@ -1,29 +1,74 @@
-# One timing round on a routed database: repair on the extracted parasitics, then only the touched nets are routed
-# again. Cells that were there keep their places.
-proc timing_eco_round {stage hold_margin} {
-  global build_dir kit_dir
-  open_stage $stage
+# One timing round on a routed database, at the slow and fast corner on extracted wires: setup and hold are repaired
+# to the margins given, cells that were there keep their places and masters unless the repair resized them, and only
+# the nets whose pins changed or moved are routed again.
+proc timing_eco_round {stage setup_margin hold_margin} {
+  global kit_dir
+  open_stage $stage {SS FF}
   set_propagated_clock [all_clocks]
   extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
-  set before {}
-  foreach inst [[ord::get_db_block] getInsts] { lappend before [$inst getName] }
-
-  remove_fillers
-  global_route -start_incremental
-  repair_timing -setup
-  repair_timing -hold -hold_margin $hold_margin
   set block [ord::get_db_block]
-  foreach name $before {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  remove_fillers
+  set before [block_state $block]
+
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+
+  # Only new and resized cells move in legalization.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before cells $name]} continue
+    if {[dict get $before cells $name] ne [cell_state $inst]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
   detailed_placement
-  foreach name $before {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+
+  # Wires of nets whose pins changed or moved are taken off; the router lays them again.
+  set after [block_state $block]
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $before nets $name] || [dict get $before nets $name] ne [dict get $after nets $name]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        set inst_name [[$iterm getInst] getName]
+        if {![dict exists $before cells $inst_name] || \
+            [dict get $before cells $inst_name] ne [dict get $after cells $inst_name]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
   }
+  puts "ECO: [expr {[llength [$block getInsts]] - [dict size [dict get $before cells]]}] cells added, $rerouted nets to route again"
   global_route -end_incremental
   detailed_route
-  filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R}
+  place_fillers
   global_connect
+}
+
+# Master and place of each cell, and the pins of each signal net, by name.
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc block_state {block} {
+  set cells {}
+  foreach inst [$block getInsts] { dict set cells [$inst getName] [cell_state $inst] }
+  set nets {}
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [dict create cells $cells nets $nets]
 }

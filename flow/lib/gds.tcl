@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] stage.tcl]
-open_stage final
+open_stage $::env(ROUTED_STAGE)
 
 # The cells stay instances of the kit's layouts, and pins go on the platform's pin datatype. The memory has no layout
 # in the kit and stays empty; a partition at the top is its own routed GDS.

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] stage.tcl]
-open_stage final
+open_stage $::env(ROUTED_STAGE)
 
 # Netlist, constraints and parasitics of the routed level, as handed to integration.
 write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/final.v

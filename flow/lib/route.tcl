@@ -30,10 +30,7 @@ detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 finish_route
 
 # FILL AND SUPPLIES
-# Rows of each threshold flavor take fillers of their own.
-set fillers {}
-foreach flavor {R L SL} { lappend fillers FILLERxp5_ASAP7_75t_$flavor FILLER_ASAP7_75t_$flavor }
-filler_placement $fillers
+place_fillers
 global_connect
 check_placement -verbose
 

@@ -66,6 +66,13 @@ proc read_kit_corners {corners} {
   }
 }
 
+# Rows of each threshold flavor take fillers of their own.
+proc place_fillers {} {
+  set fillers {}
+  foreach flavor {R L SL} { lappend fillers FILLERxp5_ASAP7_75t_$flavor FILLER_ASAP7_75t_$flavor }
+  filler_placement $fillers
+}
+
 proc save_stage {stage} {
   global build_dir
   write_db $build_dir/$stage.odb
