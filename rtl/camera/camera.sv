@@ -283,17 +283,13 @@ module camera
   );
 
   // READ ORDER CHECK
-  // Checks start one cycle after a reset of three cycles or more has ended. Until the pin's low
-  // comes through the reset tree, a random start can show short lows, which do not count.
-  logic [2:0] reset_history = '0;
-  logic       reset_seen = 1'b0;
-  logic       checks_on = 1'b0;
+  logic checks_on;
 
-  always_ff @(posedge core_clk) begin
-    reset_history <= {reset_history[1:0], !reset_n};
-    reset_seen <= reset_seen || (&reset_history);
-    checks_on <= reset_seen && reset_n;
-  end
+  assertion_enable u_assertion_enable (
+    .clock     (core_clk),
+    .reset_n   (reset_n),
+    .checks_on (checks_on)
+  );
 
   // A row is read only from a line whose tag was pushed at least CAMERA_ROW_LATENCY cycles
   // earlier. Readable rows lie between the read pointer and the committed end, wrap bit included.

@@ -185,17 +185,13 @@ module camera_packer (
   assign line_commit = commit_written || commit_direct;
 
   // CHECKS
-  // Checks start one cycle after a reset of three cycles or more has ended. Until the pin's low
-  // comes through the reset tree, a random start can show short lows, which do not count.
-  logic [2:0] reset_history = '0;
-  logic       reset_seen = 1'b0;
-  logic       checks_on = 1'b0;
+  logic checks_on;
 
-  always_ff @(posedge clk) begin
-    reset_history <= {reset_history[1:0], !reset_n};
-    reset_seen <= reset_seen || (&reset_history);
-    checks_on <= reset_seen && reset_n;
-  end
+  assertion_enable u_assertion_enable (
+    .clock     (clk),
+    .reset_n   (reset_n),
+    .checks_on (checks_on)
+  );
 
   // The link rate leaves room for one blocked write per row, so the buffer never overflows.
   always_ff @(posedge clk) begin

@@ -78,16 +78,15 @@ module merge_burst_generator (
   assign address_payload = {page, offset[7:0], 4'b0000, burst_beats, cache, protection};
 
   // CHECKS
-  // Checks start one cycle after a reset of three cycles or more has ended. Until the pin's low
-  // comes through the reset tree, a random start can show short lows, which do not count.
-  logic [2:0] reset_history = '0;
-  logic       reset_seen = 1'b0;
-  logic       checks_on = 1'b0;
+  logic checks_on;
+
+  assertion_enable u_assertion_enable (
+    .clock     (clk),
+    .reset_n   (rst_n),
+    .checks_on (checks_on)
+  );
 
   always_ff @(posedge clk) begin
-    reset_history <= {reset_history[1:0], !rst_n};
-    reset_seen <= reset_seen || (&reset_history);
-    checks_on <= reset_seen && rst_n;
     if (checks_on && rst_n) begin
       assert (!(line_valid && rows == '0)) else $error("line of zero rows");
     end

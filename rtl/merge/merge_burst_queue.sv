@@ -136,16 +136,15 @@ module merge_burst_queue #(
   end
 
   // CHECKS
-  // Checks start one cycle after a reset of three cycles or more has ended. Until the pin's low
-  // comes through the reset tree, a random start can show short lows, which do not count.
-  logic [2:0] reset_history = '0;
-  logic       reset_seen = 1'b0;
-  logic       checks_on = 1'b0;
+  logic checks_on;
+
+  assertion_enable u_assertion_enable (
+    .clock     (clk),
+    .reset_n   (rst_n),
+    .checks_on (checks_on)
+  );
 
   always_ff @(posedge clk) begin
-    reset_history <= {reset_history[1:0], !rst_n};
-    reset_seen <= reset_seen || (&reset_history);
-    checks_on <= reset_seen && rst_n;
     if (checks_on && rst_n) begin
       assert (!(bvalid_q && (response_pointer == data_pointer)))
         else $error("write response for a burst whose data is not sent");
