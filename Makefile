@@ -24,7 +24,7 @@ hymettus_blackboxes := camera merge
 .PHONY: all ci placed views signoff early clean-stamps FORCE $(LEVELS) $(addsuffix -synth,$(LEVELS)) \
 	$(addsuffix -floorplan,$(LEVELS)) $(addsuffix -place,$(LEVELS)) $(addsuffix -clock,$(LEVELS)) \
 	$(addsuffix -route,$(LEVELS)) $(addsuffix -gds,$(LEVELS)) $(addsuffix -handoff,$(LEVELS)) \
-	$(addsuffix -early,$(LEVELS)) $(addsuffix -views,$(PARTITIONS)) hymettus-eco
+	$(addsuffix -early,$(LEVELS)) $(addsuffix -views,$(PARTITIONS)) hymettus-eco bump-sources
 
 all: placed
 placed: $(LEVELS)
@@ -179,6 +179,11 @@ $(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
 # PIN ORDER
 flow/hymettus/south_pins.txt: scripts/pin_order.py
 	python3 scripts/pin_order.py > $@
+
+# POWER SOURCES
+# Feed points of the top under its bump pads, written into the sign-off configuration from the routed top's straps.
+bump-sources: $(BUILD)/hymettus/eco.def
+	python3 scripts/bump_sources.py $< --write signoff/hymettus.toml
 
 clean-stamps:
 	rm -f $(foreach level,$(LEVELS),$(BUILD)/$(level)/*.sum)

@@ -88,7 +88,9 @@ place_taps
 
 # POWER
 # M1 and M2 rails for the top's own cells and M7 to M9 straps. The partitions are joined from M7 down to their M6
-# supply pins. Cut pitches on V6 and V8 keep pdngen's via arrays within the deck's spacing.
+# supply pins. Cut pitches on V6 and V8 keep pdngen's via arrays within the deck's spacing. M8 and M9 carry only
+# supplies, so their straps are at the layers' largest width on a 12.5 um pitch: the top is fed at bumps, not along
+# whole straps, and at a 25 um pitch of 1.6 um straps the drop was 3.5% on VDD and 5.3% on VSS.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -97,8 +99,8 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 2.0 -pitch 12.5 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
