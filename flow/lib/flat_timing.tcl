@@ -2,17 +2,13 @@
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set build $::env(FLAT_BUILD)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+source [file join [file dirname [info script]] kit.tcl]
 
 # LIBRARIES
-foreach vt {RVT LVT SLVT} {
-  foreach group {SEQ INVBUF SIMPLE AO OA} {
-    foreach file [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*] {
-      read_liberty $file
-    }
-  }
-}
-read_liberty $lib_dir/fakeram_256x64.lib
+# The same dated Liberty files as the flow reads. The kit holds a second, newer SIMPLE view of RVT at FF alone, which
+# would replace the first under the same library name.
+foreach file [kit_liberty $corner $kit_vts] { read_liberty $file }
+read_liberty $kit_lib_dir/fakeram_256x64.lib
 
 # NETLISTS AND PARASITICS
 read_verilog $build/camera/final.v
