@@ -1,5 +1,5 @@
-# One timing round on a routed database, at the slow and fast corner on extracted wires: setup and hold are repaired
-# to the margins given, cells that were there keep their places and masters unless the repair resized them, and only
+# One timing round on a routed database, at the slow and fast corner on extracted wires: slew and capacitance are
+# repaired as in the route stage, setup and hold to the margins given, cells that were there keep their places and masters unless the repair resized them, and only
 # the nets whose pins changed or moved are routed again.
 proc timing_eco_round {stage setup_margin hold_margin} {
   global kit_dir
@@ -11,6 +11,7 @@ proc timing_eco_round {stage setup_margin hold_margin} {
   set before [block_state $block]
 
   global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
 
@@ -49,7 +50,7 @@ proc timing_eco_round {stage setup_margin hold_margin} {
       incr rerouted
     }
   }
-  puts "ECO: [expr {[llength [$block getInsts]] - [dict size [dict get $before cells]]}] cells added, $rerouted nets to route again"
+  puts "ECO: [expr {[llength [$block getInsts]] - [dict size [dict get $before cells]]}] cells added, wires of $rerouted nets taken off"
   global_route -end_incremental
   detailed_route
   place_fillers
