@@ -17,6 +17,9 @@ set place_density 0.55
 
 # TIMING REPAIR
 set hold_margin 5
+# Global-route wires read slews low: the top's scan-enable tree came out 3.5% over the limit after detailed routing
+# with a margin of 10%.
+set slew_margin 25
 # The routed top is repaired once more on extracted wires. Its views time a camera's outputs about 20 ps earlier than
 # flat timing of the same netlists does (camera 2 to its midpoint: +19.3 ps at the top, -0.6 ps flat, layout 5), and
 # hold inside a partition reads a few ps worse flat than alone, so the top keeps these margins over its views.

@@ -1,8 +1,8 @@
-# One timing round on a routed database, at the slow and fast corner on extracted wires: slew and capacitance are
-# repaired as in the route stage, setup and hold to the margins given, cells that were there keep their places and masters unless the repair resized them, and only
+# One timing round on a routed database, at the slow and fast corner on extracted wires: setup and hold are repaired
+# to the margins given, cells that were there keep their places and masters unless the repair resized them, and only
 # the nets whose pins changed or moved are routed again.
 proc timing_eco_round {stage setup_margin hold_margin} {
-  global kit_dir
+  global kit_dir build_dir
   open_stage $stage {SS FF}
   set_propagated_clock [all_clocks]
   extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
@@ -11,7 +11,6 @@ proc timing_eco_round {stage setup_margin hold_margin} {
   set before [block_state $block]
 
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
 
@@ -52,7 +51,8 @@ proc timing_eco_round {stage setup_margin hold_margin} {
   }
   puts "ECO: [expr {[llength [$block getInsts]] - [dict size [dict get $before cells]]}] cells added, wires of $rerouted nets taken off"
   global_route -end_incremental
-  detailed_route
+  detailed_route -output_drc $build_dir/eco_route_drc.rpt
+  reroute_violations $block $build_dir/eco_route_drc.rpt
   place_fillers
   global_connect
 }
@@ -72,4 +72,23 @@ proc block_state {block} {
     dict set nets [$net getName] [lsort $pins]
   }
   return [dict create cells $cells nets $nets]
+}
+
+# Nets that the router left with markers lose their wires and are routed again, twice at most.
+proc reroute_violations {block report} {
+  for {set round 1} {$round <= 2} {incr round} {
+    set handle [open $report]
+    set nets [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+    close $handle
+    set destroyed 0
+    foreach source $nets {
+      set net [$block findNet [string range $source 4 end]]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    if {$destroyed == 0} return
+    puts "ECO: round $round, wires of $destroyed nets with markers taken off"
+    detailed_route -output_drc $report
+  }
 }

@@ -13,7 +13,7 @@ estimate_parasitics -global_routing
 report_stage global_route 0
 
 # REPAIR ON GLOBAL WIRES
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -13,6 +13,7 @@ set place_density 0.62
 # Setup and hold are repaired at the slow and fast corners together; the margin covers the difference between the
 # estimated and the extracted wires.
 set hold_margin 5
+set slew_margin 10
 
 # SCAN
 set scan_domains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11}}
