@@ -148,9 +148,10 @@ asynchronous. ``irq`` is a level from a flop.
 Power
 -----
 
-The block's top level is fed from the bumps on M9 at a 50 um pitch. Static IR drop is held to
-3% of the supply per rail in all, 2.3% in the top level and 0.7% in each partition, with
-2 mW taken for each active macro. The chip's share of the drop is outside this budget.
+The block's top level is fed from the bumps on M9: supply and ground bumps each on a 50 um
+array, the ground array offset by half a pitch in both directions, with 16 um pads over the
+M9 straps. Static IR drop is held to 3% of the supply per rail in all, 2.3% in the top level
+and 0.7% in each partition, with 2 mW taken for each active macro. The chip's share of the drop is outside this budget.
 
 
 Host software

@@ -1320,7 +1320,11 @@ Layers and power
      - M7 to M9 straps, joins each partition from M7, fed on M9
 
 The top is fed at the bump positions, on a 50 um pitch, along the M9 straps under each bump
-pad. These points are given to sign-off as power sources, several per pad rather than one
+pad. The supply bumps and the ground bumps each lie on a 50 um array, the ground array offset
+by half a pitch in both directions, on 16 um pads (50 supply and 36 ground bumps on the top's
+die). M8 and M9 carry only the supplies, in 2.0 um straps on a 12.5 um pitch, so that every
+pad covers one supply and one ground strap. The feed points lie every 4 um along the strap of
+the pad's own net and are given to sign-off as power sources, several per pad rather than one
 per bump.
 
 Static IR drop is limited to 3% per rail in all. The drops of the levels add, so the limit is
@@ -1379,15 +1383,19 @@ register accesses against the reference model. It runs twelve times, all togethe
      - random ready patterns on AW, W and the descriptor stream, delayed B responses, the
        exact STATUS counts with descriptors and B responses held back
    * - ``+test=ring_wrap``
-     - ring wrap, the 4 KB split, RING_DONE and flow control by RING_READ
+     - ring wrap, the 4 KB split, RING_DONE and flow control by RING_READ, and a ring filled
+       to its last row with two lines waiting, of which one row freed lets only the first go
    * - ``+test=mixed_lengths``
      - long lines on camera 0 and short lines on cameras 1 to 3, every line delivered in age
-       order
+       order, then short lines on camera 0 right behind a 4,096-pixel line, so that row
+       writes meet row reads on one bank pair
    * - ``+test=time_wrap``
      - host time loaded near the 2^32 wrap, an aged head, a stale epoch, four stale heads
        taken lowest camera first
    * - ``+test=header_errors``
-     - all error cases of the line format, with counters and interrupts
+     - all error cases of the line format, with counters and interrupts, lines cut at their
+       second payload beat each followed by a good line (no rows or tags may stay reserved),
+       and idle cycles between payload beats with and without a window
    * - ``+test=axi_errors``
      - error responses, the sticky bit, ERROR_INFO and ``irq``
    * - ``+test=registers``

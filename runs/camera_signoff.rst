@@ -101,3 +101,17 @@ simulation passed once the RTL's assertions waited for reset.
 The fast-corner hold margin is thin (3.7 ps against the 5 ps that repair
 kept on the router's own extraction). Flat timing across the hierarchy was
 not run; the closing notes found hold inside a block 4 to 6 ps worse there.
+
+Run again on the new bench
+--------------------------
+
+After the bench gained the checks that catch mutants 7, 104, 105 and 108 and the assertion
+gate became one module (commits ``cab7b7f`` and ``331f982``, netlist unchanged), the whole run
+was repeated on commit ``2c62e46`` with the same layout. It took 8.5 minutes with ``-j 8``::
+
+    PASS  mutants      2 of 2 items passed, 504 s
+            note: survivor 93 (control): rtl/camera/camera_registers.sv:131: u_registers.g_counter[5].count_high[12] stuck at 0
+    SIGNOFF PASS camera: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Mutants: 30 of 30 and 19 of 20 caught. Mutant 93 needs 2^28 short lines, which is listed in
+``signoff/pending``.

@@ -70,3 +70,21 @@ assertions learned to wait for reset and the configuration gained its
 The setup margin at SS is small (+24.9 ps, in ``u_pick``, the one-cycle pick
 with its head advance) and the fast-corner hold margin is +6.4 ps. Flat
 timing across the hierarchy was not run.
+
+Run again on the new bench
+--------------------------
+
+After the bench gained the check that catches mutant 1 and the assertion gate became one
+module (netlist unchanged), the whole run was repeated on commit ``2c62e46`` with the same
+layout. It took 23 minutes with ``-j 8``::
+
+    PASS  mutants      2 of 2 items passed, 1167 s
+            note: survivor 15 (all): rtl/merge/merge_pick.sv:90: bit 9 of 'head_time[j][31:0] - head_time[i][31:0]' stuck at 1
+            note: survivor 92 (control): rtl/merge/merge_head_buffer.sv:60: '~rst_n' stuck at 0 in 'load | ~rst_n'
+            note: survivor 103 (control): rtl/merge/merge_head_buffer.sv:60: '~rst_n' stuck at 0 in 'load | ~rst_n'
+    SIGNOFF PASS merge: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Mutant 15 only changes a bit below the sign bit of a compare that reads the sign alone; the
+proof that would set it aside as equivalent ran out of its conflict limit in this run. Mutants
+92 and 103 leave head entries uncleared by reset, and no entry is read before it is written.
+All three are listed in ``signoff/pending``.

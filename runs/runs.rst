@@ -193,3 +193,75 @@ over the core less the macros, fill left out.
      - 6.9%
      - 12-25, 68cb182
      - ``top_layout5.rst``; slack passed alone, drc not finished
+   * - hymettus
+     - 6, timing ECO round on extracted wires
+     - GDS
+     - +59.7 (sign-off)
+     - 0
+     - +16.9 (sign-off)
+     - 0
+     - 0 router markers
+     - 3,457.0
+     - 7.0%
+     - 12-26, b76951e
+     - ``top_eco_and_bumps.rst``; slack passed alone, ir failed when fed at bumps
+   * - hymettus
+     - 7, 2.0 um M8 and M9 straps on a 12.5 um pitch
+     - GDS
+     - +44.4 (sign-off)
+     - 0
+     - +17.1 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,425.7
+     - 6.9%
+     - 12-26, 2c62e46
+     - ``top_eco_and_bumps.rst``; whole run: 28 passed, electrical failed (slew)
+   * - hymettus
+     - 8, slew repair in the ECO round
+     - GDS
+     - +42.3 (sign-off)
+     - 0
+     - +17.1 (sign-off)
+     - 0
+     - 15 router markers
+     - 3,432.5
+     - 6.9%
+     - 12-26, 3722d30
+     - ``top_eco_and_bumps.rst``; dropped
+   * - all levels
+     - flat timing, layout 9
+     - routed
+     - +19.5
+     - 0
+     - +6.4 at FF
+     - 
+     - 
+     - 
+     - 
+     - 12-26, 80c5100
+     - ``flat_timing.rst``; passes
+   * - hymettus
+     - 9, slew margin 25% at global route, ECO for timing only
+     - GDS
+     - +54.4 (sign-off)
+     - 0
+     - +16.9 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,154.4
+     - 6.4%
+     - 12-26, 80c5100
+     - ``top_eco_and_bumps.rst``; whole run SIGNOFF PASS
+   * - camera, merge
+     - whole runs again on the new bench and RTL
+     - GDS
+     - +122.5 / +24.9 (sign-off)
+     - 0
+     - +3.7 / +6.4 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 2,056.3 / 5,657.2
+     - 49.1% / 45.3%
+     - 12-26, 2c62e46
+     - ``camera_signoff.rst``, ``merge_signoff.rst``; SIGNOFF PASS each

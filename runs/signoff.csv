@@ -19,19 +19,19 @@ hymettus,bench_cycles,15116
 hymettus,bench_line_latency_cycles,13
 hymettus,bench_link_stall_cycles,0
 hymettus,bench_write_beats_per_kcycle,1000
-hymettus,cell_area_um2,3120.09
+hymettus,cell_area_um2,2860.38
 hymettus,core_area_um2,108436
 hymettus,die_area_um2,109949
 hymettus,excepted_endpoints,808
 hymettus,exceptions,16
-hymettus,hold_slack_ns,0.007332
+hymettus,hold_slack_ns,0.016911
 hymettus,max_delays_ns,0.943
 hymettus,period_ns,0.943
-hymettus,power_mw,211.842
-hymettus,setup_slack_ns,0.073697
+hymettus,power_mw,211.624
+hymettus,setup_slack_ns,0.054389
 hymettus,synth_cells,8150
 hymettus,timed_endpoints,16650
-hymettus,wire_length_um,545288
+hymettus,wire_length_um,544284
 merge,bench_cycles,15116
 merge,bench_line_latency_cycles,13
 merge,bench_link_stall_cycles,0
