@@ -72,16 +72,18 @@ def sources(straps, die):
         if abs(vdd[0] - vss[0]) + (vdd[3] + vss[3]) / 2 > PAD:
             raise ValueError(f"the straps at x {vdd[0]:.3f} and {vss[0]:.3f} do not both fit under one pad")
         pairs.append({"VDD": vdd, "VSS": vss})
-    pitch = pairs[1]["VDD"][0] - pairs[0]["VDD"][0]
-    step = round(BUMP_PITCH / pitch)
-    if step % 2 or abs(step * pitch - BUMP_PITCH) > 0.01:
-        raise ValueError(f"the strap pitch of {pitch:.3f} um does not divide half the bump pitch")
-    columns = {"VDD": pairs[0::step], "VSS": pairs[step // 2::step]}
+    if len(pairs) < 2:
+        raise ValueError(f"{len(pairs)} pair of {LAYER} straps, too few for a bump array")
+    strap_pitch = pairs[1]["VDD"][0] - pairs[0]["VDD"][0]
+    stride = round(BUMP_PITCH / strap_pitch)
+    if stride % 2 or abs(stride * strap_pitch - BUMP_PITCH) > 0.01:
+        raise ValueError(f"the strap pitch of {strap_pitch:.3f} um does not divide half the bump pitch")
+    columns = {"VDD": pairs[0::stride], "VSS": pairs[stride // 2::stride]}
     for net in NETS:
         for left, right in zip(columns[net], columns[net][1:]):
-            pitch = right[net][0] - left[net][0]
-            if abs(pitch - BUMP_PITCH) > 0.01:
-                raise ValueError(f"{net} bump columns are {pitch:.3f} um apart, not the bump pitch")
+            spacing = right[net][0] - left[net][0]
+            if abs(spacing - BUMP_PITCH) > 0.01:
+                raise ValueError(f"{net} bump columns are {spacing:.3f} um apart, not the bump pitch")
     half = BUMP_PITCH / 2
     rows = int((die[1] - PAD) // half) + 1
     first_row = (die[1] - (rows - 1) * half) / 2
@@ -93,8 +95,8 @@ def sources(straps, die):
         for pair in columns[net]:
             strap = pair[net]
             bumps[net] += 1
-            for step in range(int(PAD / POINT_STEP) + 1):
-                y = centre - PAD / 2 + step * POINT_STEP
+            for point in range(int(PAD / POINT_STEP) + 1):
+                y = centre - PAD / 2 + point * POINT_STEP
                 if not strap[1] <= y <= strap[2]:
                     raise ValueError(f"the {net} strap at x {strap[0]:.3f} does not reach y {y:.3f}")
                 points[net].append([LAYER, round(strap[0], 3), round(y, 3)])
