@@ -67,8 +67,9 @@ command unless the source says otherwise.
 | pin positions, base against final | identical | final revision not built | | | |
 
 Power on the workload at the typical corner: camera 42.3 mW and merge 35.8 mW, of which the memories'
-Liberty power is 39.9 mW and 30.1 mW (sign-off `power`); the IR drop adds the limits' 2 mW per macro. The memory timing rests on the kit's typical
-view only, so every memory path figure is an estimate.
+Liberty power is 39.9 mW and 30.1 mW (sign-off `power`); the IR drop adds the limits' 2 mW per macro. The
+whole block draws 211.6 mW, 205.1 mW of it in the partitions (top run on commit `80c5100`). The memory
+timing rests on the kit's typical view only, so every memory path figure is an estimate.
 
 ## Building and testing
 
