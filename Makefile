@@ -24,7 +24,7 @@ hymettus_blackboxes := camera merge
 .PHONY: all ci placed views signoff early clean-stamps FORCE $(LEVELS) $(addsuffix -synth,$(LEVELS)) \
 	$(addsuffix -floorplan,$(LEVELS)) $(addsuffix -place,$(LEVELS)) $(addsuffix -clock,$(LEVELS)) \
 	$(addsuffix -route,$(LEVELS)) $(addsuffix -gds,$(LEVELS)) $(addsuffix -handoff,$(LEVELS)) \
-	$(addsuffix -early,$(LEVELS)) $(addsuffix -views,$(PARTITIONS)) hymettus-eco bump-sources
+	$(addsuffix -early,$(LEVELS)) $(addsuffix -views,$(PARTITIONS)) hymettus-eco bump-sources pin-files
 
 all: placed
 placed: $(LEVELS)
@@ -150,15 +150,14 @@ $(1)-views: $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) $(BUIL
 $(1): $(1)-views
 endef
 
-# The merge is as tall as the camera; the top stands on the partitions' views and the south pin order.
-merge_floorplan_inputs := $(BUILD)/camera/outline.tcl
-hymettus_floorplan_inputs := flow/hymettus/south_pins.txt \
+# Every level reads its frozen pins; the top stands on the partitions' views too.
+camera_floorplan_inputs := flow/camera/pins.txt
+merge_floorplan_inputs := flow/merge/pins.txt
+hymettus_floorplan_inputs := flow/hymettus/pins.txt \
 	$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef \
 	$(foreach corner,$(CORNERS),$(BUILD)/$(partition)/$(partition)_$(corner).lib))
 hymettus_picture_lefs := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef)
 hymettus_gds_inputs := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final.gds)
-
-$(BUILD)/camera/outline.tcl: $(BUILD)/camera/floorplan.odb
 
 # ROUTED STAGE
 # The routed database that GDS, hand-off views and sign-off read: the route stage's, or at the top that of a timing
@@ -176,9 +175,14 @@ hymettus-eco: $(BUILD)/hymettus/eco.odb
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
 
-# PIN ORDER
+# PIN ORDER AND FROZEN PINS
+# The pin files were written once from the routed base; this target writes them again from the layouts in the build.
 flow/hymettus/south_pins.txt: scripts/pin_order.py
 	python3 scripts/pin_order.py > $@
+
+pin-files:
+	$(foreach level,$(LEVELS),python3 scripts/pin_file.py $(level) $(BUILD)/$(level)/$($(level)_routed).def \
+	  > flow/$(level)/pins.txt &&) true
 
 # POWER SOURCES
 # Feed points of the top under its bump pads, written into the sign-off configuration from the routed top's straps.

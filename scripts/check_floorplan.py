@@ -8,6 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_reader  # noqa: E402
+import pin_file  # noqa: E402
 
 # TARGETS OF THE SPECIFICATION
 UTILIZATION = {"camera": 0.50, "merge": 0.46}
@@ -244,6 +245,30 @@ def check_pass_through(report, layout, connectivity, partition_chains):
                 f"{len(wrong)} pins off the chain map" + (f" ({', '.join(wrong[:4])})" if wrong else ""))
 
 
+# Die, core and every pin against the frozen outline of the flow settings and the level's pin file
+def check_frozen(report, level, layout, pins_path):
+    with open(f"flow/{level}/setup.tcl") as handle:
+        settings = dict(re.findall(r"^\s*set\s+(die_area|core_area)\s+\{([^}]*)\}", handle.read(), re.M))
+    for name, actual in (("die_area", layout.die), ("core_area", layout.core())):
+        if name not in settings:
+            raise ValueError(f"flow/{level}/setup.tcl sets no {name}")
+        frozen = tuple(round(float(value) * layout.unit) for value in settings[name].split())
+        report.line(frozen == tuple(actual), "frozen outline",
+                    f"{name} {' '.join(f'{layout.microns(v):.3f}' for v in actual)} um, frozen "
+                    f"{' '.join(f'{layout.microns(v):.3f}' for v in frozen)} um")
+    frozen, _ = pin_file.read_pin_file(pins_path)
+    built = pin_file.layout_pins(layout)
+    differ = sorted(name for name in set(frozen) | set(built) if frozen.get(name) != built.get(name))
+    shown = []
+    for name in differ[:3]:
+        was, now = frozen.get(name), built.get(name)
+        shown.append(f"{layout_reader.unescape(name)}: {'none' if was is None else ' '.join(map(str, was[3][0]))} "
+                     f"frozen, {'none' if now is None else ' '.join(map(str, now[3][0]))} built")
+    report.line(bool(frozen) and not differ, "frozen pins",
+                f"{len(built)} ports built against {len(frozen)} in {pins_path}, {len(differ)} differ"
+                + (f" ({'; '.join(shown)})" if shown else ""))
+
+
 def check_routing_layers(report, level, layout):
     with open(f"flow/{level}/setup.tcl") as handle:
         settings = dict(re.findall(r"^\s*set\s+(\w+_layers)\s+(\S+)", handle.read(), re.M))
@@ -264,6 +289,7 @@ def main():
     parser.add_argument("def_file", nargs="?")
     parser.add_argument("--camera-def", default="build/camera/place.def")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--pins", help="frozen pin file (default flow/LEVEL/pins.txt)")
     arguments = parser.parse_args()
     level = arguments.level
     def_file = arguments.def_file or f"build/{level}/place.def"
@@ -285,6 +311,7 @@ def main():
         check_orientation(report, level, layout, masters)
         check_chains(report, level, layout, masters)
         check_routing_layers(report, level, layout)
+        check_frozen(report, level, layout, arguments.pins or f"flow/{level}/pins.txt")
     except (OSError, ValueError, KeyError, AttributeError, IndexError, TypeError) as error:
         report.line(False, "input", f"cannot check {def_file}: {error}")
     print(f"FLOORPLAN CHECK {level} {def_file}: {'FAIL' if report.failed else 'PASS'}")

@@ -115,6 +115,17 @@ class Port:
         self.use = "SIGNAL"
         self.shapes = []                # (layer, x1, y1, x2, y2) absolute, database units
         self.placed = False
+        self.status = ""
+
+
+class SpecialWire:
+    def __init__(self, net, layer, width, shape, points, via):
+        self.net = net
+        self.layer = layer
+        self.width = width
+        self.shape = shape              # STRIPE, RING, FOLLOWPIN and so on, or ""
+        self.points = points            # [(x, y)] in database units, a '*' repeats the previous value
+        self.via = via                  # via placed at the last point, or None
 
 
 class Layout:
@@ -128,6 +139,7 @@ class Layout:
         self.blockages = []             # (kind, soft, component, (x1, y1, x2, y2))
         self.nets = {}                  # net -> [(component or None, pin or port)]
         self.route_layers = set()
+        self.special_wires = []         # SpecialWire of the SPECIALNETS section
 
     def microns(self, value):
         return value / self.unit
@@ -171,7 +183,7 @@ def read_def(path, masters):
         keyword = sections[index].split()[0]
         body = sections[index + 1]
         reader = {"COMPONENTS": read_components, "PINS": read_pins, "BLOCKAGES": read_blockages,
-                  "NETS": read_nets}.get(keyword)
+                  "NETS": read_nets, "SPECIALNETS": read_special_nets}.get(keyword)
         if reader:
             reader(layout, body.replace(";", " ; ").split(), masters)
     return layout
@@ -218,6 +230,7 @@ def read_pins(layout, tokens, masters):
                 shapes.append((statement[position + 1], *values[:4]))
             elif token in ("PLACED", "FIXED", "COVER"):
                 origin = (int(statement[position + 2]), int(statement[position + 3]), statement[position + 5])
+                port.status = token
             position += 1
         if origin:
             port.placed = True
@@ -265,6 +278,41 @@ def read_nets(layout, tokens, masters):
         for owner, pin in connections:
             if owner is not None and owner in layout.components:
                 layout.components[owner].pins[pin] = name
+
+
+# Routed special wiring: each ROUTED or NEW segment with its layer, width, shape, points and via
+def read_special_nets(layout, tokens, masters):
+    for statement in statements(tokens):
+        if statement[0] != "-":
+            continue
+        net = statement[1]
+        position = 2
+        while position < len(statement):
+            if statement[position] not in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD"):
+                position += 1
+                continue
+            layer = statement[position + 1]
+            width = int(statement[position + 2])
+            position += 3
+            shape = ""
+            points = []
+            via = None
+            while position < len(statement) and statement[position] not in ("NEW", ";"):
+                token = statement[position]
+                if token == "+" and statement[position + 1] == "SHAPE":
+                    shape = statement[position + 2]
+                    position += 3
+                elif token == "+":
+                    break
+                elif token == "(":
+                    x, y = statement[position + 1], statement[position + 2]
+                    last = points[-1] if points else (None, None)
+                    points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+                    position = statement.index(")", position) + 1
+                else:
+                    via = token
+                    position += 1
+            layout.special_wires.append(SpecialWire(net, layer, width, shape, points, via))
 
 
 def unescape(name):

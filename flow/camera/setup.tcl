@@ -2,10 +2,9 @@ set design camera
 set sdc_file constraints/camera_func.sdc
 
 # FLOORPLAN
-set target_utilization 0.50
-set aspect_ratio 2.0            ;# height over width
-set core_margin 1.08
-set pin_layers {M3 M5}
+# Outline frozen after the first routed pass (um)
+set die_area {0 0 71.712 144.72}
+set core_area {1.08 1.08 70.632 143.64}
 
 # PLACEMENT
 set place_density 0.62

@@ -4,20 +4,17 @@ open_netlist
 # OUTLINE
 # The four cameras stand in a row above the south band, camera K over link K's pins, with the merge east of them
 # over the AXI4 and descriptor pins. Channels of 10 um part them, and the north band above carries the top's logic and
-# the camera-to-merge buses east. The row sets the width; the north band grows until the die is 2:1.
+# the camera-to-merge buses east. Die and core are frozen (flow settings); the row set the width, and the north band
+# grew until the die was 2:1.
 proc block_size {name} {
   set master [[ord::get_db] findMaster $name]
   set unit [[ord::get_db] getDbuPerMicron]
   list [expr {double([$master getWidth]) / $unit}] [expr {double([$master getHeight]) / $unit}]
 }
-lassign [block_size camera] camera_width camera_height
-lassign [block_size merge] merge_width merge_height
+lassign [block_size camera] camera_width
+
 set row_y [snap_up $south_band 2.16]
-set die_width [snap_up [expr {2 * $end_margin + 4 * $camera_width + 4 * $channel + $merge_width}] 0.432]
-set die_height [expr {max($row_y + max($camera_height, $merge_height) + $north_band, $aspect_ratio * $die_width)}]
-set die_height [snap_up $die_height 2.16]
-initialize_floorplan -site $kit_site -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+initialize_floorplan -site $kit_site -die_area $die_area -core_area $core_area
 source $kit_dir/openRoad/make_tracks.tcl
 
 # PARTITIONS
@@ -47,41 +44,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # PINS
-# South edge from the pin-order file, west to east and LSB west: each link's pins under its camera's link pins, the
-# AXI4 and descriptor pins under the merge's own. North pins go where their logic is.
-proc pin_span {master pattern origin} {
-  set unit [[ord::get_db] getDbuPerMicron]
-  set xs {}
-  foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
-    if {![string match $pattern [$mterm getName]]} continue
-    set box [$mterm getBBox]
-    lappend xs [expr {$origin + double([$box xMin] + [$box xMax]) / 2 / $unit}]
-  }
-  list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]
-}
-set groups {}
-set handle [open flow/hymettus/south_pins.txt]
-foreach line [split [read $handle] \n] {
-  if {$line eq "" || [string match #* $line]} continue
-  lassign $line port group
-  dict lappend groups $group $port
-}
-close $handle
-for {set camera 0} {$camera < 4} {incr camera} {
-  lassign [pin_span camera link_* [lindex $partition_x $camera]] x1 x2
-  place_pins_in_order [dict get $groups link$camera] south [expr {$x1 - 2}] [expr {$x2 + 2}] $pin_layers
-}
-set host_pins [concat [dict get $groups axi_aw] [dict get $groups axi_w] [dict get $groups axi_b] [dict get $groups descriptor]]
-lassign [pin_span merge m_axi_* $merge_x] x1 x2
-lassign [pin_span merge desc_* $merge_x] y1 y2
-place_pins_in_order $host_pins south [expr {min($x1, $y1)}] [expr {max($x2, $y2)}] $pin_layers
-set south_pins [concat [dict get $groups link0] [dict get $groups link1] [dict get $groups link2] [dict get $groups link3] $host_pins]
-set north_pins {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getName] ni $south_pins && [$bterm getSigType] eq "SIGNAL"} { lappend north_pins [$bterm getName] }
-}
-set_io_pin_constraint -pin_names $north_pins -region top:*
-place_pins -hor_layers M6 -ver_layers $pin_layers -corner_avoidance 2
+# Frozen with the outline. The south edge follows the pin-order file, west to east and LSB west: each link's pins
+# under its camera's link pins, the AXI4 and descriptor pins under the merge's own. North pins stand where their logic
+# is.
+place_frozen_pins flow/hymettus/pins.txt
 
 # TAPS
 place_taps

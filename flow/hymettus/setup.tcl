@@ -3,14 +3,13 @@ set sdc_file constraints/hymettus_func.sdc
 set partitions {camera merge}
 
 # FLOORPLAN
+# Outline frozen after the first routed pass (um)
+set die_area {0 0 466.992 235.44}
+set core_area {1.08 1.08 465.912 234.36}
 set south_band 20.0             ;# link and host pin slices
-set north_band 40.0             ;# least, for the top logic and the camera-to-merge buses
-set aspect_ratio 0.5            ;# height over width
 set channel 10.0
 set end_margin 10.0
-set core_margin 1.08
-set pin_layers {M5 M7}
-set pin_escape 8.0             ;# thin strip above each partition
+set pin_escape 8.0              ;# thin strip above each partition
 
 # PLACEMENT
 set place_density 0.55

@@ -4,82 +4,6 @@ proc master_area {name} {
   expr {double([$master getWidth]) * [$master getHeight] / $unit / $unit}
 }
 
-# Standard-cell area of the block, taps included.
-proc cell_area {} {
-  set area 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set area [expr {$area + [master_area [[$inst getMaster] getName]]}]
-  }
-  return $area
-}
-
-# Cell area after global placement and design repair, measured in a trial on the provisional outline and then taken
-# back. The trial places pins freely, places the taps and repairs as the placement stage does.
-proc placed_and_repaired_area {density} {
-  global pin_layers
-  begin_trial
-  place_pins -hor_layers M4 -ver_layers $pin_layers
-  place_taps
-  global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
-  estimate_parasitics -placement
-  repair_design -slew_margin 10 -cap_margin 10
-  set area [cell_area]
-  end_trial -undo
-  return $area
-}
-
-# Clock sinks and the nets that drive memory inputs from logic (tie cells and the clock left out).
-proc clock_and_memory_figures {} {
-  set sinks 0
-  set memory_nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[string match SDFH* [$master getName]] || [string match DFF* [$master getName]]} { incr sinks }
-    if {![$master isBlock]} continue
-    incr sinks
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [driven_by_tie $net]} continue
-      dict set memory_nets [$net getName] 1
-    }
-  }
-  list $sinks [dict size $memory_nets]
-}
-
-proc driven_by_tie {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { return 1 }
-  }
-  return 0
-}
-
-# Data inputs of the block, the clock left out.
-proc data_inputs {} {
-  set count 0
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] eq "SIGNAL" && [$bterm getName] ne "core_clk"} { incr count }
-  }
-  return $count
-}
-
-# Cell area expected on the routed layout: the placed and repaired area, one tree buffer for every ten clock sinks
-# (the trial trees built about that many, BUFx6f on average), five hold buffers on each net into a memory, whose pins need about 50 ps of
-# hold, and four on each data input. The inputs' minimum delay is 0 at the mean register arrival, and the trial
-# trees clocked the input registers behind clock gates up to 40 ps later than that.
-proc layout_cell_area {placed_area} {
-  lassign [clock_and_memory_figures] sinks memory_nets
-  set inputs [data_inputs]
-  set buffer [master_area BUFx2_ASAP7_75t_R]
-  set tree [expr {$sinks / 10.0 * [master_area BUFx6f_ASAP7_75t_L]}]
-  set hold [expr {(5 * $memory_nets + 4 * $inputs) * $buffer}]
-  set total [expr {$placed_area + $tree + $hold}]
-  puts [format "cell area: placed and repaired %.0f, tree %.0f (%d sinks), hold %.0f (%d memory nets, %d inputs), layout %.0f um2" \
-    $placed_area $tree $sinks $hold $memory_nets $inputs $total]
-  return $total
-}
-
 # Rounds a length up to a whole number of steps.
 proc snap_up {value step} {
   expr {ceil($value / $step - 1e-9) * $step}
@@ -116,31 +40,40 @@ proc soft_blockage {x1 y1 x2 y2} {
   $blockage setSoft
 }
 
-# Places ports in the given order along the south or north edge between x1 and x2, spread evenly and alternating
-# over the given layers, each on a track of its layer.
-proc place_pins_in_order {names edge x1 x2 layers} {
+# Signal pins exactly as the frozen pin file gives them (database units, absolute); supply pins come from the grid.
+proc place_frozen_pins {path} {
   set block [ord::get_db_block]
-  set unit [[ord::get_db] getDbuPerMicron]
-  set die [$block getDieArea]
-  set y [expr {$edge eq "south" ? double([$die yMin]) / $unit : double([$die yMax]) / $unit}]
-  set count [llength $names]
-  set step [expr {($x2 - $x1) / $count}]
-  set index 0
-  foreach name $names {
-    set layer [lindex $layers [expr {$index % [llength $layers]}]]
-    set x [expr {$x1 + ($index + 0.5) * $step}]
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
-    incr index
+  set tech [ord::get_db_tech]
+  if {[[ord::get_db] getDbuPerMicron] != 1000} { error "pin file in units of 1/1000 um, database in 1/[[ord::get_db] getDbuPerMicron]" }
+  set shapes {}
+  set handle [open $path]
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string match #* $line]} continue
+    if {[llength $line] != 9} { error "$path: cannot read '$line'" }
+    lassign $line name direction use status layer x1 y1 x2 y2
+    if {$use ni {POWER GROUND}} { dict lappend shapes $name [list $status $layer $x1 $y1 $x2 $y2] }
   }
-}
+  close $handle
 
-# Ports of a bus or a scalar in LSB-first order.
-proc ports_of {pattern} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+  dict for {name boxes} $shapes {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "$path names $name, which the netlist does not have" }
+    foreach pin [$bterm getBPins] { odb::dbBPin_destroy $pin }
+    set pin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      lassign $box status layer x1 y1 x2 y2
+      odb::dbBox_create $pin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    }
+    $pin setPlacementStatus $status
   }
-  lsort -dictionary $names
+
+  set missing {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $shapes [$bterm getName]]} { lappend missing [$bterm getName] }
+  }
+  if {$missing ne {}} { error "$path places no pin for [llength $missing] ports: [lrange $missing 0 4]" }
+  puts "frozen pins: [dict size $shapes] ports from $path"
 }
 
 # Taps every 25 um of each row, kept 1 um off the macros, and in every row segment that tapcell leaves bare.

@@ -2,9 +2,9 @@ set design merge
 set sdc_file constraints/merge_func.sdc
 
 # FLOORPLAN
-set target_utilization 0.46
-set core_margin 1.08
-set pin_layers {M3 M5}
+# Outline frozen after the first routed pass (um)
+set die_area {0 0 120.096 144.72}
+set core_area {1.08 1.08 119.016 143.64}
 
 # PLACEMENT
 set place_density 0.62
