@@ -11,6 +11,7 @@ COMMON := $(sort $(wildcard rtl/common/*.sv))
 FLOW_LIBRARY := $(filter-out flow/lib/picture.tcl flow/lib/flat_timing.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 
 # DESIGNS
+# The partitions share one clock-tree script; the top has its own.
 camera_top := camera
 camera_sources := $(PACKAGE) $(COMMON) $(sort $(wildcard rtl/camera/*.sv))
 camera_blackboxes :=
@@ -20,6 +21,9 @@ merge_blackboxes :=
 hymettus_top := hymettus
 hymettus_sources := $(PACKAGE) $(COMMON) $(sort $(wildcard rtl/camera/*.sv rtl/merge/*.sv rtl/top/*.sv))
 hymettus_blackboxes := camera merge
+camera_clock_script := flow/lib/partition_clock.tcl
+merge_clock_script := flow/lib/partition_clock.tcl
+hymettus_clock_script := flow/hymettus/clock.tcl
 
 .PHONY: all ci placed views signoff early clean-stamps FORCE $(LEVELS) $(addsuffix -synth,$(LEVELS)) \
 	$(addsuffix -floorplan,$(LEVELS)) $(addsuffix -place,$(LEVELS)) $(addsuffix -clock,$(LEVELS)) \
@@ -78,7 +82,7 @@ INPUTS_$(1)/floorplan := $(BUILD)/$(1)/synth.v constraints/$(1)_func.sdc $(FLOW_
 INPUTS_$(1)/place := $(BUILD)/$(1)/floorplan.odb constraints/$(1)_func.sdc $(FLOW_LIBRARY) flow/$(1)/setup.tcl \
 	$$($(1)_floorplan_inputs)
 INPUTS_$(1)/clock := $(BUILD)/$(1)/place.odb constraints/$(1)_func.sdc $(FLOW_LIBRARY) flow/$(1)/setup.tcl \
-	flow/$(1)/clock.tcl $$($(1)_floorplan_inputs)
+	$$($(1)_clock_script) $$($(1)_floorplan_inputs)
 INPUTS_$(1)/route := $(BUILD)/$(1)/clock.odb constraints/$(1)_func.sdc $(FLOW_LIBRARY) flow/$(1)/setup.tcl \
 	$$($(1)_floorplan_inputs)
 INPUTS_$(1)/gds := $(BUILD)/$(1)/$$($(1)_routed).odb flow/lib/gds.tcl $$($(1)_gds_inputs)
@@ -103,7 +107,7 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sum
 	$$(call route,$(1),flow/lib/place.tcl,$(BUILD)/$(1)/place.log)
 
 $(BUILD)/$(1)/clock.odb: $(BUILD)/$(1)/clock.sum
-	$$(call route,$(1),flow/$(1)/clock.tcl,$(BUILD)/$(1)/clock.log)
+	$$(call route,$(1),$$($(1)_clock_script),$(BUILD)/$(1)/clock.log)
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def &: $(BUILD)/$(1)/route.sum
 	$$(call route,$(1),flow/lib/route.tcl,$(BUILD)/$(1)/route.log)

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] .. lib stage.tcl]
+source [file join [file dirname [info script]] stage.tcl]
 source $flow_dir/lib/clock.tcl
 open_stage place {SS FF}
 
