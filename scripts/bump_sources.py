@@ -11,8 +11,11 @@ and the rows are centred on the die.
     bump_sources.py DEF --write TOML replaces the generated table at the end of the sign-off configuration
 """
 import argparse
-import re
+import os
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import layout_reader  # noqa: E402
 
 BUMP_PITCH = 50.0
 PAD = 16.0
@@ -24,44 +27,22 @@ MARK = "# POWER SOURCES"
 
 def read_straps(path):
     """Vertical stripes of each supply net on LAYER, as (x, y_low, y_high, width) in um, and the die's size."""
+    layout = layout_reader.read_def(path, {})
     straps = {net: [] for net in NETS}
-    unit = None
-    die = None
-    net = None
-    inside = False
-    wire = re.compile(r"(?:NEW|ROUTED|FIXED)\s+(\S+)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+"
-                      r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)")
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                unit = float(line.split()[3])
-            elif line.startswith("DIEAREA"):
-                numbers = [float(n) for n in re.findall(r"-?\d+", line)]
-                die = (numbers[2] - numbers[0], numbers[3] - numbers[1])
-            elif line.startswith("SPECIALNETS"):
-                inside = True
-            elif line.startswith("END SPECIALNETS"):
-                break
-            elif inside:
-                named = re.match(r"\s*-\s+(\S+)", line)
-                if named:
-                    net = named.group(1)
-                match = wire.search(line)
-                if match and net in straps and match.group(1) == LAYER:
-                    x1, y1, x2, y2 = match.group(3, 4, 5, 6)
-                    x2 = x1 if x2 == "*" else x2
-                    y2 = y1 if y2 == "*" else y2
-                    if x1 != x2:
-                        raise ValueError(f"{net} has a {LAYER} stripe that is not vertical: {line.strip()}")
-                    straps[net].append((int(x1), int(y1), int(y2), int(match.group(2))))
-    if unit is None or die is None:
-        raise ValueError(f"{path} has no units or die area")
+    for wire in layout.special_wires:
+        if wire.net not in straps or wire.layer != LAYER or wire.shape != "STRIPE" or len(wire.points) != 2:
+            continue
+        (x1, y1), (x2, y2) = wire.points
+        if x1 != x2:
+            raise ValueError(f"{wire.net} has a {LAYER} stripe that is not vertical at ({x1}, {y1})")
+        straps[wire.net].append((x1, min(y1, y2), max(y1, y2), wire.width))
     for net in NETS:
         if not straps[net]:
             raise ValueError(f"{path} has no {LAYER} stripe of {net}")
-    scaled = {net: sorted((x / unit, min(a, b) / unit, max(a, b) / unit, w / unit) for x, a, b, w in straps[net])
+    unit = layout.unit
+    scaled = {net: sorted((x / unit, low / unit, high / unit, width / unit) for x, low, high, width in straps[net])
               for net in NETS}
-    return scaled, (die[0] / unit, die[1] / unit)
+    return scaled, ((layout.die[2] - layout.die[0]) / unit, (layout.die[3] - layout.die[1]) / unit)
 
 
 def sources(straps, die):
