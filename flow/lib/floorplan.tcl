@@ -64,7 +64,8 @@ proc place_frozen_pins {path} {
       lassign $box status layer x1 y1 x2 y2
       odb::dbBox_create $pin [$tech findLayer $layer] $x1 $y1 $x2 $y2
     }
-    $pin setPlacementStatus $status
+    # The database calls DEF's FIXED status FIRM
+    $pin setPlacementStatus [string map {FIXED FIRM} $status]
   }
 
   set missing {}
