@@ -54,9 +54,11 @@ place_taps
 
 # POWER
 # M1 and M2 rails for the top's own cells and M7 to M9 straps. The partitions are joined from M7 down to their M6
-# supply pins. Cut pitches on V6 and V8 keep pdngen's via arrays within the deck's spacing. M8 and M9 carry only
-# supplies, so their straps are at the layers' largest width on a 12.5 um pitch: the top is fed at bumps, not along
-# whole straps, and at a 25 um pitch of 1.6 um straps the drop was 3.5% on VDD and 5.3% on VSS.
+# supply pins. Cut pitches on V6 and V8 keep pdngen's via arrays within the deck's spacing. M7 runs at the partitions'
+# M6 pitch of 5.4 um: at 10.8 um the current of a partition, fed at the middle of its 0.29 um M6 pins, ran up to 6 um
+# along them to the next strap, half of the top's drop. Its offset puts a strap of each net within 1.8 um of every
+# partition's middle. M8 and M9 carry only supplies, at the layers' largest width on a 6.25 um pitch, which halves
+# the mesh's resistance between the bump pads against 12.5 um.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -64,9 +66,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 12.5 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 2.0 -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 5.4 -offset 2.388
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
