@@ -28,7 +28,7 @@ hymettus_clock_script := flow/hymettus/clock.tcl
 .PHONY: all ci placed views signoff early clean-stamps FORCE $(LEVELS) $(addsuffix -synth,$(LEVELS)) \
 	$(addsuffix -floorplan,$(LEVELS)) $(addsuffix -place,$(LEVELS)) $(addsuffix -clock,$(LEVELS)) \
 	$(addsuffix -route,$(LEVELS)) $(addsuffix -gds,$(LEVELS)) $(addsuffix -handoff,$(LEVELS)) \
-	$(addsuffix -early,$(LEVELS)) $(addsuffix -views,$(PARTITIONS)) hymettus-eco bump-sources pin-files
+	$(addsuffix -early,$(LEVELS)) $(addsuffix -views,$(PARTITIONS)) hymettus-eco bump-sources pin-files cell-counts
 
 all: placed
 placed: $(LEVELS)
@@ -52,6 +52,12 @@ signoff: views
 	signoff run signoff/merge.toml --record
 	signoff run signoff/hymettus.toml --record
 	$(MAKE) -k checks flat-timing CHECK_AT=routed
+	$(MAKE) cell-counts
+
+# CELL COUNTS
+# Standard cells of every level, synthesized and placed without fill, decap and taps, and their sum.
+cell-counts:
+	python3 scripts/cell_counts.py --build $(BUILD)
 
 # FLAT TIMING
 # The top's final netlist with every partition's netlist and parasitics, each mode at the slow and fast corner.
