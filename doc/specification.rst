@@ -584,12 +584,13 @@ Registers, reset and clock gates
 
 A request at the port in cycle r is answered from edge r+2, and a write takes effect at the
 same edge. A CTRL write applies to headers at the link port from cycle r+1 on, and a window
-write from cycle r+2 on, because the window span is computed one cycle ahead. Error events
-reach the counters and IRQ_STATUS at edge t+3 for a beat at the port in cycle t, window and
-space drops one cycle later. ``interrupt`` follows IRQ_STATUS by one cycle, and LINES_STORED
-counts a line in the cycle after its tag is pushed. Each 32-bit counter is two 16-bit halves,
-and the high half steps on a registered flag that marks the low half as all ones, so no carry
-runs through 32 bits in one cycle.
+write from cycle r+2 on, because the parser copies the window bounds and enable at edge r+3
+together with the span that it computes from them, so that a header uses either the old or
+the new settings whole. Error events reach the counters and IRQ_STATUS at edge t+3 for a
+beat at the port in cycle t, window and space drops one cycle later. ``interrupt`` follows
+IRQ_STATUS by one cycle, and LINES_STORED counts a line in the cycle after its tag is
+pushed. Each 32-bit counter is two 16-bit halves, and the high half steps on a registered
+flag that marks the low half as all ones, so no carry runs through 32 bits in one cycle.
 
 ``link_tready`` falls in the cycle after ``rst_n`` falls and rises two cycles after it rises,
 so no beat is taken while the internal reset is active.
@@ -1364,7 +1365,7 @@ Verification
 ------------
 
 The self-checking testbench drives the top and checks lines, descriptors, bursts and
-register accesses against the reference model. It runs twelve times, all together in under
+register accesses against the reference model. It runs thirteen times, all together in under
 40 s, and each run ends in ``BENCH PASS``. Mono12p lines appear in several runs.
 
 .. list-table::
@@ -1408,6 +1409,10 @@ register accesses against the reference model. It runs twelve times, all togethe
    * - ``+test=reset_both``
      - both resets together at their minimum lengths, then traffic and an access in the
        first cycle after
+   * - ``+test=window_write_race``
+     - a window bound or enable written so that headers reach the camera in each cycle
+       around the write's effect, each line taken whole with the old or the new settings, and
+       the lines after it exact
 
 The top's limits hold these figures as goals:
 

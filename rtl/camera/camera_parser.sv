@@ -105,25 +105,35 @@ module camera_parser
   logic [10:0] expected_beats;
 
   // The span and the order of the window bounds depend on registers only, so they are
-  // precomputed one cycle ahead. A window write reaches headers two cycles later.
-  logic window_reversed;
+  // precomputed one cycle ahead. The bounds and the enable are registered with them, and a
+  // header uses only this set, so that a window write never meets a header half applied.
+  logic        window_reversed;
+  logic        window_enable_q;
+  logic [13:0] window_first_q;
+  logic [13:0] window_last_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       window_span <= 14'd1;
       window_reversed <= 1'b0;
+      window_enable_q <= 1'b0;
+      window_first_q <= 14'd0;
+      window_last_q <= 14'd0;
     end else begin
       window_span <= window_last - window_first + 14'd1;
       window_reversed <= window_first > window_last;
+      window_enable_q <= window_enable;
+      window_first_q <= window_first;
+      window_last_q <= window_last;
     end
   end
 
-  assign window_clipped = window_last >= width;
-  assign window_error = window_enable && (window_reversed || window_first >= width);
-  assign width_minus_first = width - window_first;
-  assign stored_pixels = !window_enable ? width : window_clipped ? width_minus_first : window_span;
-  assign stored_first = window_enable ? window_first : 14'd0;
-  assign stored_last = (window_enable && !window_clipped) ? window_last : width - 14'd1;
+  assign window_clipped = window_last_q >= width;
+  assign window_error = window_enable_q && (window_reversed || window_first_q >= width);
+  assign width_minus_first = width - window_first_q;
+  assign stored_pixels = !window_enable_q ? width : window_clipped ? width_minus_first : window_span;
+  assign stored_first = window_enable_q ? window_first_q : 14'd0;
+  assign stored_last = (window_enable_q && !window_clipped) ? window_last_q : width - 14'd1;
 
   // Beats are ceil(width * 10 / 32) or ceil(width * 12 / 32), reduced to 5/16 and 3/8.
   assign mono10_beats = 11'(({width, 2'b00} + {2'b00, width} + 16'd15) >> 4);
@@ -274,7 +284,7 @@ module camera_parser
     context_encoder <= encoder_count;
     context_epoch <= time_epoch;
     context_time_invalid <= !time_valid;
-    context_windowed <= window_enable;
+    context_windowed <= window_enable_q;
     context_window_error <= window_error;
     context_pixels <= stored_pixels;
     line_mono12 <= header_mono12;
