@@ -3,8 +3,12 @@ Hymettus-MFA design review
 
 The plan was reviewed against the requirements before any design work, by working concrete
 cases through it. Findings R1 to R14 come from that review. The revised plan was reviewed
-again, and its cases are S1 to S5. Every finding has a fix in *Hymettus-MFA specification*.
-Bench runs are named by their ``+test`` argument, sign-off checks by their names.
+again, and its cases are S1 to S5. The final revision's write-packing plan was reviewed the
+same way, and its cases are F1 to F11. Every finding has a fix in *Hymettus-MFA
+specification*, and those that change what is seen at the ports also in *Hymettus-MFA
+interface* or *Hymettus-MFA integration notes*. Bench runs are named by their ``+test``
+argument, sign-off checks by their names. The final revision's two runs have not been run
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +87,8 @@ Bench runs are named by their ``+test`` argument, sign-off checks by their names
      - serious
      - A stored line is at most 4,096 pixels in both revisions. Overlapping windows are a
        window error.
-     - final-revision runs with overlapping and oversize windows, planned with that revision
+     - ``+test=final_windows`` (windows sharing a column after clipping, two windows
+       covering a 4,096-pixel line)
    * - R9
      - The 128-bit descriptor could not hold 64-bit time, 32-bit encoder count, length,
        status and a useful ring address (6 bits left).
@@ -162,4 +167,108 @@ Bench runs are named by their ``+test`` argument, sign-off checks by their names
      - moderate
      - Pairs are formed within each window from its first column, and an unpaired last pixel
        is dropped.
-     - the final revision's rule, with its test planned for that revision
+     - ``+test=final_windows`` (odd windows binned, windows meeting inside a beat)
+   * - F1
+     - The plan made a window 1 left of window 0 a window error, a drop case that neither the
+       requirements nor the architecture allow. Width 16 with windows [11, 15] and [3, 6],
+       disjoint and 9 pixels, was dropped and counted.
+     - serious
+     - Enabled windows are a set. The register unit sorts them by first column, so stored
+       pixels are in column order whichever register holds the left one. The only
+       two-window error is a column shared after clipping.
+     - ``+test=final_windows`` on both formats (9 pixels and 18 bytes, binned 4 pixels and
+       8 bytes, the same with the registers swapped, [0, 10] with [10, 20] and equal first
+       columns each a window error)
+   * - F2
+     - With one window or none, window 0's raw bounds loaded the column distances. Width 8
+       Mono10p with WINDOW0 = [0, 100] kept padding column 8 and deposited 2 rows against 1
+       reserved, breaking the next line. Binning with no window and a stale WINDOW0 = [5, 10]
+       stored wrong pairs with the right count.
+     - serious
+     - With one window both bound pairs are that window, and with none both are the whole
+       line, so no lane lies in two windows and every loaded bound is below 4,096.
+     - ``+test=final_windows`` (both cases, the line after the first one intact, and
+       WINDOW0 = [0, 5000] on 4,096 pixels), and the assertion of ceil(n / 8) rows per line
+       in every run
+   * - F3
+     - The interface, from which the testbench is written, defined window 0 only, and its
+       window error left out overlap, window 1, binning and lines of 0 pixels. The
+       specification held two lists of window errors.
+     - serious
+     - The interface gives the final revision's windows, order, clipping, binning and every
+       window error, including ERR_WINDOW with no window enabled. The specification keeps one
+       list, by where each error is found.
+     - reference model rebuilt from the interface and run on ``+test=final_windows`` and
+       ``+test=final_window_write``, every line, counter and descriptor compared
+   * - F4
+     - No bench run covered the second window or binning, so the new unpack and window logic
+       would reach mutants and coverage untested.
+     - serious
+     - Two final-revision runs on both formats and every camera, with directed cases for
+       F1 to F10, every window error and a workload stretch with two windows.
+     - ``+test=final_windows``, ``+test=final_window_write``. The camera's mutant run with no
+       survivor in the unpack or window stage. A binned 4,096-pixel line against the latency
+       goal of 16, and windows [0, 2047] and [2048, 4095] against 990 W beats per 1,000
+       cycles and no link stall
+   * - F5
+     - In the base, the window registers load one cycle before the span computed from them.
+       With WINDOW0 = [0, 99] on width 2,000 lines, WINDOW0_LAST written to 999 just before a
+       header gave a line 13 reserved rows and 125 written, and the camera's later lines were
+       read from the wrong rows.
+     - serious
+     - The base takes the window registers together with the span, so a base window write
+       applies from cycle r+3. The final revision loads all line settings together (F6).
+       Software changes windows with CTRL.enable at 0 (F9).
+     - ``+test=final_window_write`` (the aligned write gives 100 or 1,000 pixels with a
+       matching tag, later lines intact), and the same aligned write on the base with its fix
+   * - F6
+     - K was to load from the values being written, through decode, next-value select and a
+       three-input sum estimated at 750 ps, against a base header path that already takes
+       about 790 ps of 943. Its fallback changed the cycle from which writes apply.
+     - moderate
+     - Window writes apply from cycle r+2. The window registers load at edge r+2 and the line
+       settings, K and the error bit one edge later from the stored registers. CTRL still
+       applies from r+1.
+     - ``+test=final_window_write`` (headers at the camera's link port in cycles r, r+1 and
+       r+2 see old, old and new settings), the assertion that the line settings follow the
+       window registers, and the setup slack of that path in the camera's sign-off
+   * - F7
+     - The binned count "less 1 when X is even and f is odd" read as part of K. Width 20 with
+       WINDOW0 = [3, 7] binned reserved 4 pixels for 2 stored, and width 16 with [15, 16]
+       stored 2 pixels instead of a window error.
+     - moderate
+     - n = floor(X / 2) - K - c, with c defined at the header and applied as the borrow of
+       its subtractor.
+     - ``+test=final_windows`` (byte length 4, and a window error)
+   * - F8
+     - Window 1 alone was ignored. WINDOW_CTRL = 0b010 with WINDOW1 = [10, 19] stored whole
+       4,096-pixel lines, filling the buffer and ring 400 times faster, with nothing to tell
+       software.
+     - moderate
+     - Window 1 alone is the line's only window (F1).
+     - ``+test=final_windows`` (width 100 stores 10 pixels, 20 bytes, status bit 2 set)
+   * - F9
+     - A new window setting takes up to five writes, and lines between them use a mix that
+       stores columns of neither setting or counts window errors during normal
+       reconfiguration.
+     - moderate
+     - The interface and the integration notes give the procedure, with CTRL.enable written
+       to 0 before the window writes and to 1 after. Otherwise mixed lines are possible, each
+       consistent with the registers at its header.
+     - ``+test=final_window_write`` (with the procedure no window error and every line old or
+       new, without it every line consistent with the registers at its header)
+   * - F10
+     - Tag status bit 2 followed WINDOW_CTRL[0] only and was undefined for two windows,
+       window 1 alone and binning without a window.
+     - moderate
+     - Bit 2 is 1 when at least one window applies to the line, and bit 3 is WINDOW_CTRL[2]
+       at the header beat. The merge passes them unchanged to descriptor bits 122 and 123.
+     - ``+test=final_windows`` (status bits and byte length for window 0, both windows,
+       window 1 alone, binning without a window, window 0 binned)
+   * - F11
+     - The plan did not say whether the final camera is re-implemented or changed by an ECO.
+     - minor
+     - The camera is re-implemented in its frozen outline with the base's pin file, because
+       the change spreads over the parser, the unpacker and the registers.
+     - pin identity script on both revisions, utilization script on the final routed camera,
+       the camera's sign-off with its die-area goal

@@ -194,6 +194,24 @@ bit 0 set. TIME_CTRL bit 0 reads 1 until the load is done. Lines whose header ar
 a load carry the time-invalid status bit. The epoch in EPOCH and in each descriptor counts
 up once per load or ts reset, so software can tell lines from before and after a jump.
 
+Window settings
+~~~~~~~~~~~~~~~
+
+Each line uses the window registers as they stand at its header beat. A new setting can take
+up to five writes (WINDOW0_FIRST, WINDOW0_LAST, WINDOW1_FIRST, WINDOW1_LAST and WINDOW_CTRL),
+and a line whose header falls between two of them uses a mix that belongs to neither
+setting. Such a line is consistent with the registers at its header, but it can store
+columns that software did not ask for or count a window error. To change camera K's windows
+during traffic, software therefore:
+
+1. writes the camera's CTRL with enable 0,
+2. writes the window registers,
+3. writes CTRL with enable 1.
+
+Lines whose header arrives in between are skipped and counted nowhere, and a line already
+open at the first write is stored with the settings of its header. The same order applies
+to the base, which has window 0 only.
+
 Interrupts
 ~~~~~~~~~~
 

@@ -303,10 +303,25 @@ ceil(width x bits / 32) payload beats, and the unused bits of the last beat are 
 pixel is stored as its value zero-extended to 16 bits. Host time, ``time_valid``, the epoch
 and the encoder count are taken at the header beat.
 
-When window 0 is enabled (WINDOW_CTRL[0]), the stored columns are WINDOW0_FIRST to
-min(WINDOW0_LAST, width - 1), inclusive. Otherwise all columns are stored. The window
-registers, CTRL.enable and the format are taken at the header beat, so a write during a line
-applies from the next header.
+Window 0 covers columns WINDOW0_FIRST to WINDOW0_LAST and is enabled by WINDOW_CTRL[0]. The
+final revision adds window 1 (WINDOW1_FIRST to WINDOW1_LAST, enabled by WINDOW_CTRL[1]) and
+2:1 binning (WINDOW_CTRL[2]). An enabled window is clipped to the line, so it covers its
+first column to min(last, width - 1), inclusive. The stored columns are those of the enabled
+windows, or every column when no window is enabled.
+
+Stored pixels are in column order. Window 0 and window 1 are interchangeable. Either one
+alone is the line's only window, and with both enabled the left one is stored first,
+whichever register holds it. For example, a line of width 16 with windows [11, 15] and
+[3, 6] stores columns 3 to 6 and then 11 to 15, 9 pixels and 18 bytes.
+
+With binning, the stored columns of each window are taken in pairs from the window's first
+column, or from column 0 when no window is enabled. A pair of pixels a and b is stored as
+one pixel (a + b + 1) >> 1, and an unpaired last column of a window is dropped. Each average
+counts as one stored pixel. For example, width 20 with window 0 = [3, 7] stores the averages
+of columns 3 and 4 and of columns 5 and 6, 4 bytes, and drops column 7.
+
+The window registers, CTRL.enable and the format are taken at the header beat, so a write
+during a line applies from the next header.
 
 Errors
 ~~~~~~
@@ -346,7 +361,7 @@ IRQ_STATUS.
      - 1
      - skip to the next ``tuser`` beat
    * - window
-     - window 0 enabled and first > last or first >= width
+     - one of the window cases listed below the table
      - ERR_WINDOW
      - 3
      - skip to the next ``tuser`` beat
@@ -366,6 +381,16 @@ IRQ_STATUS.
      - 2
      - skip up to and including ``tlast``, or up to the next ``tuser`` beat, which is parsed
        as a header
+
+A window error is any of these:
+
+* an enabled window with first > last,
+* an enabled window with first >= width, which clipping leaves empty,
+* two enabled windows that share a column after clipping,
+* a line that stores 0 pixels, for example width 1 binned or a window of one column binned.
+
+The last two occur only in the final revision. ERR_WINDOW can therefore count with no window
+enabled, when binning leaves no pixel of a line of width 1.
 
 A ``tuser`` beat is parsed as a header whatever the parser's state. A header beat that passes
 all checks and also has ``tlast`` is a short line. A line whose header arrives while the
@@ -476,8 +501,13 @@ line's data is written.
      - camera
    * - [127:120]
      - status: [0] time invalid (``time_valid`` was 0 at the header beat), [1] Mono12p,
-       [2] window applied, [3] binned (final revision, 0 in the base), [5:4] zero, [6] aged
-       by time at the pick, [7] stale epoch at the pick
+       [2] window applied, [3] binned, [5:4] zero, [6] aged by time at the pick, [7] stale
+       epoch at the pick
+
+Status bit 2 (descriptor bit 122) is 1 when at least one window applies to the line, which is
+WINDOW_CTRL[0] or WINDOW_CTRL[1] at the header beat. Status bit 3 (descriptor bit 123) is
+WINDOW_CTRL[2] at the header beat, so a line binned without a window has bit 2 at 0 and bit 3
+at 1. Bit 3 is 0 in the base.
 
 
 Registers
@@ -649,12 +679,12 @@ Camera K's byte address is 0x1000 + 0x1000 x K + 4 x word.
      - WINDOW1_FIRST
      - RW (final), reserved (base)
      - 0
-     - [13:0]
+     - [13:0] first stored column of window 1
    * - 0x008
      - WINDOW1_LAST
      - RW (final), reserved (base)
      - 0
-     - [13:0]
+     - [13:0] last stored column of window 1
    * - 0x010
      - LINES_STORED
      - counter
@@ -854,7 +884,15 @@ cycle, or when the order is free.
    * - window register or camera CTRL written during a line
      - The line uses the values taken at its header beat. A header that reaches the link pins
        after the write's B response uses the new values. A header that arrives while the
-       write is in progress may use either. The order is free.
+       write is in progress uses either all old or all new values, never a mix. The order is
+       free.
+   * - window settings changed by several writes during traffic
+     - Each line uses the registers as they stand at its header beat, so a line whose header
+       falls between two of the writes can use a mix of the old and the new setting, store
+       columns of neither or count a window error. Software avoids this by writing the
+       camera's CTRL.enable to 0 before the window writes and to 1 after them (*Hymettus-MFA
+       integration notes*, section Window settings). Lines whose header arrives in between
+       are skipped and counted nowhere.
    * - camera CTRL.enable cleared during a line
      - The line is finished and stored normally. Lines whose header follows are skipped.
    * - row read and row write on one bank pair of a camera

@@ -474,8 +474,8 @@ tag B + 7 cycles after the header. Three cases change this:
 
 * A last row whose write is blocked by a read on the same bank pair is written one cycle
   later, and the tag follows one cycle later (8 cycles).
-* When window 0 ends before the last beat and every row of the line is already written, the
-  tag is pushed when the last beat reaches the packer (6 cycles). The tag is not pushed
+* When the line's windows end before its last beat and every row of the line is already
+  written, the tag is pushed when the last beat reaches the packer (6 cycles). The tag is not pushed
   before the last beat has been checked, because a short or long line is still dropped.
 * Without a credit, a pushed tag waits in the queue, and the first credit sends it in the
   next cycle.
@@ -544,8 +544,8 @@ pixels goes to the write buffer. At the end of a line the remaining pixels go ou
 row with zero bytes after the line's length, so one cycle can deposit two rows. Pixels are
 held as 12 bits, and the high four bits of every 16-bit pixel are zero on ``row_data``.
 
-The final revision adds a second compare pair per lane in the unpack stage, and binning adds
-a pair average ahead of the compaction.
+The final revision adds a second window and pair averages in the unpack stage (section
+Write-packing pipeline).
 
 Line buffer
 ~~~~~~~~~~~
@@ -1341,24 +1341,164 @@ Final revision
 --------------
 
 The final revision changes only the camera's write-packing path, about 8% more of its logic.
-Its outline, pins, the merge's database and the top-level budgets are frozen. Window settings
-arrive over the existing register link at addresses that the base reserves, so no pin is
-added. The merge is unchanged because it only passes the binned status bit on.
+Its outline, pins, the merge's database and the top-level budgets are frozen. We re-implement
+the camera in its frozen outline with the base's pin file rather than change it by an ECO,
+because the change spreads over the parser, the unpacker and the registers. Window settings
+arrive over the existing register link in words 0x007 and 0x008 and WINDOW_CTRL[2:1], which
+the base reserves, so no pin is added. The merge passes tag status bits 2 and 3 to
+descriptor bits 122 and 123 unchanged, so its frozen database serves both revisions.
 
-* Window 1 (WINDOW1_FIRST, WINDOW1_LAST) is enabled by WINDOW_CTRL[1] and applies only with
-  window 0 enabled. Its pixels are packed right after window 0's pixels.
-* Each enabled window is clipped to the line (last becomes at most width - 1). An enabled
-  window with first > last after clipping is a window error.
-* Two enabled windows that share a column after clipping are a window error. Windows must
-  not overlap, so a stored line is at most 4,096 pixels (8 KB) in both revisions.
-* With binning (WINDOW_CTRL[2]), pixels are paired within each window from its first column,
-  and each pair is stored as (a + b + 1) >> 1. An unpaired last pixel of a window is
-  dropped.
-* A line that stores 0 pixels is a window error.
-* Tag status bit 3 marks a binned line, and the camera's ID reads 0x43414D02.
+What a line stores is specified in *Hymettus-MFA interface*, section Line format on a link.
+In short:
 
-In the base these addresses and bits read 0 and ignore writes. Test runs for the second
-window and binning are planned with the final revision.
+* Window 1 (WINDOW1_FIRST, WINDOW1_LAST) is enabled by WINDOW_CTRL[1]. Stored pixels are in
+  column order. Window 0 and window 1 are interchangeable.
+* Windows must not share a column, so a stored line is at most 4,096 pixels (8 KB) in both
+  revisions.
+* Binning (WINDOW_CTRL[2]) stores the rounded average of each pixel pair of a window, or of
+  the line when no window is enabled.
+
+In the base the new words and bits read 0 and ignore writes, and the camera's ID reads
+0x43414D01 instead of 0x43414D02.
+
+Write-packing pipeline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision keeps the base's stages and their edges (section Pipeline). A beat at
+``link_tdata`` in cycle t still leaves the window stage at t+4, and a tag still reaches the
+port 7 cycles after its line's last beat. Only the work in the register unit and in the
+header, unpack and window stages changes.
+
+Pixels arrive in column order and the macros have no byte enables, so storing the windows in
+register order would need a held row and two pack destinations. The register unit instead
+sorts the two enabled windows by first column (one 14-bit compare and a swap of two 28-bit
+bound pairs, about 70 cells), and the rest of the path sees a left and a right window. The
+packer is unchanged.
+
+Headers never read the window registers. From them the register unit computes the line
+settings, which load together one edge after the window registers and are placed beside the
+parser:
+
+* two bound pairs, which are the left and the right window with two windows, that window
+  twice with one, and 0 and 16,383 twice with none, so that no lane lies in two different
+  windows,
+* K (below) and the register-only window error,
+* the binned, two-window and window-applied flags.
+
+A write at the camera's register port in cycle r loads the window registers at edge r+2 and
+the line settings at edge r+3. Headers at the link port up to cycle r+1 use the old settings
+and headers from cycle r+2 on use the new ones, never a mix. A CTRL write applies from cycle
+r+1 as in the base. A line in flight keeps its own context, distances and binned flag.
+
+Let f and l be the first and last column of the right pair, p the pixels stored from the
+left window (0 without two windows) and X = min(l + 1, width). Without binning the stored
+count is n = X - K with K = f - p. With binning it is n = floor(X / 2) - K - c, with
+K = floor(f / 2) - p, where p is then the left window's binned pixels, and c = 1 when X is
+even and f is odd. K depends on the registers only. c depends on the width, so the header
+applies it as the borrow of its subtractor, from width[0] or l[0] by the clip and from f[0].
+The byte length is 2n and the line needs ceil(n / 8) rows.
+
+Each window error of the interface is found in one place:
+
+* The line settings flag an enabled window with first > last, and two enabled windows with
+  the left last at or above the right first. After the sort this is the same as sharing a
+  column after clipping, because a right window that clipping empties fails the next check.
+* The header flags f >= width. A left window that starts at or beyond the width makes the
+  right one do so too.
+* Admission flags n = 0, which includes a binned line of width 1 with no window enabled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Stage
+     - Work in the final revision
+   * - header (t+2)
+     - Compares l >= width (clip) and f >= width (error). Subtracts K with borrow c from
+       X = width and from X = l + 1 in parallel, each halved when binned, and selects by the
+       clip. Registers n and the flags in the line context, and loads the column distances.
+       The left last is loaded clipped unless two windows apply.
+   * - admission (t+3)
+     - Window error from the context, or n = 0. Then the base's space check on n.
+   * - unpack (t+3)
+     - The base's lane select. Each lane's average (a + b + 1) >> 1 with its left neighbour,
+       lane 0 with the previous-pixel register. The raw or averaged value by the binned flag.
+       Keep flags from the column distances, which then step down by the beat's pixel count.
+   * - window (t+4)
+     - Kept lanes, now possibly with gaps, compacted to lane 0 in lane order and counted.
+   * - pack, write, tag
+     - As in the base.
+
+The base compares a column per lane with both bounds, and two windows would double that to
+16 compares of 14 bits. We keep instead the signed distance from lane 0's column to each of
+the four bounds, loaded at the header edge. That load wins over the decrement of the
+previous line's last beat at the same edge. Lane i is inside a pair when the first distance
+is at most i and the last at least i, which takes a sign and a two-bit compare. Every loaded
+bound of a line without window error is below 4,096, so the distances stay between -4,096
+and 4,095 in 14 signed bits.
+
+With binning, lane i is the right pixel of a pair when i and its pair's first distance
+differ in their lowest bit. Only right pixels are kept, each with its pair's average, and an
+unpaired last pixel is dropped by itself. The left pixel always comes just before in column
+order and in the same window, even where two windows meet, because every lane takes the
+parity of the one window that holds it. When a pair straddles two beats, the left pixel is
+the last lane of the previous taken beat, which the previous-pixel register holds across idle
+cycles. Lane 0 of a line's first beat is never a right pixel, so the register's value from
+the previous line is never used. Right pixels are never adjacent, so a binned beat keeps at
+most two.
+
+The line latency stays 13 cycles (14 after a blocked last write) against 16. Two disjoint
+windows keep a subset of each beat's lanes, binning halves them and no window boundary
+causes a flush, so the packer never gets more than the base's whole line, at most 0.4 rows
+per cycle at one Mono10p beat per cycle. The two-row write buffer absorbs that with
+``link_tready`` high. With both windows covering the line and binning off, each line stores
+the base's bytes, and we expect the workload to keep the base's rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 46
+
+   * - Registers
+     - Bits
+     - Against the base
+   * - WINDOW1_FIRST, WINDOW1_LAST, WINDOW_CTRL[2:1]
+     - 30
+     - new
+   * - line settings: bound pairs, K, error bit, three flags
+     - 74
+     - replace the span and its reversed flag (15)
+   * - binned and two-window flags in the line context
+     - 2
+     - the context's two keep bounds (28) go
+   * - column distances
+     - 56
+     - replace the four lane columns (56)
+   * - previous pixel
+     - 12
+     - new
+
+That is 75 flops more, about 13 on each of the six scan chains (about 590 against 909). The
+logic adds about 200 cells for K and its compares, 70 for the sort, 90 in the header and 190
+for four 12-bit averages, and saves about 110 on the eight compares that the distances
+replace. We expect about 650 placed cells, 5% of the camera or 90 um2, which takes
+utilization from 49.1% to about 51.2%, below the 54% for which the outline was sized. The
+paths to watch at 943 ps are these:
+
+* Admission, from the free rows to the parser state, +101.7 ps on the base. The n = 0 check
+  reads a register and settles beside the space compare.
+* Header, from the width to n, +123.5 ps on the base. One 2:1 select (about 40 ps) is added
+  ahead of the subtract, and c enters as its carry. The header now reads flops beside the
+  parser instead of the window registers north of the macros.
+* Window registers to line settings, new. The sort compare, the swap, a carry-save step, a
+  14-bit adder and the select of K take about 650 ps from flop to flop, plus about 130 um of
+  wire from the register unit north of the macros to the parser south of them. If it misses,
+  K is computed for both orders and the compare only selects, which changes no cycle.
+* Unpack, from the beat register through the lane select and a 12-bit average, about 650 ps.
+
+An assertion checks that every stored line deposits exactly ceil(n / 8) rows, and another
+that the line settings always equal their values computed from the window registers of the
+cycle before. The final revision's runs are ``+test=final_windows`` and
+``+test=final_window_write`` (section Verification).
 
 
 Verification
