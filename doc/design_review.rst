@@ -216,11 +216,11 @@ yet.
        header gave a line 13 reserved rows and 125 written, and the camera's later lines were
        read from the wrong rows.
      - serious
-     - The base takes the window registers together with the span, so a base window write
-       applies from cycle r+3. The final revision loads all line settings together (F6).
-       Software changes windows with CTRL.enable at 0 (F9).
-     - ``+test=final_window_write`` (the aligned write gives 100 or 1,000 pixels with a
-       matching tag, later lines intact), and the same aligned write on the base with its fix
+     - The base parser copies the window bounds and enable together with the span, so a
+       header uses the old or the new settings whole. The final revision loads all line
+       settings together (F6). Software changes windows with CTRL.enable at 0 (F9).
+     - ``+test=window_write_race`` on the base (fails on the earlier RTL from camera 3's line
+       12 on, passes with the fix), and ``+test=final_window_write`` on the final revision
    * - F6
      - K was to load from the values being written, through decode, next-value select and a
        three-input sum estimated at 750 ps, against a base header path that already takes
