@@ -61,8 +61,7 @@
       "+test=registers",
       "+test=reset_core +seed=17",
       "+test=reset_ts +seed=19",
-      "+test=reset_both +seed=23",
-      "+test=window_write_race +seed=31"
+      "+test=reset_both +seed=23"
     ]
   },
   "spec": "doc/specification.rst",

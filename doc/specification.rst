@@ -1505,7 +1505,7 @@ Verification
 ------------
 
 The self-checking testbench drives the top and checks lines, descriptors, bursts and
-register accesses against the reference model. It runs thirteen times, all together in under
+register accesses against the reference model. It runs twelve times, all together in under
 40 s, and each run ends in ``BENCH PASS``. Mono12p lines appear in several runs.
 
 .. list-table::
@@ -1540,7 +1540,10 @@ register accesses against the reference model. It runs thirteen times, all toget
    * - ``+test=axi_errors``
      - error responses, the sticky bit, ERROR_INFO and ``irq``
    * - ``+test=registers``
-     - all registers, a W1C meeting a new event, the DECERR range
+     - all registers, a W1C meeting a new event, the DECERR range, then a window bound or
+       enable written so that headers reach the camera in each cycle around the write's
+       effect, each line taken whole with the old or the new settings, and the lines after it
+       exact
    * - ``+test=reset_core``
      - ``core_rst_n`` alone mid-burst with the host models reset with it, an access in the
        first cycle after
@@ -1549,10 +1552,6 @@ register accesses against the reference model. It runs thirteen times, all toget
    * - ``+test=reset_both``
      - both resets together at their minimum lengths, then traffic and an access in the
        first cycle after
-   * - ``+test=window_write_race``
-     - a window bound or enable written so that headers reach the camera in each cycle
-       around the write's effect, each line taken whole with the old or the new settings, and
-       the lines after it exact
 
 The top's limits hold these figures as goals:
 
