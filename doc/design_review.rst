@@ -219,8 +219,9 @@ yet.
      - The base parser copies the window bounds and enable together with the span, so a
        header uses the old or the new settings whole. The final revision loads all line
        settings together (F6). Software changes windows with CTRL.enable at 0 (F9).
-     - ``+test=window_write_race`` on the base (fails on the earlier RTL from camera 3's line
-       12 on, passes with the fix), and ``+test=final_window_write`` on the final revision
+     - ``+test=registers`` on the base, whose window-write race fails on the earlier RTL from
+       camera 3's line 13 on and passes with the fix, and ``+test=final_window_write`` on the
+       final revision
    * - F6
      - K was to load from the values being written, through decode, next-value select and a
        three-input sum estimated at 750 ps, against a base header path that already takes
