@@ -33,7 +33,7 @@ for entry in json.load(open("designs/hymettus.json"))["bench"]["plusargs"]:
 # BUILD
 case "$SIMULATOR" in
   verilator)
-    [ "${BUILD:-1}" = 0 ] || verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    [ "${BUILD:-1}" = 0 ] || verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
       -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY \
       --x-initial unique --x-assign unique --top-module hymettus_tb -Itb \
       --Mdir "$OUT/obj" -o bench -j "$JOBS" --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
