@@ -28,7 +28,8 @@ hymettus_clock_script := flow/hymettus/clock.tcl
 .PHONY: all ci placed views signoff early clean-stamps FORCE $(LEVELS) $(addsuffix -synth,$(LEVELS)) \
 	$(addsuffix -floorplan,$(LEVELS)) $(addsuffix -place,$(LEVELS)) $(addsuffix -clock,$(LEVELS)) \
 	$(addsuffix -route,$(LEVELS)) $(addsuffix -gds,$(LEVELS)) $(addsuffix -handoff,$(LEVELS)) \
-	$(addsuffix -early,$(LEVELS)) $(addsuffix -views,$(PARTITIONS)) hymettus-eco bump-sources pin-files cell-counts
+	$(addsuffix -early,$(LEVELS)) $(addsuffix -views,$(PARTITIONS)) hymettus-eco bump-sources pin-files cell-counts \
+	final-tree final-merge final-views final-signoff final-bench
 
 all: placed
 placed: $(LEVELS)
@@ -198,6 +199,40 @@ pin-files:
 # Feed points of the top under its bump pads, written into the sign-off configuration from the routed top's straps.
 bump-sources: $(BUILD)/hymettus/eco.def
 	python3 scripts/bump_sources.py $< --write signoff/hymettus.toml
+
+# FINAL REVISION
+# The final revision is the base with the patches of eco/final applied in name order (the RTL's, then the bench's),
+# in a tree of its own under $(FINAL). Its camera and top are built again there in the frozen outlines and pins. The
+# merge is the base's: its build folder and sign-off report are copied with their stamps, so the tree never rebuilds
+# it, and final-views fails if it did.
+FINAL := $(BUILD)/final
+FINAL_MAKE = $(MAKE) -C $(FINAL)/tree
+
+final-tree:
+	rm -rf $(FINAL)/tree
+	mkdir -p $(FINAL)/tree $(FINAL)/build
+	git ls-files -z | tar --null -T - -c | tar -x -C $(FINAL)/tree
+	for patch in $(sort $(wildcard eco/final/*.patch)); do patch -s -p1 -d $(FINAL)/tree < $$patch || exit 1; done
+	ln -s ../build $(FINAL)/tree/build
+
+final-merge: $(BUILD)/merge/final.def $(BUILD)/merge/final.gds $(addprefix $(BUILD)/merge/,merge.lef $(CORNERS:%=merge_%.lib))
+	rm -rf $(FINAL)/build/merge $(FINAL)/build/signoff/merge
+	mkdir -p $(FINAL)/build/signoff/merge
+	cp -a $(BUILD)/merge $(FINAL)/build/merge
+	cp -a $(BUILD)/signoff/merge/report.json $(FINAL)/build/signoff/merge/
+
+final-views: final-tree final-merge
+	$(FINAL_MAKE) camera-views camera-gds camera-handoff hymettus-gds hymettus-handoff
+	diff -r -q $(BUILD)/merge $(FINAL)/build/merge
+
+final-signoff: final-views
+	cd $(FINAL)/tree && signoff run signoff/camera_final.toml --record
+	cd $(FINAL)/tree && signoff run signoff/hymettus_final.toml --record
+	cp $(FINAL)/tree/runs/signoff.csv runs/signoff.csv
+	$(FINAL_MAKE) -k checks flat-timing cell-counts CHECK_AT=routed REVISION=final
+
+final-bench: final-tree
+	$(FINAL_MAKE) ci-bench-camera_final
 
 clean-stamps:
 	rm -f $(foreach level,$(LEVELS),$(BUILD)/$(level)/*.sum)

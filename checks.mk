@@ -1,9 +1,11 @@
 # PROJECT CHECKS
 # Checks that the sign-off command does not make, on what the flow has built for each level. Each fails when its
 # input is missing. CHECK_AT=routed reads each level's routed DEF (the one sign-off reads) in place of the placed
-# one, and SCAN_DEF and FLOORPLAN_DEF name another DEF of the level.
+# one, and SCAN_DEF and FLOORPLAN_DEF name another DEF of the level. REVISION=final takes the final revision's
+# utilization target.
 CHECK_LEVELS := camera merge hymettus
 CHECK_AT ?= placed
+REVISION ?= base
 check_def = $(BUILD)/$(1)/$(if $(filter routed,$(CHECK_AT)),$($(1)_routed),place).def
 check_stage = $(if $(filter routed,$(CHECK_AT)),final,place)
 
@@ -28,4 +30,4 @@ $(CHECK_LEVELS:%=scan-check-%): scan-check-%:
 # FLOORPLAN AND SCAN TARGETS
 floorplan-check: $(foreach level,$(CHECK_LEVELS),floorplan-check-$(level))
 $(CHECK_LEVELS:%=floorplan-check-%): floorplan-check-%:
-	python3 scripts/check_floorplan.py $* $(or $(FLOORPLAN_DEF),$(call check_def,$*))
+	python3 scripts/check_floorplan.py $* $(or $(FLOORPLAN_DEF),$(call check_def,$*)) --revision $(REVISION)

@@ -12,6 +12,7 @@ import pin_file  # noqa: E402
 
 # TARGETS OF THE SPECIFICATION
 UTILIZATION = {"camera": 0.50, "merge": 0.46}
+UTILIZATION_FINAL = {"camera": 0.54, "merge": 0.46}    # the final revision's 8% more logic in the same outline
 UTILIZATION_FLOOR = 0.30               # below this the outline is far too large for its logic
 ASPECT = {"camera": 2.0, "hymettus": 0.5}   # die height over width
 ASPECT_TOLERANCE = 0.05
@@ -79,8 +80,8 @@ def macro_pin_side(layout, masters, component):
     return "west" if west else "east"
 
 
-def check_utilization(report, level, layout, masters):
-    if level not in UTILIZATION:
+def check_utilization(report, level, layout, masters, targets):
+    if level not in targets:
         return
     unit_area = layout.unit ** 2
     cells = 0.0
@@ -95,7 +96,7 @@ def check_utilization(report, level, layout, masters):
     core = layout.core()
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / unit_area
     utilization = cells / (core_area - macros)
-    target = UTILIZATION[level]
+    target = targets[level]
     report.line(UTILIZATION_FLOOR <= utilization <= target, "utilization",
                 f"{utilization:.1%} of {core_area - macros:.0f} um2 ({cells:.0f} um2 of cells), "
                 f"target at most {target:.0%} and at least {UTILIZATION_FLOOR:.0%}")
@@ -290,6 +291,7 @@ def main():
     parser.add_argument("--camera-def", default="build/camera/place.def")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--pins", help="frozen pin file (default flow/LEVEL/pins.txt)")
+    parser.add_argument("--revision", choices=["base", "final"], default="base")
     arguments = parser.parse_args()
     level = arguments.level
     def_file = arguments.def_file or f"build/{level}/place.def"
@@ -304,7 +306,8 @@ def main():
             raise ValueError(f"no LEF for {', '.join(missing[:4])}")
         if layout.design != level:
             raise ValueError(f"design is {layout.design}, not {level}")
-        check_utilization(report, level, layout, masters)
+        check_utilization(report, level, layout, masters,
+                          UTILIZATION_FINAL if arguments.revision == "final" else UTILIZATION)
         check_outline(report, level, layout, arguments.camera_def)
         check_keep_outs(report, level, layout, masters)
         check_pins(report, level, layout)
