@@ -37,12 +37,13 @@ views: $(addsuffix -views,$(PARTITIONS)) $(addsuffix -gds,$(LEVELS)) $(addsuffix
 early: $(addsuffix -early,$(LEVELS))
 
 # Checks of every landing: the flow through placement at every level with the equivalence of the camera's placed
-# netlist, the bench with its coverage and mutants at every level (the top's design lists the partitions' views, so
-# placement comes first), each level's constraints and taps, and the project's own floorplan, scan and reset checks.
+# netlist, the bench with its coverage and mutants at every level and on the final revision's camera (the top's
+# design lists the partitions' views, so placement comes first), each level's constraints and taps, and the
+# project's own floorplan, scan and reset checks.
 ci:
 	$(MAKE) placed
 	$(MAKE) equivalence-camera
-	$(MAKE) -j3 $(addprefix ci-bench-,$(LEVELS))
+	$(MAKE) -j4 $(addprefix ci-bench-,$(LEVELS)) final-bench
 	$(MAKE) -k early
 	$(MAKE) -k floorplan-check scan-check xcheck
 

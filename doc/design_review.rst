@@ -7,8 +7,10 @@ again, and its cases are S1 to S5. The final revision's write-packing plan was r
 same way, and its cases are F1 to F11. Every finding has a fix in *Hymettus-MFA
 specification*, and those that change what is seen at the ports also in *Hymettus-MFA
 interface* or *Hymettus-MFA integration notes*. Bench runs are named by their ``+test``
-argument, sign-off checks by their names. The final revision's two runs have not been run
-yet.
+argument, sign-off checks by their names. The final revision's two runs ride in the chained
+entries ``+test=time_wrap:final_windows`` and ``+test=reset_both:final_window_write`` of its
+bench, which pass on its RTL with coverage and mutants of its camera (make final-bench); its
+layout is not signed off yet.
 
 .. list-table::
    :header-rows: 1
