@@ -265,3 +265,75 @@ over the core less the macros, fill left out.
      - 49.1% / 45.3%
      - 12-26, 2c62e46
      - ``camera_signoff.rst``, ``merge_signoff.rst``; SIGNOFF PASS each
+   * - all levels
+     - rebuilt from the frozen outline and pin files, layouts of ``0d396c9``
+     - GDS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12-26, a969dfd
+     - ``base_closure.rst``; every DEF, GDS, netlist and SPEF byte for byte the same
+   * - hymettus
+     - grid trial: M7 at 5.4 um, M8 and M9 at 6.25 um, camera unchanged
+     - GDS
+     - +34.6
+     - 0
+     - 
+     - 0
+     - 0
+     - 
+     - 6.9%
+     - 12-26, 0d396c9 with the grid
+     - ``base_closure.rst``; sign-off ir alone: 1.10% VDD, 1.13% VSS
+   * - camera
+     - 2, window settings taken whole (F5)
+     - GDS
+     - +85.0 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 2,073.6
+     - 49.5%
+     - 12-26, d7561be
+     - ``base_closure.rst``; clean run SIGNOFF PASS
+   * - hymettus
+     - 10, the new grid on camera 2
+     - GDS
+     - +45.6 (sign-off)
+     - 0
+     - +16.8 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,171.5
+     - 7.0%
+     - 12-26, d7561be
+     - ``base_closure.rst``; clean run SIGNOFF PASS, IR 1.10% / 1.13%
+   * - camera (final)
+     - 1, second window and binning in the frozen outline
+     - GDS
+     - +56.8
+     - 0
+     - 
+     - 0
+     - 0
+     - 
+     - 51.4%
+     - 12-26, d7561be
+     - ``base_closure.rst``; not signed off
+   * - hymettus (final)
+     - 1, on the final camera's views
+     - ECO
+     - +60.2
+     - 0
+     - 
+     - 0
+     - 43 router markers
+     - 3,352.5
+     - 6.8%
+     - 12-26, d7561be
+     - ``base_closure.rst``; does not route clean
