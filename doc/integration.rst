@@ -151,7 +151,11 @@ Power
 The block's top level is fed from the bumps on M9: supply and ground bumps each on a 50 um
 array, the ground array offset by half a pitch in both directions, with 16 um pads over the
 M9 straps. Static IR drop is held to 3% of the supply per rail in all, 2.3% in the top level
-and 0.7% in each partition, with 2 mW taken for each active macro. The chip's share of the drop is outside this budget.
+and 0.7% in each partition, with 2 mW taken for each active macro. As signed off, the top
+drops 1.10% on VDD and 1.13% on VSS with its current fed at those pads (run on commit
+``d7561be``), and each partition 0.37% (camera) and 0.51% (merge). The M9 straps under the
+pads are 2.0 um wide on a 6.25 um pitch, so every pad covers one supply and one ground
+strap. The chip's share of the drop is outside this budget.
 
 
 Host software

@@ -29,37 +29,52 @@ Levels and sizes
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 12 22 16 10 20
+   :widths: 16 11 20 11 11 9 8 14
 
    * - Level
      - Module
      - Instances
-     - Own cells
+     - First estimate
+     - Synthesized
+     - Placed
      - Macros
      - Sign-off configuration
    * - camera partition
      - ``camera``
      - ``u_camera0`` to ``u_camera3``
      - 21,000
+     - 9,085
+     - 12,021
      - 8
      - ``camera``
    * - merge partition
      - ``merge``
      - ``u_merge``
      - 19,000
+     - 24,567
+     - 31,052
      - 6
      - ``merge``
    * - top
      - ``hymettus``
      -
      - 12,000
+     - 8,150
+     - 27,097
      - 0
      - ``hymettus``
 
-As placed, that is 4 x 21,000 + 19,000 + 12,000 = 115,000 cells and 4 x 8 + 6 = 38 macros.
-The final revision adds about 1,750 cells to each camera (8% of its logic), which gives
-122,000 cells. The camera takes no parameter and learns nothing from its instance number.
-The merge knows each camera by the port it is on.
+Cells are standard cells. Synthesized counts come from the synthesis netlist, placed
+counts from the routed layout that sign-off reads, without fill, decap and tap cells, by
+``make cell-counts``. The first estimate was 4 x 21,000 + 19,000 + 12,000 = 115,000 cells
+and 4 x 8 + 6 = 38 macros. As built, the base has 4 x 12,021 + 31,052 + 27,097 = 106,233
+placed cells (69,057 synthesized). The design is sized by its function, with the tag queue
+at its largest accepted depth of 16, so the estimate is corrected to these counts rather
+than met: the cameras came out smaller than estimated and the merge and the top larger.
+About 70% of the top's placed cells are repair, hold and clock buffers on its long wires.
+The final revision adds about 8% to the camera's logic in the same outline. The camera
+takes no parameter and learns nothing from its instance number. The merge knows each
+camera by the port it is on.
 
 All memories are the kit's ``fakeram_256x64`` (256 words of 64 bits, single port,
 16.72 x 42.0 um, pins on one long edge on M4), instantiated only through the wrapper
@@ -1198,7 +1213,11 @@ Floorplan
 ---------
 
 The outlines and pin positions are frozen at commit ``404a87e``, confirmed on the routed
-databases of that commit. Both revisions use them unchanged.
+databases of that commit. Both revisions use them unchanged, and they are inputs of the flow:
+each level's die and core are numbers in its flow settings, and every pin's layer, shape and
+position comes from the level's pin file (``flow/LEVEL/pins.txt``), written once from the
+routed base by ``scripts/pin_file.py``. The floorplan check compares every built layout with
+them, supply pins included.
 
 .. list-table::
    :header-rows: 1
@@ -1212,7 +1231,7 @@ databases of that commit. Both revisions use them unchanged.
      - 71.71 x 144.72
      - 69.55 x 142.56
      - 10,378
-     - 49.1% (target 50%)
+     - 49.5% (target 50%)
    * - merge
      - 120.10 x 144.72
      - 117.94 x 142.56
@@ -1222,11 +1241,13 @@ databases of that commit. Both revisions use them unchanged.
      - 466.99 x 235.44
      - 464.83 x 233.28
      - 109,948
-     - 6.9%
+     - 7.0%
 
 The south pin order is the file ``flow/hymettus/south_pins.txt``, written by
 ``scripts/pin_order.py`` from the port table of *Hymettus-MFA interface*. The figures that
-follow in this section are the first ones, from which the flow derived the outlines above.
+follow in this section are the first ones. From them, a trial placement of the first netlist
+in a provisional outline measured the cell area that placement and repair reach, and the
+outlines above were sized from it at the target utilization.
 
 Utilization is standard-cell area (taps in, fill and decap out) over core area less macro
 area, measured on the routed database with clock, repair and hold buffers included. The
@@ -1323,16 +1344,22 @@ Layers and power
 The top is fed at the bump positions, on a 50 um pitch, along the M9 straps under each bump
 pad. The supply bumps and the ground bumps each lie on a 50 um array, the ground array offset
 by half a pitch in both directions, on 16 um pads (50 supply and 36 ground bumps on the top's
-die). M8 and M9 carry only the supplies, in 2.0 um straps on a 12.5 um pitch, so that every
-pad covers one supply and one ground strap. The feed points lie every 4 um along the strap of
+die). M8 and M9 carry only the supplies, in 2.0 um straps on a 6.25 um pitch, so that every
+pad covers one supply and one ground strap. M7 straps run at 5.4 um, the partitions' M6 pitch. The feed points lie every 4 um along the strap of
 the pad's own net and are given to sign-off as power sources, several per pad rather than one
 per bump.
 
-Static IR drop is limited to 3% per rail in all. The drops of the levels add, so the limit is
-split into 0.7% inside each partition and 2.3% in the top. Each active macro is taken at
+Static IR drop is limited to 3% per rail in all. The drops of the levels add, so the limit
+is split into 0.7% inside each partition and 2.3% in the top. Each active macro is taken at
 2 mW, 76 mW for the 38 macros. At 1.1 to 1.5 W/mm2 the die's 0.1 mm2 draws 110 to 150 mW,
-and feeding the top along the straps rather than at one point per bump keeps the top's share
-with margin.
+and feeding the top along the straps under each pad rather than at one point per bump is
+what the top's share needs. With M7 straps at 10.8 um and M8 and M9 at 12.5 um, the top
+dropped 2.29% on VDD and 2.22% on VSS, inside its share by only 0.01%. Half of it lay on the
+partitions' M6 pins: sign-off feeds a partition's current at the middle of each M6 supply
+pin, and the nearest M7 strap stood up to 6 um away along the 0.29 um pin. The rest lay in
+the M8 and M9 mesh between the pads. The grid above halves both, and the top now drops 1.10%
+on VDD and 1.13% on VSS (``runs/base_closure.rst``), which leaves the final revision's
+camera room.
 
 At most 28% of cells are SLVT at every level. LVT is unrestricted.
 
@@ -1506,7 +1533,14 @@ Verification
 
 The self-checking testbench drives the top and checks lines, descriptors, bursts and
 register accesses against the reference model. It runs twelve times, all together in under
-40 s, and each run ends in ``BENCH PASS``. Mono12p lines appear in several runs.
+40 s, and each run ends in ``BENCH PASS``. Mono12p lines appear in several runs. The final
+revision's bench keeps the twelve entries, since the sign-off command takes no more. Two of
+them run a final test after the base one, with both resets between:
+``+test=time_wrap:final_windows`` (every rule of the final revision section, each review case
+of F1 to F10, the window latency and throughput figures) and
+``+test=reset_both:final_window_write`` (window and CTRL writes aligned with headers at r,
+r+1 and r+2, and both windows moved with and without CTRL.enable at 0). Its registers run
+expects the final ID and bits.
 
 .. list-table::
    :header-rows: 1
@@ -1576,3 +1610,29 @@ The project's own scripts measure what sign-off does not: utilization by the def
 above, channel widths, SLVT share, skew and insertion delay at each level, flat timing across
 the levels, scan shift through every chain, a four-state check that no control output is
 unknown after reset, and identical pin positions between the two revisions.
+
+Four mutants of the sign-off run survive the bench while its bars pass. They are listed in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Mutant
+     - Change
+     - Judgement
+   * - camera 93
+     - bit 12 of the high half of ERR_SHORT stuck at 0, that is bit 28 of the counter
+     - Not equivalent. Only 2^28 short lines reach that bit, since software can only clear a
+       counter. At two cycles a line, that takes 5.4 x 10^8 cycles, far beyond a bench that runs
+       in under 40 s, so no run can catch it.
+   * - merge 92, 103
+     - ``~rst_n`` stuck at 0 in the clock-gate enable of one head-buffer entry, so reset no
+       longer clears the entry
+     - Equivalent at the ports. An entry is read only while its valid bit is set, the valid
+       bits are reset on their own, and a valid bit is set only by the load that writes the
+       entry, so the stale content is never read.
+   * - merge 15
+     - bit 9 of the head-time difference stuck at 1 in ``diff < 32'h8000_0000``
+     - Equivalent. A 32-bit value is below 2^31 exactly when its bit 31 is 0, so the compare
+       reads only the sign bit and no other bit of the difference.
