@@ -176,13 +176,38 @@ Final revision, first builds
 The final revision's camera (``eco/final/rtl.patch``) built in the frozen outline and pins
 with 51.4% utilization and +56.8 ps of setup at the router's extraction; its bench, coverage
 and mutants pass (``make final-bench``: mutants 100% and 95%, the survivor camera 93 as on the
-base). The final top did not route clean: the router left 37 markers and the ECO round 43,
+base). Its first whole sign-off run (``signoff/camera_final.toml`` in the final tree) passed 27
+checks, among them ``frozen`` (pins, pin order and outline against the base's routed camera),
+and failed one::
+
+    PASS  frozen       3 of 3 items passed, 48 s
+    FAIL  slack        34 of 36 items passed, 63 s
+            fail hold/func/FF: -0.002379 ns (at least 0), scan_in[3] to u_tag_queue.g_entry[10].value[51]$_DFF_P_/SI; 9 of 7473 endpoints miss, by 0.004356 ns in all
+    SIGNOFF FAIL camera_final (not signed off): 27 passed; failed: slack
+
+The camera's flow repairs hold with a 5 ps margin, which left the base +6.9 ps at FF and the
+final camera 2.4 ps short on scan inputs. The final top did not route clean: the router left 37 markers and the ECO round 43,
 all at the channel mouths above the partitions, and the hand-off stage stopped on the shorts.
 The thin soft blockages above each partition push the repair and slew buffers into the mouths
 between them: in the base top a 10 x 8 um box at the mouth between camera 3 and the merge
 holds 532 cells, where boxes of the same size over camera 3 and over the merge hold 77 and 58.
-The base routed clean at that density and the final top did not. Spreading those cells is the
-next change to the top's floorplan, and it will need the base top signed off again.
+The base routed clean at that density and the final top did not.
+
+Two trials on scratch copies of commit ``d95b49c``, not committed, point at the next changes.
+Both alter the base's layouts too, so they come with the next sign-off of both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - one thin strip over the whole partition row, above and below, in place of one per
+       partition
+     - base top: route and ECO 0 markers, setup +37.6 ps at the router; final top: route and
+       ECO 0 markers, setup +42.6 ps, merge copy unchanged
+   * - camera hold margin 10 ps, then 15 ps (was 5)
+     - final camera at sign-off's slack step: hold at FF +0.07 ps, then +4.6 ps; setup +62.8
+       ps, then +63.9 ps
 
 Not run or open
 ---------------

@@ -20,7 +20,9 @@ notes `doc/integration.rst` and the review table `doc/design_review.rst`. Run re
 SIGNOFF PASS at the camera (28 checks), the merge (28) and the top (29), and every project check
 passed: floorplan and frozen pins, scan chains with a shift simulation, four-state reset, flat timing in
 both modes at SS and FF, and the cell counts. It took 82 minutes on 15 cores (`runs/base_closure.rst`).
-Every figure in the table below comes from that run unless its source says otherwise.
+Every figure in the table below comes from that run unless its source says otherwise. The commits
+after it add the final revision's bench patch, CI's final bench, documents and records, and leave the
+base's layouts unchanged; CI passed on a clean checkout of `d95b49c` in 14 minutes.
 
 - Outlines and pins are inputs of the flow: the die and core of each level are numbers in its flow
   settings, and every pin comes from `flow/LEVEL/pins.txt`, written once from the routed base by
@@ -43,10 +45,14 @@ Every figure in the table below comes from that run unless its source says other
 **Final revision: not signed off.** Its plan was reviewed (F1 to F11 in the review table) and settled in
 the documents, and its RTL is the patch `eco/final/rtl.patch`, which `make final-tree` applies to a copy of
 the project. Its camera builds in the frozen outline and pins (utilization 51.4%, setup +56.8 ps at the
-router's extraction), but its top does not yet route clean: 43 router markers remain after the ECO round,
-at the channel mouths above the partitions, where the pin-escape blockages crowd the repair buffers
-(`runs/base_closure.rst`). The final bench, the final sign-off runs and the pin comparison of the two
-revisions are open, and so is release 1.0.
+router's extraction). Its first whole sign-off run passed 27 checks, the frozen pins, pin order and outline
+against the base among them, and failed hold at FF by 2.4 ps on 9 scan inputs of the tag queue. Its top does
+not yet route clean: 43 router markers remain after the ECO round, at the channel mouths above the
+partitions, where the pin-escape blockages crowd the repair buffers. Trials not yet committed, one strip
+over the whole partition row and a camera hold margin of 15 ps, routed both tops clean and gave the final
+camera +4.6 ps of hold (`runs/base_closure.rst`); they change the base's layouts too. Its bench passes
+(figures below). Its sign-off runs, its hand-off views, the pin comparison of both revisions and release
+1.0 are open.
 
 ## Targets and measured results
 
