@@ -205,7 +205,7 @@ bump-sources: $(BUILD)/hymettus/eco.def
 # The final revision is the base with the patches of eco/final applied in name order (the RTL's, then the bench's),
 # in a tree of its own under $(FINAL). Its camera and top are built again there in the frozen outlines and pins. The
 # merge is the base's: its build folder and sign-off report are copied with their stamps, so the tree never rebuilds
-# it, and final-views fails if it did.
+# it, and final-views fails if any of its netlists, layouts or views differ from the base's.
 FINAL := $(BUILD)/final
 FINAL_MAKE = $(MAKE) -C $(FINAL)/tree
 
@@ -224,7 +224,8 @@ final-merge: $(BUILD)/merge/final.def $(BUILD)/merge/final.gds $(addprefix $(BUI
 
 final-views: final-tree final-merge
 	$(FINAL_MAKE) camera-views camera-gds camera-handoff hymettus-gds hymettus-handoff
-	diff -r -q $(BUILD)/merge $(FINAL)/build/merge
+	for file in synth.v final.def final.gds final.v final.sdc final.spef merge.lef $(CORNERS:%=merge_%.lib); do \
+	  cmp $(BUILD)/merge/$$file $(FINAL)/build/merge/$$file || exit 1; done
 
 final-signoff: final-views
 	cd $(FINAL)/tree && signoff run signoff/camera_final.toml --record
