@@ -193,8 +193,10 @@ between them: in the base top a 10 x 8 um box at the mouth between camera 3 and 
 holds 532 cells, where boxes of the same size over camera 3 and over the merge hold 77 and 58.
 The base routed clean at that density and the final top did not.
 
-Two trials on scratch copies of commit ``d95b49c``, not committed, point at the next changes.
-Both alter the base's layouts too, so they come with the next sign-off of both revisions.
+Trials on scratch copies of commit ``d95b49c``, not committed, point at the next changes. Each
+alters the base's layouts too, so it comes with the next sign-off of both revisions. Together
+they did not route the base top, so the mouth between camera 3 and the merge needs more room
+for its horizontal wires than these give.
 
 .. list-table::
    :header-rows: 1
@@ -208,6 +210,11 @@ Both alter the base's layouts too, so they come with the next sign-off of both r
    * - camera hold margin 10 ps, then 15 ps (was 5)
      - final camera at sign-off's slack step: hold at FF +0.07 ps, then +4.6 ps; setup +62.8
        ps, then +63.9 ps
+   * - both together (strip, and the camera at 15 ps)
+     - final camera: utilization 53.1%, setup +58.1 ps at the router; final top: route and ECO
+       0 markers, setup +76.9 ps; base top: global route failed with congestion (GRT-0116),
+       35 tracks used against 23 in the gcells at camera 3's north-east corner and the merge's
+       north-west corner, the same mouth
 
 Not run or open
 ---------------

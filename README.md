@@ -48,10 +48,11 @@ the project. Its camera builds in the frozen outline and pins (utilization 51.4%
 router's extraction). Its first whole sign-off run passed 27 checks, the frozen pins, pin order and outline
 against the base among them, and failed hold at FF by 2.4 ps on 9 scan inputs of the tag queue. Its top does
 not yet route clean: 43 router markers remain after the ECO round, at the channel mouths above the
-partitions, where the pin-escape blockages crowd the repair buffers. Trials not yet committed, one strip
-over the whole partition row and a camera hold margin of 15 ps, routed both tops clean and gave the final
-camera +4.6 ps of hold (`runs/base_closure.rst`); they change the base's layouts too. Its bench passes
-(figures below). Its sign-off runs, its hand-off views, the pin comparison of both revisions and release
+partitions, where the pin-escape blockages crowd the repair buffers. In trials not yet committed, one strip
+over the whole partition row routed both tops clean, and a camera hold margin of 15 ps gave the final camera
++4.6 ps of hold, but with both the base top's global route overflowed at the same channel corners
+(`runs/base_closure.rst`). The top's floorplan there needs more than these. Its bench passes (figures
+below). Its sign-off runs, its hand-off views, the pin comparison of both revisions and release
 1.0 are open.
 
 ## Targets and measured results
