@@ -11,7 +11,6 @@ COMMON := $(sort $(wildcard rtl/common/*.sv))
 FLOW_LIBRARY := $(filter-out flow/lib/picture.tcl flow/lib/flat_timing.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 
 # DESIGNS
-# The partitions share one clock-tree script; the top has its own.
 camera_top := camera
 camera_sources := $(PACKAGE) $(COMMON) $(sort $(wildcard rtl/camera/*.sv))
 camera_blackboxes :=
@@ -21,6 +20,7 @@ merge_blackboxes :=
 hymettus_top := hymettus
 hymettus_sources := $(PACKAGE) $(COMMON) $(sort $(wildcard rtl/camera/*.sv rtl/merge/*.sv rtl/top/*.sv))
 hymettus_blackboxes := camera merge
+# The partitions share one clock-tree script; the top has its own.
 camera_clock_script := flow/lib/partition_clock.tcl
 merge_clock_script := flow/lib/partition_clock.tcl
 hymettus_clock_script := flow/hymettus/clock.tcl

@@ -257,7 +257,7 @@ def check_frozen(report, level, layout, pins_path):
         report.line(frozen == tuple(actual), "frozen outline",
                     f"{name} {' '.join(f'{layout.microns(v):.3f}' for v in actual)} um, frozen "
                     f"{' '.join(f'{layout.microns(v):.3f}' for v in frozen)} um")
-    frozen, _ = pin_file.read_pin_file(pins_path)
+    frozen = pin_file.read_pin_file(pins_path)
     built = pin_file.layout_pins(layout)
     differ = sorted(name for name in set(frozen) | set(built) if frozen.get(name) != built.get(name))
     shown = []

@@ -17,11 +17,10 @@ import layout_reader  # noqa: E402
 
 
 def read_pin_file(path):
-    """Ports of a pin file: name -> (direction, use, status, sorted shapes), and the first line."""
+    """Ports of a pin file: name -> (direction, use, status, sorted shapes)."""
     ports = {}
     with open(path) as handle:
-        first = handle.readline().rstrip("\n")
-        for number, line in enumerate(handle, 2):
+        for number, line in enumerate(handle, 1):
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.split()
@@ -34,7 +33,7 @@ def read_pin_file(path):
                 raise ValueError(f"{path}:{number}: {name} differs from its earlier lines")
             entry[3].append(shape)
     return {name: (direction, use, status, sorted(shapes)) for name, (direction, use, status, shapes) in
-            ports.items()}, first
+            ports.items()}
 
 
 def layout_pins(layout):

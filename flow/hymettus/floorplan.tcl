@@ -6,13 +6,7 @@ open_netlist
 # over the AXI4 and descriptor pins. Channels of 10 um part them, and the north band above carries the top's logic and
 # the camera-to-merge buses east. Die and core are frozen (flow settings); the row set the width, and the north band
 # grew until the die was 2:1.
-proc block_size {name} {
-  set master [[ord::get_db] findMaster $name]
-  set unit [[ord::get_db] getDbuPerMicron]
-  list [expr {double([$master getWidth]) / $unit}] [expr {double([$master getHeight]) / $unit}]
-}
-lassign [block_size camera] camera_width
-
+lassign [master_size [[ord::get_db] findMaster camera]] camera_width
 set row_y [snap_up $south_band 2.16]
 initialize_floorplan -site $kit_site -die_area $die_area -core_area $core_area
 source $kit_dir/openRoad/make_tracks.tcl

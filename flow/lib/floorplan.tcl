@@ -1,9 +1,3 @@
-proc master_area {name} {
-  set master [[ord::get_db] findMaster $name]
-  set unit [[ord::get_db] getDbuPerMicron]
-  expr {double([$master getWidth]) * [$master getHeight] / $unit / $unit}
-}
-
 # Rounds a length up to a whole number of steps.
 proc snap_up {value step} {
   expr {ceil($value / $step - 1e-9) * $step}
