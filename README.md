@@ -21,8 +21,9 @@ SIGNOFF PASS at the camera (28 checks), the merge (28) and the top (29), and eve
 passed: floorplan and frozen pins, scan chains with a shift simulation, four-state reset, flat timing in
 both modes at SS and FF, and the cell counts. It took 82 minutes on 15 cores (`runs/base_closure.rst`).
 Every figure in the table below comes from that run unless its source says otherwise. The commits
-after it add the final revision's bench patch, CI's final bench, documents and records, and leave the
-base's layouts unchanged; CI passed on a clean checkout of `d95b49c` in 14 minutes.
+after it add the final revision's bench patch, CI's final bench, documents, records and a clean-up of
+dead flow code, and leave the base's layouts unchanged (rebuilt byte for byte after the clean-up, commit
+`27832f5`); CI passed on a clean checkout of `d95b49c` in 14 minutes.
 
 - Outlines and pins are inputs of the flow: the die and core of each level are numbers in its flow
   settings, and every pin comes from `flow/LEVEL/pins.txt`, written once from the routed base by
@@ -36,7 +37,8 @@ base's layouts unchanged; CI passed on a clean checkout of `d95b49c` in 14 minut
 - Thin margins that remain: the camera's hold at FF +6.9 ps, the merge's hold at FF +6.4 ps and its setup
   +24.9 ps in the pick, and flat timing's setup at SS +19.5 ps in the same pick.
 - Open in `signoff/pending`: four mutants survive while the bars pass (camera 93, merge 15, 92, 103), each
-  with its reason in the specification's verification section.
+  with its reason in the specification's verification section. The list also holds the final revision's
+  two misses below.
 - Cell counts: the base has 4 x 12,021 + 31,052 + 27,097 = 106,233 placed standard cells (without fill,
   decap and taps; 69,057 synthesized) against the first estimate of about 115,000. The design is sized by
   its function, with the tag queue at 16, so the estimate is corrected, not met (specification, Levels and
