@@ -324,7 +324,7 @@ over the core less the macros, fill left out.
      - 
      - 51.4%
      - 12-26, d7561be
-     - ``base_closure.rst``; not signed off
+     - ``base_closure.rst``; whole run: 27 passed, slack failed (hold at FF -2.4 ps)
    * - hymettus (final)
      - 1, on the final camera's views
      - ECO
