@@ -23,19 +23,29 @@ for {set camera 0} {$camera < 4} {incr camera} {
 set merge_x [snap_up [expr {$end_margin + 4 * ($camera_width + $channel)}] 0.432]
 place_macro -macro_name u_merge -location [list $merge_x $row_y] -orientation R0 -exact
 
-# Strips above and below the partitions stay thin, so that the wires of their dense north edges (about 450 pins a
-# camera and 1,100 at the merge) can fan out into the bands; the first routes overflowed right there.
+# Strips above and below the partition row stay thin, so that the wires of the partitions' dense north edges (about
+# 450 pins a camera and 1,100 at the merge) can fan out into the bands; the first routes overflowed right there. Each
+# strip runs the row's whole width: strips over single partitions left the channel mouths between them open, and
+# repair buffers crowded into them (530 cells in 10 x 8 um between camera 3 and the merge).
+set unit [[ord::get_db] getDbuPerMicron]
+set row_x1 {}
+set row_x2 {}
+set row_y1 {}
+set row_y2 {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  set unit [[ord::get_db] getDbuPerMicron]
-  set x1 [expr {double([$box xMin]) / $unit}]
-  set x2 [expr {double([$box xMax]) / $unit}]
-  set y1 [expr {double([$box yMin]) / $unit}]
-  set y2 [expr {double([$box yMax]) / $unit}]
-  soft_blockage $x1 $y2 $x2 [expr {$y2 + $pin_escape}]
-  soft_blockage $x1 [expr {$y1 - $pin_escape / 2}] $x2 $y1
+  lappend row_x1 [expr {double([$box xMin]) / $unit}]
+  lappend row_x2 [expr {double([$box xMax]) / $unit}]
+  lappend row_y1 [expr {double([$box yMin]) / $unit}]
+  lappend row_y2 [expr {double([$box yMax]) / $unit}]
 }
+set x1 [tcl::mathfunc::min {*}$row_x1]
+set x2 [tcl::mathfunc::max {*}$row_x2]
+set y1 [tcl::mathfunc::min {*}$row_y1]
+set y2 [tcl::mathfunc::max {*}$row_y2]
+soft_blockage $x1 $y2 $x2 [expr {$y2 + $pin_escape}]
+soft_blockage $x1 [expr {$y1 - $pin_escape / 2}] $x2 $y1
 
 # PINS
 # Frozen with the outline. The south edge follows the pin-order file, west to east and LSB west: each link's pins
