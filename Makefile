@@ -29,7 +29,8 @@ hymettus_clock_script := flow/hymettus/clock.tcl
 	$(addsuffix -floorplan,$(LEVELS)) $(addsuffix -place,$(LEVELS)) $(addsuffix -clock,$(LEVELS)) \
 	$(addsuffix -route,$(LEVELS)) $(addsuffix -gds,$(LEVELS)) $(addsuffix -handoff,$(LEVELS)) \
 	$(addsuffix -early,$(LEVELS)) $(addsuffix -views,$(PARTITIONS)) hymettus-eco bump-sources pin-files cell-counts \
-	final-tree final-merge final-views final-signoff final-bench
+	final-tree final-camera final-merge final-views final-signoff final-bench \
+	base-signoff base-checks handoff base-handoff final-handoff
 
 all: placed
 placed: $(LEVELS)
@@ -47,14 +48,31 @@ ci:
 	$(MAKE) -k early
 	$(MAKE) -k floorplan-check scan-check xcheck
 
-# Every level from a clean checkout to GDS and its hand-off views, then the sign-off command at the partitions and the
-# top, one whole run at a time, and the project's own checks.
-signoff: views
+# Both revisions from a clean checkout: every level to GDS and its views, the sign-off command at each level, one
+# whole run at a time, the project's own checks, and each revision's hand-off folder. Under -j the final revision is
+# built while the base's runs go on; its own runs wait for the base's.
+signoff: base-checks final-signoff
+	$(MAKE) handoff
+
+base-signoff: views
 	signoff run signoff/camera.toml --record
 	signoff run signoff/merge.toml --record
 	signoff run signoff/hymettus.toml --record
+
+base-checks: base-signoff
 	$(MAKE) -k checks flat-timing CHECK_AT=routed
 	$(MAKE) cell-counts
+
+# HAND-OFF
+# One folder a revision under $(BUILD)/handoff, with a manifest: see scripts/handoff.py. The merge is the base's in
+# both, and so is the pin-order file.
+# The sign-off reports must be there: make signoff runs this target last.
+HANDOFF_LEVELS = camera:$(camera_routed):camera$(1) merge:$(merge_routed):merge hymettus:$(hymettus_routed):hymettus$(1)
+
+handoff: base-handoff final-handoff
+
+base-handoff: views
+	python3 scripts/handoff.py --build $(BUILD) --tree . --out $(BUILD)/handoff/base $(call HANDOFF_LEVELS,)
 
 # CELL COUNTS
 # Standard cells of every level, synthesized and placed without fill, decap and taps, and their sum.
@@ -202,7 +220,8 @@ bump-sources: $(BUILD)/hymettus/eco.def
 	python3 scripts/bump_sources.py $< --write signoff/hymettus.toml
 
 # FINAL REVISION
-# The final revision is the base with the patches of eco/final applied in name order (the RTL's, then the bench's),
+# The final revision is the base with the patches of eco/final applied in name order (the camera's flow settings,
+# the RTL's, then the bench's),
 # in a tree of its own under $(FINAL). Its camera and top are built again there in the frozen outlines and pins. The
 # merge is the base's: its build folder and sign-off report are copied with their stamps, so the tree never rebuilds
 # it, and final-views fails if any of its netlists, layouts or views differ from the base's.
@@ -217,21 +236,33 @@ final-tree:
 	ln -s ../build $(FINAL)/tree/build
 
 final-merge: $(BUILD)/merge/final.def $(BUILD)/merge/final.gds $(addprefix $(BUILD)/merge/,merge.lef $(CORNERS:%=merge_%.lib))
-	rm -rf $(FINAL)/build/merge $(FINAL)/build/signoff/merge
-	mkdir -p $(FINAL)/build/signoff/merge
+	rm -rf $(FINAL)/build/merge
 	cp -a $(BUILD)/merge $(FINAL)/build/merge
-	cp -a $(BUILD)/signoff/merge/report.json $(FINAL)/build/signoff/merge/
 
-final-views: final-tree final-merge
-	$(FINAL_MAKE) camera-views camera-gds camera-handoff hymettus-gds hymettus-handoff
+# The camera needs nothing of the base's build, so under -j it starts at once.
+final-camera: final-tree
+	$(FINAL_MAKE) camera-views camera-gds camera-handoff
+
+final-views: final-camera final-merge
+	$(FINAL_MAKE) hymettus-gds hymettus-handoff
 	for file in synth.v final.def final.gds final.v final.sdc final.spef merge.lef $(CORNERS:%=merge_%.lib); do \
 	  cmp $(BUILD)/merge/$$file $(FINAL)/build/merge/$$file || exit 1; done
 
-final-signoff: final-views
+# Within make signoff, the final revision's runs follow the base's (one whole run at a time); the run table is
+# carried into the final tree and back, so that it keeps the rows of both.
+final-signoff: final-views $(if $(filter signoff,$(MAKECMDGOALS)),base-signoff)
+	rm -rf $(FINAL)/build/signoff/merge
+	mkdir -p $(FINAL)/build/signoff/merge
+	cp -a $(BUILD)/signoff/merge/report.json $(FINAL)/build/signoff/merge/
+	cp runs/signoff.csv $(FINAL)/tree/runs/signoff.csv
 	cd $(FINAL)/tree && signoff run signoff/camera_final.toml --record
 	cd $(FINAL)/tree && signoff run signoff/hymettus_final.toml --record
 	cp $(FINAL)/tree/runs/signoff.csv runs/signoff.csv
 	$(FINAL_MAKE) -k checks flat-timing cell-counts CHECK_AT=routed REVISION=final
+
+final-handoff: final-views
+	python3 scripts/handoff.py --build $(FINAL)/build --tree $(FINAL)/tree --out $(BUILD)/handoff/final \
+	  $(call HANDOFF_LEVELS,_final)
 
 final-bench: final-tree
 	$(FINAL_MAKE) ci-bench-camera_final
