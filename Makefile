@@ -46,7 +46,7 @@ ci:
 	$(MAKE) equivalence-camera
 	$(MAKE) -j4 $(addprefix ci-bench-,$(LEVELS)) final-bench
 	$(MAKE) -k early
-	$(MAKE) -k floorplan-check scan-check xcheck
+	$(MAKE) -k floorplan-check scan-check xcheck slvt-check ir-source-check
 
 # Both revisions from a clean checkout: every level to GDS and its views, the sign-off command at each level, one
 # whole run at a time, the project's own checks, and each revision's hand-off folder. Under -j the final revision is

@@ -9,10 +9,12 @@ and the rows are centred on the die.
 
     bump_sources.py DEF              prints the [power] table
     bump_sources.py DEF --write TOML replaces the generated table at the end of the sign-off configuration
+    bump_sources.py DEF --check TOML fails unless the configuration's sources are the feed points of DEF
 """
 import argparse
 import os
 import sys
+import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_reader  # noqa: E402
@@ -99,10 +101,40 @@ def table(points, bumps, source):
     return "\n".join(lines) + "\n"
 
 
+def check(points, def_file, config_file):
+    """Compares the sign-off configuration's power sources with the feed points of the layout, point by point."""
+    try:
+        with open(config_file, "rb") as handle:
+            config = tomllib.load(handle)
+        given = config["power"]["sources"]
+    except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
+        print(f"IR SOURCES: FAIL, {config_file} has no readable [power] sources ({error!r})")
+        sys.exit(1)
+    failed = False
+    for net in NETS:
+        expected = {(layer, round(x, 3), round(y, 3)) for layer, x, y in points[net]}
+        found = {(layer, round(x, 3), round(y, 3)) for layer, x, y in given.get(net, [])}
+        missing = sorted(expected - found)
+        extra = sorted(found - expected)
+        good = not missing and not extra
+        failed |= not good
+        detail = "" if good else f"; missing {missing[:2]}, not on a strap under a pad {extra[:2]}"
+        print(f"{'PASS' if good else 'FAIL'} {net}: {len(found)} sources in {config_file}, "
+              f"{len(expected)} feed points in {def_file}, {len(missing)} missing, {len(extra)} extra{detail}")
+    unknown = sorted(set(given) - set(NETS))
+    if unknown:
+        failed = True
+        print(f"FAIL sources of nets that the top does not feed: {', '.join(unknown)}")
+    print(f"IR SOURCES {config_file}: {'FAIL' if failed else 'PASS'}")
+    if failed:
+        sys.exit(1)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--write", metavar="TOML")
+    parser.add_argument("--check", metavar="TOML")
     arguments = parser.parse_args()
     try:
         straps, die = read_straps(arguments.def_file)
@@ -110,6 +142,9 @@ def main():
     except (OSError, ValueError) as error:
         print(f"BUMP SOURCES: FAIL, {error}")
         sys.exit(1)
+    if arguments.check:
+        check(points, arguments.def_file, arguments.check)
+        return
     text = table(points, bumps, arguments.def_file)
     if not arguments.write:
         sys.stdout.write(text)
