@@ -28,13 +28,13 @@ hymettus_clock_script := flow/hymettus/clock.tcl
 .PHONY: all ci placed views signoff early clean-stamps FORCE $(LEVELS) $(addsuffix -synth,$(LEVELS)) \
 	$(addsuffix -floorplan,$(LEVELS)) $(addsuffix -place,$(LEVELS)) $(addsuffix -clock,$(LEVELS)) \
 	$(addsuffix -route,$(LEVELS)) $(addsuffix -gds,$(LEVELS)) $(addsuffix -handoff,$(LEVELS)) \
-	$(addsuffix -early,$(LEVELS)) $(addsuffix -views,$(PARTITIONS)) hymettus-eco bump-sources pin-files cell-counts \
+	$(addsuffix -early,$(LEVELS)) $(addsuffix -views,$(LEVELS)) hymettus-eco bump-sources pin-files cell-counts \
 	final-tree final-camera final-merge final-views final-signoff final-bench \
 	base-signoff base-checks handoff base-handoff final-handoff
 
 all: placed
 placed: $(LEVELS)
-views: $(addsuffix -views,$(PARTITIONS)) $(addsuffix -gds,$(LEVELS)) $(addsuffix -handoff,$(LEVELS))
+views: $(addsuffix -views,$(LEVELS)) $(addsuffix -gds,$(LEVELS)) $(addsuffix -handoff,$(LEVELS))
 early: $(addsuffix -early,$(LEVELS))
 
 # Checks of every landing: the flow through placement at every level with the equivalence of the camera's placed
@@ -202,6 +202,19 @@ $(BUILD)/hymettus/eco.odb $(BUILD)/hymettus/eco.def &: $(BUILD)/hymettus/eco.sum
 	$(call route,hymettus,flow/hymettus/eco.tcl,$(BUILD)/hymettus/eco.log)
 hymettus-eco: $(BUILD)/hymettus/eco.odb
 
+# TIMING VIEWS OF THE TOP
+# LEF and Liberty of the routed top for the chip, one corner a session as for the partitions.
+INPUTS_hymettus/views := $(BUILD)/hymettus/eco.odb constraints/hymettus_func.sdc $(FLOW_LIBRARY) \
+	flow/hymettus/setup.tcl flow/hymettus/views.tcl $(hymettus_floorplan_inputs)
+$(BUILD)/hymettus/views.sum: $(INPUTS_hymettus/views)
+$(BUILD)/hymettus/hymettus_SS.lib $(BUILD)/hymettus/hymettus.lef &: $(BUILD)/hymettus/views.sum
+	VIEW_CORNER=SS $(call route,hymettus,flow/hymettus/views.tcl,$(BUILD)/hymettus/views_SS.log)
+$(BUILD)/hymettus/hymettus_TT.lib: $(BUILD)/hymettus/views.sum
+	VIEW_CORNER=TT $(call route,hymettus,flow/hymettus/views.tcl,$(BUILD)/hymettus/views_TT.log)
+$(BUILD)/hymettus/hymettus_FF.lib: $(BUILD)/hymettus/views.sum
+	VIEW_CORNER=FF $(call route,hymettus,flow/hymettus/views.tcl,$(BUILD)/hymettus/views_FF.log)
+hymettus-views: $(foreach corner,$(CORNERS),$(BUILD)/hymettus/hymettus_$(corner).lib) $(BUILD)/hymettus/hymettus.lef
+
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
 
@@ -244,7 +257,7 @@ final-camera: final-tree
 	$(FINAL_MAKE) camera-views camera-gds camera-handoff
 
 final-views: final-camera final-merge
-	$(FINAL_MAKE) hymettus-gds hymettus-handoff
+	$(FINAL_MAKE) hymettus-gds hymettus-handoff hymettus-views
 	for file in synth.v final.def final.gds final.v final.sdc final.spef merge.lef $(CORNERS:%=merge_%.lib); do \
 	  cmp $(BUILD)/merge/$$file $(FINAL)/build/merge/$$file || exit 1; done
 

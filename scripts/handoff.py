@@ -2,8 +2,7 @@
 """Collects one revision's hand-off views into a folder of their own.
 
 For each level: the routed database, GDS, netlist and SPEF of the routed layout, the SDC of each mode, the frozen pin
-file and the sign-off report; for a partition also its LEF and its Liberty at each corner. The top adds the south pin
-order. A MANIFEST lists every file with its SHA-256. A missing file stops the script with an error, so that no
+file, the sign-off report, the LEF and the Liberty at each corner. The top adds the south pin order. A MANIFEST lists every file with its SHA-256. A missing file stops the script with an error, so that no
 hand-off is written short.
 
     handoff.py --build BUILD --tree TREE --out FOLDER LEVEL:ROUTED_STAGE:REPORT ...
@@ -31,10 +30,9 @@ def level_files(build, tree, level, routed, report):
         (os.path.join(build, "signoff", report, "report.json"), f"{level}_signoff.json"),
     ]
     files += [(os.path.join(tree, "constraints", f"{level}_{mode}.sdc"), f"{level}_{mode}.sdc") for mode in MODES]
-    if level in PARTITIONS:
-        files.append((os.path.join(build, level, f"{level}.lef"), f"{level}.lef"))
-        files += [(os.path.join(build, level, f"{level}_{corner}.lib"), f"{level}_{corner}.lib") for corner in CORNERS]
-    else:
+    files.append((os.path.join(build, level, f"{level}.lef"), f"{level}.lef"))
+    files += [(os.path.join(build, level, f"{level}_{corner}.lib"), f"{level}_{corner}.lib") for corner in CORNERS]
+    if level not in PARTITIONS:
         files.append((os.path.join(tree, "flow", level, "south_pins.txt"), "south_pin_order.txt"))
     return files
 
