@@ -1276,6 +1276,13 @@ are kept for the growth that the first synthesis may show.
   so the buses take about 40% of the horizontal tracks and leave the rest to the top's logic.
 * The top crosses a partition only on M7, which runs north and south. Top pins are on M5
   and M7.
+* A thin strip keeps the top's cells off the band along the partitions' north edge (8 um)
+  and south edge (4 um), so that the wires of their dense north edges (about 450 pins a camera
+  and 1,100 at the merge) fan out into the bands. Each strip runs the whole row, channel
+  mouths included. Strips over single partitions left the mouths open, and the final
+  revision's first top crowded about 530 repair buffers into the 10 x 8 um mouth between
+  camera 3 and the merge, where 43 router markers stayed after its ECO round. With one strip
+  over the row, both revisions' tops routed with no marker (run record *Release 1.0*).
 
 The south edge carries 536 pins (4 x 40 link pins, then 91 AW, 147 W, 8 B and 130 descriptor
 pins). The 376 host pins spread over the 84 um under the merge and the east end, 4.5 pins per
@@ -1370,7 +1377,10 @@ Final revision
 The final revision changes only the camera's write-packing path, about 8% more of its logic.
 Its outline, pins, the merge's database and the top-level budgets are frozen. We re-implement
 the camera in its frozen outline with the base's pin file rather than change it by an ECO,
-because the change spreads over the parser, the unpacker and the registers. Window settings
+because the change spreads over the parser, the unpacker and the registers. Its camera repairs
+hold with a margin of 15 ps instead of the base's 5 ps (the final tree's flow settings, patch
+``eco/final/flow.patch``): at 5 ps its first whole sign-off run missed hold at FF by 2.4 ps on
+scan inputs of the tag queue. Window settings
 arrive over the existing register link in words 0x007 and 0x008 and WINDOW_CTRL[2:1], which
 the base reserves, so no pin is added. The merge passes tag status bits 2 and 3 to
 descriptor bits 122 and 123 unchanged, so its frozen database serves both revisions.
