@@ -64,10 +64,10 @@ base-checks: base-signoff
 	$(MAKE) cell-counts
 
 # HAND-OFF
-# One folder a revision under $(BUILD)/handoff, with a manifest: see scripts/handoff.py. The merge is the base's in
-# both, and so is the pin-order file.
+# One folder a revision under $(BUILD)/handoff, with a manifest: see scripts/handoff.py. The merge's views are the
+# base's in both, with the sign-off report of each tree, and the pin-order file is one file.
 # The sign-off reports must be there: make signoff runs this target last.
-HANDOFF_LEVELS = camera:$(camera_routed):camera$(1) merge:$(merge_routed):merge hymettus:$(hymettus_routed):hymettus$(1)
+HANDOFF_LEVELS = camera:$(camera_routed):camera$(1) merge:$(merge_routed):merge$(1) hymettus:$(hymettus_routed):hymettus$(1)
 
 handoff: base-handoff final-handoff
 
@@ -236,8 +236,8 @@ bump-sources: $(BUILD)/hymettus/eco.def
 # The final revision is the base with the patches of eco/final applied in name order (the camera's flow settings,
 # the RTL's, then the bench's),
 # in a tree of its own under $(FINAL). Its camera and top are built again there in the frozen outlines and pins. The
-# merge is the base's: its build folder and sign-off report are copied with their stamps, so the tree never rebuilds
-# it, and final-views fails if any of its netlists, layouts or views differ from the base's.
+# merge is the base's: its build folder is copied with its stamps, so the tree never rebuilds it, and final-views
+# fails if any of its netlists, layouts or views differ from the base's.
 FINAL := $(BUILD)/final
 FINAL_MAKE = $(MAKE) -C $(FINAL)/tree
 
@@ -262,13 +262,14 @@ final-views: final-camera final-merge
 	  cmp $(BUILD)/merge/$$file $(FINAL)/build/merge/$$file || exit 1; done
 
 # Within make signoff, the final revision's runs follow the base's (one whole run at a time); the run table is
-# carried into the final tree and back, so that it keeps the rows of both.
+# carried into the final tree and back, so that it keeps the rows of both. The merge's database is the base's, but its
+# bench is the whole block's, so its report in the base tree names the base camera's RTL and bench as inputs, and the
+# top's sign-off finds it out of date in the final tree. The final tree therefore judges the same merge database again
+# (merge_final), with the final revision's bench and its pins frozen against the base's.
 final-signoff: final-views $(if $(filter signoff,$(MAKECMDGOALS)),base-signoff)
-	rm -rf $(FINAL)/build/signoff/merge
-	mkdir -p $(FINAL)/build/signoff/merge
-	cp -a $(BUILD)/signoff/merge/report.json $(FINAL)/build/signoff/merge/
 	cp runs/signoff.csv $(FINAL)/tree/runs/signoff.csv
 	cd $(FINAL)/tree && signoff run signoff/camera_final.toml --record
+	cd $(FINAL)/tree && signoff run signoff/merge_final.toml --record
 	cd $(FINAL)/tree && signoff run signoff/hymettus_final.toml --record
 	cp $(FINAL)/tree/runs/signoff.csv runs/signoff.csv
 	$(FINAL_MAKE) -k checks flat-timing cell-counts CHECK_AT=routed REVISION=final

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Sign-off configurations of the final revision, written from the base's.
 
-    final_configs.py        writes signoff/camera_final.toml and signoff/hymettus_final.toml
+    final_configs.py        writes signoff/camera_final.toml, merge_final.toml and hymettus_final.toml
 
-The final revision is signed off in its own tree (the base with eco/final.patch applied), where build/ holds the
-final camera and top and a copy of the base's merge. Each configuration is the base's with the same locked limits,
-the final camera's sign-off report for the top, and a [frozen] table against the base's routed layout of the level,
-which lies two folders up from the tree.
+The final revision is signed off in its own tree (the base with the patches of eco/final applied), where build/ holds
+the final camera and top and a copy of the base's merge. Each configuration is the base's with the same locked limits,
+the final partitions' sign-off reports for the top, and a [frozen] table against the base's routed layout of the
+level, which lies two folders up from the tree. The merge's layout is the base's; it is judged again in the final tree
+because its bench is the whole block's, with the final camera's RTL.
 """
 import os
 import sys
@@ -15,6 +16,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 SIGNOFF = os.path.join(HERE, "..", "signoff")
 FROZEN = {
     "camera": "../../camera/final.def",
+    "merge": "../../merge/final.def",
     "hymettus": "../../hymettus/eco.def",
 }
 
@@ -23,10 +25,11 @@ def final_config(level):
     with open(os.path.join(SIGNOFF, f"{level}.toml")) as handle:
         text = handle.read()
     if level == "hymettus":
-        old = 'report = "build/signoff/camera/report.json"'
-        if old not in text:
-            raise ValueError(f"signoff/{level}.toml has no line {old}")
-        text = text.replace(old, 'report = "build/signoff/camera_final/report.json"')
+        for partition in ("camera", "merge"):
+            old = f'report = "build/signoff/{partition}/report.json"'
+            if old not in text:
+                raise ValueError(f"signoff/{level}.toml has no line {old}")
+            text = text.replace(old, f'report = "build/signoff/{partition}_final/report.json"')
     table = ["[frozen]",
              f'start = "{FROZEN[level]}"',
              'keep = ["pins", "pin_order", "outline"]',
@@ -49,7 +52,7 @@ def main():
     except (OSError, ValueError) as error:
         print(f"FINAL CONFIGS: FAIL, {error}")
         sys.exit(1)
-    print("FINAL CONFIGS: signoff/camera_final.toml and signoff/hymettus_final.toml written")
+    print("FINAL CONFIGS: " + ", ".join(f"signoff/{level}_final.toml" for level in FROZEN) + " written")
 
 
 if __name__ == "__main__":
