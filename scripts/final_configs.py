@@ -14,9 +14,11 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 SIGNOFF = os.path.join(HERE, "..", "signoff")
+# The merge's layout in the final tree is the base's own file (final-views compares it byte for byte), which the
+# frozen check refuses as its own start, so its configuration has no [frozen] table.
 FROZEN = {
     "camera": "../../camera/final.def",
-    "merge": "../../merge/final.def",
+    "merge": None,
     "hymettus": "../../hymettus/eco.def",
 }
 
@@ -30,10 +32,13 @@ def final_config(level):
             if old not in text:
                 raise ValueError(f"signoff/{level}.toml has no line {old}")
             text = text.replace(old, f'report = "build/signoff/{partition}_final/report.json"')
-    table = ["[frozen]",
-             f'start = "{FROZEN[level]}"',
-             'keep = ["pins", "pin_order", "outline"]',
-             'reason = "the final revision keeps the outline, pins and pin order of the base"']
+    if FROZEN[level]:
+        table = ["[frozen]",
+                 f'start = "{FROZEN[level]}"',
+                 'keep = ["pins", "pin_order", "outline"]',
+                 'reason = "the final revision keeps the outline, pins and pin order of the base"']
+    else:
+        table = ["# No [frozen] table: the layout is the base's routed merge itself, compared byte for byte by make."]
     marker = "\n# POWER SOURCES"
     head, _, tail = text.partition(marker)
     body = head.rstrip("\n") + "\n\n" + "\n".join(table) + "\n"
