@@ -337,3 +337,39 @@ over the core less the macros, fill left out.
      - 6.8%
      - 12-26, d7561be
      - ``base_closure.rst``; does not route clean
+   * - hymettus
+     - 11, one pin-escape strip over the row
+     - ECO
+     - +37.6
+     - 0
+     - +16.9 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,233.5
+     - 
+     - 12-26, b92b99b
+     - ``release_1_0.rst``; release run SIGNOFF PASS, setup +52.5 (sign-off)
+   * - camera (final)
+     - 2, hold margin 15 ps
+     - GDS
+     - +58.1
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0
+     - 2,283.9
+     - 53.1%
+     - 12-26, b92b99b
+     - ``release_1_0.rst``; release run SIGNOFF PASS, setup +63.9 (sign-off)
+   * - hymettus (final)
+     - 2, the row-wide strip on the final camera's views
+     - ECO
+     - +76.9
+     - 0
+     - +17.0 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,091.6
+     - 
+     - 12-26, b92b99b
+     - ``release_1_0.rst``; release run SIGNOFF PASS, setup +84.5 (sign-off)

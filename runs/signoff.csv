@@ -15,23 +15,70 @@ camera,setup_slack_ns,0.084989
 camera,synth_cells,9085
 camera,timed_endpoints,15250
 camera,wire_length_um,116822
+camera_final,bench_binned_line_latency_cycles,13
+camera_final,bench_binned_lines_dropped,0
+camera_final,bench_binned_link_stall_cycles,0
+camera_final,bench_binned_write_beats_per_kcycle,831
+camera_final,bench_cycles,15116
+camera_final,bench_line_latency_cycles,13
+camera_final,bench_link_stall_cycles,0
+camera_final,bench_window_line_latency_cycles,13
+camera_final,bench_window_link_stall_cycles,0
+camera_final,bench_window_write_beats_per_kcycle,1000
+camera_final,bench_write_beats_per_kcycle,1000
+camera_final,cell_area_um2,2230.42
+camera_final,core_area_um2,9915.33
+camera_final,die_area_um2,10378.2
+camera_final,excepted_endpoints,0
+camera_final,exceptions,4
+camera_final,hold_slack_ns,0.0046
+camera_final,period_ns,0.943
+camera_final,power_mw,42.4456
+camera_final,setup_slack_ns,0.063936
+camera_final,synth_cells,9640
+camera_final,timed_endpoints,15528
+camera_final,wire_length_um,120424
 hymettus,bench_cycles,15116
 hymettus,bench_line_latency_cycles,13
 hymettus,bench_link_stall_cycles,0
 hymettus,bench_write_beats_per_kcycle,1000
-hymettus,cell_area_um2,3171.49
+hymettus,cell_area_um2,2939.49
 hymettus,core_area_um2,108436
 hymettus,die_area_um2,109949
 hymettus,excepted_endpoints,808
 hymettus,exceptions,16
-hymettus,hold_slack_ns,0.016769
+hymettus,hold_slack_ns,0.016938
 hymettus,max_delays_ns,0.943
 hymettus,period_ns,0.943
-hymettus,power_mw,212.121
-hymettus,setup_slack_ns,0.045573
+hymettus,power_mw,211.954
+hymettus,setup_slack_ns,0.052527
 hymettus,synth_cells,8150
 hymettus,timed_endpoints,16650
-hymettus,wire_length_um,563300
+hymettus,wire_length_um,549576
+hymettus_final,bench_binned_line_latency_cycles,13
+hymettus_final,bench_binned_lines_dropped,0
+hymettus_final,bench_binned_link_stall_cycles,0
+hymettus_final,bench_binned_write_beats_per_kcycle,831
+hymettus_final,bench_cycles,15116
+hymettus_final,bench_line_latency_cycles,13
+hymettus_final,bench_link_stall_cycles,0
+hymettus_final,bench_window_line_latency_cycles,13
+hymettus_final,bench_window_link_stall_cycles,0
+hymettus_final,bench_window_write_beats_per_kcycle,1000
+hymettus_final,bench_write_beats_per_kcycle,1000
+hymettus_final,cell_area_um2,2797.55
+hymettus_final,core_area_um2,108436
+hymettus_final,die_area_um2,109949
+hymettus_final,excepted_endpoints,808
+hymettus_final,exceptions,16
+hymettus_final,hold_slack_ns,0.017031
+hymettus_final,max_delays_ns,0.943
+hymettus_final,period_ns,0.943
+hymettus_final,power_mw,212.158
+hymettus_final,setup_slack_ns,0.084507
+hymettus_final,synth_cells,8150
+hymettus_final,timed_endpoints,16650
+hymettus_final,wire_length_um,546175
 merge,bench_cycles,15116
 merge,bench_line_latency_cycles,13
 merge,bench_link_stall_cycles,0
@@ -48,3 +95,26 @@ merge,setup_slack_ns,0.024904
 merge,synth_cells,24567
 merge,timed_endpoints,38226
 merge,wire_length_um,245239
+merge_final,bench_binned_line_latency_cycles,13
+merge_final,bench_binned_lines_dropped,0
+merge_final,bench_binned_link_stall_cycles,0
+merge_final,bench_binned_write_beats_per_kcycle,831
+merge_final,bench_cycles,15116
+merge_final,bench_line_latency_cycles,13
+merge_final,bench_link_stall_cycles,0
+merge_final,bench_window_line_latency_cycles,13
+merge_final,bench_window_link_stall_cycles,0
+merge_final,bench_window_write_beats_per_kcycle,1000
+merge_final,bench_write_beats_per_kcycle,1000
+merge_final,cell_area_um2,5657.21
+merge_final,core_area_um2,16813
+merge_final,die_area_um2,17380.3
+merge_final,excepted_endpoints,0
+merge_final,exceptions,4
+merge_final,hold_slack_ns,0.006386
+merge_final,period_ns,0.943
+merge_final,power_mw,35.791
+merge_final,setup_slack_ns,0.024904
+merge_final,synth_cells,24567
+merge_final,timed_endpoints,38226
+merge_final,wire_length_um,245239
