@@ -1,7 +1,7 @@
 Hymettus-MFA integration notes
 ==============================
 
-Hymettus-MFA is a hard block of the frame-grabber chip, about 446 x 223 um in ASAP7, with
+Hymettus-MFA is a hard block of the frame-grabber chip, 466.99 x 235.44 um in ASAP7, with
 all wide interfaces on its south edge and control, clocks and test on its north edge. These
 notes give what the chip and the host software must provide around it. Ports, registers and
 formats are in *Hymettus-MFA interface*.
@@ -151,9 +151,10 @@ Power
 The block's top level is fed from the bumps on M9: supply and ground bumps each on a 50 um
 array, the ground array offset by half a pitch in both directions, with 16 um pads over the
 M9 straps. Static IR drop is held to 3% of the supply per rail in all, 2.3% in the top level
-and 0.7% in each partition, with 2 mW taken for each active macro. As signed off, the top
-drops 1.10% on VDD and 1.13% on VSS with its current fed at those pads (run on commit
-``d7561be``), and each partition 0.37% (camera) and 0.51% (merge). The M9 straps under the
+and 0.7% in each partition, with 2 mW taken for each active macro. As signed off in the
+release 1.0 run (commit ``b92b99b``), with the current fed at those pads, the top drops 1.10%
+on VDD and 1.13% on VSS in the base and 1.11% and 1.13% in the final revision, the camera
+0.37% (base) and 0.32% (final), and the merge 0.51%. The M9 straps under the
 pads are 2.0 um wide on a 6.25 um pitch, so every pad covers one supply and one ground
 strap. The chip's share of the drop is outside this budget.
 
@@ -224,9 +225,97 @@ the source with its W1C register. ``irq`` follows a few cycles after the clearin
 response, so software rereads IRQ_STATUS instead of sampling ``irq`` at once.
 
 
-Revisions
----------
+Revisions and hand-off
+----------------------
 
-The base and the final revision have the same outline, pins and register map. The final
-revision reads 0x43414D02 in each camera's ID and uses the window 1 and binning registers,
-which read 0 in the base. A driver tells them apart by the camera ID.
+Both cards use the same block outline, pins and register map. The base goes on the standard
+card and the final revision on the customer's card. A driver tells them apart by the camera
+ID: 0x43414D01 in the base and 0x43414D02 in the final revision.
+
+Views for each card
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff``, which ``make signoff`` runs last, writes one folder a revision under the
+build folder: ``handoff/base`` for the standard card and ``handoff/final`` for the customer's
+card. Each holds a folder for the camera, the merge and the top, with a ``MANIFEST`` of
+every file and its SHA-256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``, ``LEVEL.odb``
+     - the routed layout as streamed, and the routed database it came from; the top's GDS
+       holds its partitions
+   * - ``LEVEL.lef``
+     - abstract of the level's outline, pins and blockages
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing view at each corner, each written with that corner alone loaded, from
+       extracted wires, with no driving cell on the clock ports
+   * - ``LEVEL.v``, ``LEVEL.spef``
+     - routed netlist (no taps or fill) and its extracted parasitics
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of the functional and the scan shift mode
+   * - ``LEVEL_pins.txt``
+     - the frozen pin file of the level: layer, shape and position of every pin
+   * - ``LEVEL_signoff.json``
+     - the report of the level's sign-off run
+   * - ``south_pin_order.txt`` (top)
+     - the south pin order, one file for both revisions
+
+Which level's views belong to which card:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Card
+     - Camera (four copies)
+     - Merge
+     - Top
+   * - standard
+     - base camera, ``handoff/base/camera``
+     - ``handoff/base/merge``
+     - base top, ``handoff/base/hymettus``
+   * - customer's
+     - final camera, ``handoff/final/camera``
+     - the base's merge, the same files with the same checksums, in ``handoff/final/merge``
+     - final top, ``handoff/final/hymettus``
+
+The chip places the top (``hymettus``) as one hard block and needs only its folder; the
+partitions' views serve flat timing and debug. The pin files of both revisions are the
+same, and sign-off's ``frozen`` check compares the final camera's and the final top's pins,
+pin order and outline with the base's routed layouts.
+
+Window and binning registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision adds WINDOW1_FIRST (word 0x007), WINDOW1_LAST (word 0x008),
+WINDOW_CTRL[1] (window 1 enable) and WINDOW_CTRL[2] (2:1 binning) in each camera's window
+(*Hymettus-MFA interface*, sections Line format on a link and Camera). In the base these
+words and bits read 0 and ignore writes. The rules that software needs:
+
+* The two windows are interchangeable and must not share a column; stored pixels are in
+  column order. Two enabled windows that share a column after clipping, and a line that
+  stores no pixel, count ERR_WINDOW and drop the line, as do the base's window errors.
+* With binning each window is stored as rounded pair averages from its first column (from
+  column 0 with no window), and an unpaired last column is dropped. Descriptor status bit 2
+  says that a window applied and bit 3 that the line was binned.
+* A write at the camera's register port in cycle r applies to headers at the link port from
+  cycle r+2 on, never as a mix of old and new settings for one header. Change windows with the
+  camera disabled, as in Window settings above.
+
+Known limits
+~~~~~~~~~~~~
+
+* The memories are the kit's ``fakeram_256x64``, which has a typical timing view only, so
+  every path through a memory is an estimate at SS and FF.
+* Static IR drop is computed at the typical corner on the workload, with 2 mW for each
+  active macro, and with the current fed at the bump pads assumed above. The chip's own
+  drop comes on top of the block's 3%.
+* The block's cell count (106,233 placed standard cells in the base, ``make cell-counts``)
+  is below the first estimate of about 115,000, which was corrected, not met.
+* Four mutants of the sign-off bench survive (camera 93, merge 15, 92 and 103); the
+  specification's verification section judges each.
