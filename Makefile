@@ -265,7 +265,7 @@ final-views: final-camera final-merge
 # carried into the final tree and back, so that it keeps the rows of both. The merge's database is the base's, but its
 # bench is the whole block's, so its report in the base tree names the base camera's RTL and bench as inputs, and the
 # top's sign-off finds it out of date in the final tree. The final tree therefore judges the same merge database again
-# (merge_final), with the final revision's bench and its pins frozen against the base's.
+# (merge_final) with the final revision's bench; it has no [frozen] table, since its layout is the base's file.
 final-signoff: final-views $(if $(filter signoff,$(MAKECMDGOALS)),base-signoff)
 	cp runs/signoff.csv $(FINAL)/tree/runs/signoff.csv
 	cd $(FINAL)/tree && signoff run signoff/camera_final.toml --record

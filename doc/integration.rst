@@ -281,7 +281,8 @@ Which level's views belong to which card:
      - base top, ``handoff/base/hymettus``
    * - customer's
      - final camera, ``handoff/final/camera``
-     - the base's merge, the same files with the same checksums, in ``handoff/final/merge``
+     - the base's merge in ``handoff/final/merge``: the same files with the same checksums,
+       except the sign-off report, which is the final tree's run of the same database
      - final top, ``handoff/final/hymettus``
 
 The chip places the top (``hymettus``) as one hard block and needs only its folder; the
