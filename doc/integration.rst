@@ -316,7 +316,8 @@ Known limits
 * Static IR drop is computed at the typical corner on the workload, with 2 mW for each
   active macro, and with the current fed at the bump pads assumed above. The chip's own
   drop comes on top of the block's 3%.
-* The block's cell count (106,233 placed standard cells in the base, ``make cell-counts``)
-  is below the first estimate of about 115,000, which was corrected, not met.
+* The block's cell count (103,724 placed standard cells in the base and 108,218 in the final
+  revision, ``make cell-counts`` in the release 1.0 run) is below the first estimate of about
+  115,000, which was corrected, not met.
 * Four mutants of the sign-off bench survive (camera 93, merge 15, 92 and 103); the
   specification's verification section judges each.

@@ -67,11 +67,12 @@ Levels and sizes
 Cells are standard cells. Synthesized counts come from the synthesis netlist, placed
 counts from the routed layout that sign-off reads, without fill, decap and tap cells, by
 ``make cell-counts``. The first estimate was 4 x 21,000 + 19,000 + 12,000 = 115,000 cells
-and 4 x 8 + 6 = 38 macros. As built, the base has 4 x 12,021 + 31,052 + 27,097 = 106,233
-placed cells (69,057 synthesized). The design is sized by its function, with the tag queue
+and 4 x 8 + 6 = 38 macros. As built (release 1.0 run, commit ``b92b99b``), the base has
+4 x 12,021 + 31,052 + 24,588 = 103,724 placed cells (69,057 synthesized) and the final
+revision 4 x 13,490 + 31,052 + 23,206 = 108,218. The design is sized by its function, with the tag queue
 at its largest accepted depth of 16, so the estimate is corrected to these counts rather
 than met: the cameras came out smaller than estimated and the merge and the top larger.
-About 70% of the top's placed cells are repair, hold and clock buffers on its long wires.
+About two thirds of the top's placed cells are repair, hold and clock buffers on its long wires.
 The final revision adds about 8% to the camera's logic in the same outline. The camera
 takes no parameter and learns nothing from its instance number. The merge knows each
 camera by the port it is on.

@@ -212,6 +212,9 @@ Not run or open
   specification's verification section and listed in ``signoff/pending``.
 - CI (``.ci/run`` on a fresh clone of ``b92b99b`` with an empty HOME) passed in 13 min 28 s,
   run while the release run's final top was being judged; the final revision's bench, coverage
-  and mutants and the new SLVT and IR-source checks are in it.
+  and mutants and the new SLVT and IR-source checks are in it. A later CI run of ``55a1142``
+  (no build input changed) stopped in the merge's routing when the build machine's disk was
+  full ("No space left on device"); with space freed, ``.ci/run`` on a fresh clone of
+  ``55a1142`` with an empty HOME passed in 12 min 38 s.
 
 Pictures: ``release_base_top.png`` (base top) and ``release_final_top.png`` (final top).

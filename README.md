@@ -24,8 +24,9 @@ top (29). Every project check passed for both revisions: floorplan targets with 
 pins, scan chains with a shift simulation, four-state reset, SLVT share, the top's IR sources, flat timing
 in both modes at SS and FF, and the cell counts. The run then wrote both hand-off folders. It took
 132 min 29 s on 15 cores (`runs/release_1_0.rst`, release note `doc/release.rst`). Every figure below comes from
-that run unless its source says otherwise. The commits after it change only documents, records and a Makefile comment. CI passed on a fresh clone of `b92b99b` with an
-empty HOME in 13 min 28 s.
+that run unless its source says otherwise. The commits after it change only documents, records and a
+Makefile comment. CI passed on a fresh clone of `b92b99b` with an empty HOME in 13 min 28 s, and on one of
+`55a1142` in 12 min 38 s.
 
 - **Base (standard card): signed off.** Its camera and merge are the layouts of the earlier clean run
   (commit `d7561be`), byte for byte. Its top changed once: one pin-escape strip now runs over the whole
