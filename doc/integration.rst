@@ -228,9 +228,16 @@ response, so software rereads IRQ_STATUS instead of sampling ``irq`` at once.
 Revisions and hand-off
 ----------------------
 
-Both cards use the same block outline, pins and register map. The base goes on the standard
-card and the final revision on the customer's card. A driver tells them apart by the camera
-ID: 0x43414D01 in the base and 0x43414D02 in the final revision.
+Both cards use the same block outline and pins. The base goes on the standard card and the
+final revision on the customer's card. A driver tells them apart by the camera ID:
+0x43414D01 in the base and 0x43414D02 in the final revision.
+
+Release 1.1 changes the customer's card only. Its top adds ENC_INDEX_COUNT (byte 0x0040, the
+count taken at the last encoder index), and the top's ID reads 0x48594D02 there. The standard
+card stays at release 1.0, with 0x48594D01 in the top's ID and 0 at 0x0040, so software can
+also tell the cards apart by the top's ID. Apart from this register and the final revision's
+window registers (section Window and binning registers below), the register map is the same
+on both cards.
 
 Views for each card
 ~~~~~~~~~~~~~~~~~~~

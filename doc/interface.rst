@@ -12,6 +12,10 @@ a flop. No port accepts a transfer while the logic behind it is in reset, and
 ``core_rst_n`` resets the logic attached to the bus ports as well (see *Hymettus-MFA
 integration notes*, section Resets).
 
+Two revisions share these ports, the base on the standard card and the final revision on the
+customer's card. Release 1.1 changes the customer's card only. It adds the top register
+ENC_INDEX_COUNT and a top ID of its own, and no pin.
+
 
 Ports
 -----
@@ -552,7 +556,7 @@ Top
      - ID
      - RO
      - 0x48594D01
-     -
+     - 0x48594D02 on the customer's card from release 1.1
    * - 0x0008
      - IRQ_STATUS
      - RO
@@ -616,12 +620,34 @@ Top
      - RW
      - 0
      - [1:0]
+   * - 0x0040
+     - ENC_INDEX_COUNT
+     - RO
+     - 0
+     - count taken at the last index, see below. Customer's card from release 1.1,
+       reserved on the standard card
 
 The count rises when ``encoder_a`` leads ``encoder_b`` with ENC_CTRL[1] = 0. When both inputs
 change in one sample the count holds and ENC_STATUS[1] is set. With the glitch filter on, an
 input level is taken after four successive equal samples. An index is a rising edge of
 ``encoder_index``, and with ENC_CTRL[0] = 1 it clears the count. Decoding starts seven core
-cycles after the core reset ends, so an input that is already high gives no step or error.
+cycles after the core reset ends, so an input that is already high gives no step, index or
+error.
+
+On the customer's card from release 1.1, every index loads ENC_INDEX_COUNT, whether or not
+ENC_CTRL[0] clears the count on it. The register takes the value that the count would hold
+after the index cycle if no clear applied. A step in that cycle is included, and a clear on
+index or by ENC_CTRL[8] in that cycle is not. An index on an A or B edge therefore reads the
+same as one between edges, and with ENC_CTRL[0] = 1 the register reads the counts of one
+revolution, 4,096 on every turn of a 1,024-line encoder. The value holds until the next
+index. A count clear by ENC_CTRL[8], a change of ENC_CTRL[1] and a quadrature error leave it
+as it is, and ``core_rst_n`` clears it.
+
+A read of a top register returns the value that the register holds in the core cycle before
+the ``cfg_clk`` edge that raises ``s_axil_rvalid``. The slave's read data register takes the
+register file's output at that edge. The encoder registers are core-domain flops, and
+because the edges of ``cfg_clk`` are edges of ``core_clk`` they are read this way too,
+without a crossing. An update made at that same edge is seen only by a later read.
 
 Camera
 ~~~~~~
@@ -867,6 +893,29 @@ cycle, or when the order is free.
      - The write wins and the counter reads 0.
    * - ENC_CTRL[8] clear, or an index with ENC_CTRL[0] = 1, in the cycle of an encoder step
      - The clear wins and the count reads 0.
+   * - index in the cycle of an encoder step (an index on an A or B edge), customer's card
+       from release 1.1
+     - ENC_INDEX_COUNT takes the count with the step, whatever ENC_CTRL[0] is. With
+       ENC_CTRL[0] = 1 the count then reads 0.
+   * - ENC_CTRL[8] count clear in the cycle of an index, customer's card from release 1.1
+     - The count reads 0. ENC_INDEX_COUNT takes the count with that cycle's step, from
+       before the clear.
+   * - quadrature error at an index, customer's card from release 1.1
+     - There is no step in that cycle, so ENC_INDEX_COUNT takes the count as it stands. The
+       count holds, or reads 0 with ENC_CTRL[0] = 1, and ENC_STATUS[1] is set.
+   * - index that loads ENC_INDEX_COUNT at the edge that raises ``s_axil_rvalid`` of a read of
+       it, customer's card from release 1.1
+     - The read returns the value from before that index. A read whose ``s_axil_rvalid``
+       rises at a later edge returns the new value. ENC_COUNT behaves the same against a
+       step or a clear.
+   * - ``core_rst_n`` asserted during traffic, customer's card from release 1.1
+     - ENC_INDEX_COUNT returns to 0 with the rest of the top and reads 0 after the reset. An
+       AXI4-Lite access in progress is lost with the slave and whatever is attached to it
+       (*Hymettus-MFA specification*, section Ports in reset).
+   * - first accepted read of ENC_INDEX_COUNT after ``core_rst_n``, with ``encoder_index``
+       held high through the reset, customer's card from release 1.1
+     - Returns 0. Decoding starts on the input levels held seven core cycles after the reset
+       ends, so a high input gives no index, and ENC_STATUS[0] stays 0 too.
    * - TIME_CTRL[0] = 1 written while a load is pending
      - Ignored. The pending load keeps its value.
    * - TIME_LOAD_LO or TIME_LOAD_HI written while a load is pending

@@ -15,7 +15,9 @@ We build it in ASAP7 at 1.06 GHz (943 ps) as three levels. The camera partition 
 once and placed four times with the same orientation, the merge partition once, and the top
 is signed off with both as hard blocks and then flat. Two revisions are delivered in the same
 outlines and pins: the base, and the final revision, which adds a second window and 2:1
-binning to the camera.
+binning to the camera. The base goes on the standard card and the final revision on the
+customer's card. Release 1.0 (commit ``b92b99b``) signs off both. Release 1.1 changes the
+customer's card only, by an ECO on the final revision's routed layouts (section Release 1.1).
 
 The ports and registers seen at the top, the line format on a link, the descriptor and the
 layout of host memory are specified in *Hymettus-MFA interface*. What the chip must provide
@@ -69,7 +71,9 @@ counts from the routed layout that sign-off reads, without fill, decap and tap c
 ``make cell-counts``. The first estimate was 4 x 21,000 + 19,000 + 12,000 = 115,000 cells
 and 4 x 8 + 6 = 38 macros. As built (release 1.0 run, commit ``b92b99b``), the base has
 4 x 12,021 + 31,052 + 24,588 = 103,724 placed cells (69,057 synthesized) and the final
-revision 4 x 13,490 + 31,052 + 23,206 = 108,218. The design is sized by its function, with the tag queue
+revision 4 x 13,490 + 31,052 + 23,206 = 108,218. Release 1.1 adds 240 spare cells to the
+customer's top and 132 to its camera, besides the cells of the change itself (section
+Release 1.1). The design is sized by its function, with the tag queue
 at its largest accepted depth of 16, so the estimate is corrected to these counts rather
 than met: the cameras came out smaller than estimated and the merge and the top larger.
 About two thirds of the top's placed cells are repair, hold and clock buffers on its long wires.
@@ -908,7 +912,8 @@ The top contains these units:
   filter holds the input levels, so an input that is high at reset gives no false step or
   error. A pin edge reaches the count in about eight core cycles. Count clears and
   ENC_STATUS clears cross from cfg as a toggle with held fields and become one-cycle pulses
-  in the core domain, so a W1C applies once.
+  in the core domain, so a W1C applies once. On the customer's card from release 1.1 the
+  decoder also loads ENC_INDEX_COUNT at every index (section Release 1.1).
 * Interrupt combining: each partition's ``interrupt`` is registered in the core domain, and
   ``irq`` is a cfg flop of the OR of (IRQ_STATUS and IRQ_ENABLE).
 * The core reset tree and the cfg and ts reset flops.
@@ -1537,6 +1542,140 @@ An assertion checks that every stored line deposits exactly ceil(n / 8) rows, an
 that the line settings always equal their values computed from the window registers of the
 cycle before. The final revision's runs are ``+test=final_windows`` and
 ``+test=final_window_write`` (section Verification).
+
+
+Release 1.1
+-----------
+
+Release 1.1 changes the customer's card only. The standard card stays at release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Customer's card at release 1.1
+   * - ENC_INDEX_COUNT
+     - new top register at byte 0x0040 (word 0x010 of the top window), read only, reset 0
+   * - top ID
+     - 0x48594D02, where the standard card keeps 0x48594D01
+   * - spare cells
+     - 20 groups in the final top, 11 in the final camera
+   * - pins, outlines
+     - unchanged, no pin added
+   * - merge
+     - the release 1.0 database, frozen and unchanged
+
+We build the customer's card at 1.1 by an ECO on release 1.0's routed final camera and final
+top. No start cell is moved, and the new cells are placed in free sites. The camera gets only
+its spare cells, so its function, pins and outline stay as they are. The merge gets nothing.
+What software sees is specified in *Hymettus-MFA interface*, sections Top and Where requests
+meet.
+
+Index capture
+~~~~~~~~~~~~~
+
+ENC_INDEX_COUNT is a 32-bit core-domain register in the decoder, beside the count. In a cycle
+in which the decoder's registered index flag is high, it loads the count's next value if the
+registered step flag is also high, and the count as it stands otherwise. That is the value
+the count would hold after the cycle with no clear applied, so neither the clear on index
+(ENC_CTRL[0]) nor an ENC_CTRL[8] command in the same cycle reaches it. The register holds
+between indexes and ignores count clears, ENC_CTRL[1] and quadrature errors.
+
+The step is included because the clear on index wins over a step in the count itself. With
+an index on an A edge, a capture of the count alone would read 4,095 and 4,096 by turns on a
+1,024-line encoder. With the step it reads 4,096 on every turn, and an index between edges
+reads the same.
+
+The register file reads it like ENC_COUNT, all 32 bits at word 0x010 of its read multiplexer,
+directly from the core domain. The top's core reset clears it. ``core_rst_n`` drives both the
+core and the cfg reset and there is no cfg reset alone, so the register is 0 whenever the
+register file leaves reset.
+
+The register's 32 flops are scan flops on one of the top's core chains, like every other
+functional flop.
+
+Spare cells
+~~~~~~~~~~~
+
+The final top and the final camera of the customer's card at 1.1 carry spare cells for
+later metal-only changes. The standard card and the merge carry none. Spares come in groups
+of 12 cells, all of the regular threshold flavor (suffix ``_R``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx2``
+     - 2
+     - inverter, or the select inverter of a multiplexer
+   * - ``BUFx2``
+     - 1
+     - buffer
+   * - ``NAND2x1``
+     - 2
+     -
+   * - ``NOR2x1``
+     - 1
+     -
+   * - ``AOI22x1``
+     - 1
+     -
+   * - ``OAI22x1``
+     - 1
+     -
+   * - ``XOR2x1``
+     - 1
+     -
+   * - ``AO22x1``
+     - 1
+     - with one of the group's inverters on the select, a 2:1 multiplexer
+   * - ``SDFHx1``
+     - 1
+     - the scan flop of the family in use
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the group, the flop's clock included
+
+The kit's standard-cell library has no 2:1 multiplexer cell, so the AO22x1 takes its place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 26 26
+
+   * - Level
+     - Groups
+     - Cells
+     - Placed cells at 1.0
+     - Share
+   * - final top
+     - 20
+     - 240
+     - 23,206
+     - 1.0%
+   * - final camera
+     - 11
+     - 132
+     - 13,490
+     - 1.0%
+
+The placed counts are without fill, decap and tap cells, from the release 1.0 run on commit
+``b92b99b`` (run record *Release 1.0*).
+
+Group centres lie on a regular grid over the core's standard-cell area, outside macros and
+partitions. Each group's cells stand in free sites near its centre, and no start cell moves
+to make room. Cells are named ``spare_GG_CELL_K``, for example ``spare_07_nand2_1`` and
+``spare_07_tie``. Outputs are left open and the cells are kept from optimization. The spare
+flops stay off the scan chains and the clock tree, so the project's scan check exempts
+``spare_*`` by name.
+
+A later metal-only change disconnects the inputs of the spares it uses from their group's
+tie net, and connects those inputs and the outputs to the nets of the change, with new wires
+and vias only. No cell is added, moved or removed. A spare flop used this way is clocked by a
+new wire and stays unscanned, and the change must list it.
 
 
 Verification

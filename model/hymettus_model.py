@@ -302,6 +302,80 @@ def bursts(address, rows):
     return result
 
 
+TOP_ID = {"standard": 0x48594D01, "customer": 0x48594D02}
+TOP_ID_WORD = 0x000
+ENC_COUNT_WORD = 0x00C
+ENC_CTRL_WORD = 0x00D
+ENC_STATUS_WORD = 0x00E
+ENC_INDEX_COUNT_WORD = 0x010
+COUNT_MASK = 0xFFFFFFFF
+
+
+class EncoderDecoder:
+    """The top's count after the synchronizers and filter, one call per core cycle on the registered flags."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.clear_on_index = False
+        self.reverse = False
+        self.count = 0
+        self.index_count = 0
+        self.status = 0
+
+    def cycle(self, step=False, up=True, index=False, error=False, clear=False):
+        """up: A leads B, before ENC_CTRL[1]. clear: the core-side pulse of an ENC_CTRL[8] command."""
+        assert not (step and error)
+        stepped = self.count
+        if step:
+            stepped = (self.count + (1 if up != self.reverse else -1)) & COUNT_MASK
+
+        # Taken before any clear, with this cycle's step
+        if index:
+            self.index_count = stepped
+            self.status |= 1
+        if error:
+            self.status |= 2
+
+        if clear or (index and self.clear_on_index):
+            self.count = 0
+        else:
+            self.count = stepped
+
+
+def read_top_register(card, word, decoder):
+    """Top register read on a card at release 1.1, sampled before the decoder's next cycle."""
+    if word == TOP_ID_WORD:
+        return TOP_ID[card]
+    if word == ENC_COUNT_WORD:
+        return decoder.count
+    if word == ENC_CTRL_WORD:
+        return int(decoder.clear_on_index) | int(decoder.reverse) << 1
+    if word == ENC_STATUS_WORD:
+        return decoder.status
+    if word == ENC_INDEX_COUNT_WORD and card == "customer":
+        return decoder.index_count
+    return 0
+
+
+def signed(value):
+    return value - (1 << 32) if value & 1 << 31 else value
+
+
+def turn(decoder, lines, direction, index_on_edge):
+    """One revolution of a lines-per-turn encoder, one edge every other cycle, index at the end."""
+    for _ in range(4 * lines - 1):
+        decoder.cycle(step=True, up=direction > 0)
+        decoder.cycle()
+    if index_on_edge:
+        decoder.cycle(step=True, up=direction > 0, index=True)
+    else:
+        decoder.cycle(step=True, up=direction > 0)
+        decoder.cycle(index=True)
+    decoder.cycle()
+
+
 def self_test():
     pixels = [(index * 37) & 0x3FF for index in range(13)]
     assert unpack_pixels(MONO10, 13, pack_pixels(MONO10, pixels)) == pixels
@@ -323,6 +397,62 @@ def self_test():
     assert pick(heads, 100, 0) == 1
     heads[3].epoch = 1
     assert pick(heads, 100, 0) == 3
+
+    # Index capture between edges and on an edge, both directions
+    for reverse in (False, True):
+        for clear_on_index in (False, True):
+            decoder = EncoderDecoder()
+            decoder.reverse = reverse
+            decoder.clear_on_index = clear_on_index
+            sign = -1 if reverse else 1
+            for _ in range(5):
+                decoder.cycle(step=True)
+            decoder.cycle(index=True)
+            assert signed(decoder.index_count) == 5 * sign
+            assert signed(decoder.count) == (0 if clear_on_index else 5 * sign)
+            decoder.cycle(step=True, index=True)
+            start = 0 if clear_on_index else 5 * sign
+            assert signed(decoder.index_count) == start + sign
+            assert signed(decoder.count) == (0 if clear_on_index else start + sign)
+            decoder.cycle(step=True, up=False)
+            assert signed(decoder.index_count) == start + sign and decoder.status == 1
+
+    # Count clear and quadrature error at an index
+    decoder = EncoderDecoder()
+    for _ in range(7):
+        decoder.cycle(step=True)
+    decoder.cycle(step=True, index=True, clear=True)
+    assert decoder.count == 0 and decoder.index_count == 8
+    decoder.cycle(clear=True)
+    decoder.reverse = True
+    assert decoder.index_count == 8
+    decoder.cycle(step=True)
+    decoder.cycle(error=True, index=True)
+    assert decoder.index_count == COUNT_MASK and decoder.count == COUNT_MASK and decoder.status == 3
+    decoder.clear_on_index = True
+    decoder.cycle(error=True, index=True)
+    assert decoder.index_count == COUNT_MASK and decoder.count == 0
+    decoder.cycle(error=True)
+    assert decoder.index_count == COUNT_MASK
+
+    # 1,024-line encoder with clear on index, every turn 4,096
+    for direction in (1, -1):
+        for index_on_edge in (True, False):
+            decoder = EncoderDecoder()
+            decoder.clear_on_index = True
+            for _ in range(4):
+                turn(decoder, 1024, direction, index_on_edge)
+                assert signed(decoder.index_count) == 4096 * direction
+                assert decoder.count == 0
+
+    # Register reads by card, and reset
+    assert read_top_register("standard", TOP_ID_WORD, decoder) == 0x48594D01
+    assert read_top_register("customer", TOP_ID_WORD, decoder) == 0x48594D02
+    assert read_top_register("customer", ENC_INDEX_COUNT_WORD, decoder) == (-4096) & COUNT_MASK
+    assert read_top_register("standard", ENC_INDEX_COUNT_WORD, decoder) == 0
+    decoder.reset()
+    assert read_top_register("customer", ENC_INDEX_COUNT_WORD, decoder) == 0
+
     block = Hymettus([0x1000 * (k + 1) * 16 for k in range(4)], [256] * 4)
     for camera, start in ((2, 30), (0, 10), (1, 20)):
         block.beat(camera, Beat(header_word(MONO12, 3), user=True), host_time=start)
