@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Collects one revision's hand-off views into a folder of their own.
 
-For each level: the routed database, GDS, netlist and SPEF of the routed layout, the SDC of each mode, the frozen pin
+For each level: the routed database, GDS, netlist and SPEF of the routed layout, the SDC of each mode as the timer
+wrote it on the routed netlist (handoff_sdc.mk), the frozen pin
 file, the sign-off report, the LEF and the Liberty at each corner. The top adds the south pin order. A MANIFEST lists every file with its SHA-256. A missing file stops the script with an error, so that no
 hand-off is written short.
 
@@ -29,7 +30,7 @@ def level_files(build, tree, level, routed, report):
         (os.path.join(tree, "flow", level, "pins.txt"), f"{level}_pins.txt"),
         (os.path.join(build, "signoff", report, "report.json"), f"{level}_signoff.json"),
     ]
-    files += [(os.path.join(tree, "constraints", f"{level}_{mode}.sdc"), f"{level}_{mode}.sdc") for mode in MODES]
+    files += [(os.path.join(build, level, f"handoff_{mode}.sdc"), f"{level}_{mode}.sdc") for mode in MODES]
     files.append((os.path.join(build, level, f"{level}.lef"), f"{level}.lef"))
     files += [(os.path.join(build, level, f"{level}_{corner}.lib"), f"{level}_{corner}.lib") for corner in CORNERS]
     if level not in PARTITIONS:
