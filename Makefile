@@ -30,7 +30,7 @@ hymettus_clock_script := flow/hymettus/clock.tcl
 	$(addsuffix -route,$(LEVELS)) $(addsuffix -gds,$(LEVELS)) $(addsuffix -handoff,$(LEVELS)) \
 	$(addsuffix -early,$(LEVELS)) $(addsuffix -views,$(LEVELS)) hymettus-eco bump-sources pin-files cell-counts \
 	final-tree final-camera final-merge final-views final-signoff final-bench \
-	base-signoff base-checks handoff base-handoff final-handoff
+	base-signoff base-checks handoff base-handoff final-handoff lock
 
 all: placed
 placed: $(LEVELS)
@@ -44,34 +44,44 @@ early: $(addsuffix -early,$(LEVELS))
 ci:
 	$(MAKE) placed
 	$(MAKE) equivalence-camera
-	$(MAKE) -j4 $(addprefix ci-bench-,$(LEVELS)) final-bench
+	$(MAKE) -j4 $(addprefix ci-bench-,$(LEVELS)) final-bench release-bench
 	$(MAKE) -k early
 	$(MAKE) -k floorplan-check scan-check xcheck slvt-check ir-source-check
 
-# Both revisions from a clean checkout: every level to GDS and its views, the sign-off command at each level, one
-# whole run at a time, the project's own checks, and each revision's hand-off folder. Under -j the final revision is
-# built while the base's runs go on; its own runs wait for the base's.
-signoff: base-checks final-signoff
+# Both cards from a clean checkout: the standard card (the base, release 1.0) and the customer's card at release
+# 1.1 (the final revision of release 1.0 changed by ECO, release_1_1.mk). Every level to GDS and its views, the
+# sign-off command at each level, one whole run at a time, the project's own checks, and each card's hand-off folder.
+# The project's copies of the locked limits are compared first. Under -j the final revision and its ECO are built
+# while the base's runs go on; release 1.1's runs wait for the base's. Release 1.0's final revision is still built,
+# as the ECO's start, and make final-signoff judges it.
+SIGNOFF_FLAGS ?= --record
+
+signoff: lock base-checks release-checks
 	$(MAKE) handoff
 
+lock:
+	signoff lock
+
 base-signoff: views
-	signoff run signoff/camera.toml --record
-	signoff run signoff/merge.toml --record
-	signoff run signoff/hymettus.toml --record
+	signoff run signoff/camera.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/merge.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/hymettus.toml $(SIGNOFF_FLAGS)
 
 base-checks: base-signoff
 	$(MAKE) -k checks flat-timing CHECK_AT=routed
 	$(MAKE) cell-counts
 
 # HAND-OFF
-# One folder a revision under $(BUILD)/handoff, with a manifest: see scripts/handoff.py. The merge's views are the
-# base's in both, with the sign-off report of each tree, and the pin-order file is one file.
-# The sign-off reports must be there: make signoff runs this target last.
+# One folder a card under $(BUILD)/handoff, with a manifest: see scripts/handoff.py. base is the standard card and
+# final the customer's card at release 1.1. The merge's views are the base's in both, with the sign-off report of
+# each tree, and the pin-order file is one file. The SDC of each level and mode is the one that the timer writes on
+# the routed netlist (handoff_sdc.mk). The sign-off reports must be there: make signoff runs this target last.
 HANDOFF_LEVELS = camera:$(camera_routed):camera$(1) merge:$(merge_routed):merge$(1) hymettus:$(hymettus_routed):hymettus$(1)
 
-handoff: base-handoff final-handoff
+handoff: base-handoff release-handoff
 
 base-handoff: views
+	$(MAKE) handoff-sdc
 	python3 scripts/handoff.py --build $(BUILD) --tree . --out $(BUILD)/handoff/base $(call HANDOFF_LEVELS,)
 
 # CELL COUNTS
@@ -166,16 +176,20 @@ endef
 # Each corner is written in a session of its own, so that no view takes the slow corner's clock-to-output. Views of
 # the placed partition serve the top's placement; its clock tree needs views of the clock stage (VIEW_STAGE=clock),
 # since before the tree the clock pin carries every register's load.
+# A level's own view stage and script (camera_view_stage, camera_view_script) stand in for these where set.
 VIEW_STAGE ?= final
 define partition_views
-INPUTS_$(1)/views := $(BUILD)/$(1)/$(VIEW_STAGE).odb constraints/$(1)_func.sdc $(FLOW_LIBRARY) flow/$(1)/setup.tcl
+$(1)_view_stage ?= $(VIEW_STAGE)
+$(1)_view_script ?= flow/lib/views.tcl
+INPUTS_$(1)/views := $(BUILD)/$(1)/$$($(1)_view_stage).odb constraints/$(1)_func.sdc $(FLOW_LIBRARY) flow/$(1)/setup.tcl \
+	$$($(1)_view_inputs)
 $(BUILD)/$(1)/views.sum: $$(INPUTS_$(1)/views)
 $(BUILD)/$(1)/$(1)_SS.lib $(BUILD)/$(1)/$(1).lef &: $(BUILD)/$(1)/views.sum
-	VIEW_CORNER=SS VIEW_STAGE=$(VIEW_STAGE) $$(call route,$(1),flow/lib/views.tcl,$(BUILD)/$(1)/views_SS.log)
+	VIEW_CORNER=SS VIEW_STAGE=$$($(1)_view_stage) $$(call route,$(1),$$($(1)_view_script),$(BUILD)/$(1)/views_SS.log)
 $(BUILD)/$(1)/$(1)_TT.lib: $(BUILD)/$(1)/views.sum
-	VIEW_CORNER=TT VIEW_STAGE=$(VIEW_STAGE) $$(call route,$(1),flow/lib/views.tcl,$(BUILD)/$(1)/views_TT.log)
+	VIEW_CORNER=TT VIEW_STAGE=$$($(1)_view_stage) $$(call route,$(1),$$($(1)_view_script),$(BUILD)/$(1)/views_TT.log)
 $(BUILD)/$(1)/$(1)_FF.lib: $(BUILD)/$(1)/views.sum
-	VIEW_CORNER=FF VIEW_STAGE=$(VIEW_STAGE) $$(call route,$(1),flow/lib/views.tcl,$(BUILD)/$(1)/views_FF.log)
+	VIEW_CORNER=FF VIEW_STAGE=$$($(1)_view_stage) $$(call route,$(1),$$($(1)_view_script),$(BUILD)/$(1)/views_FF.log)
 $(1)-views: $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) $(BUILD)/$(1)/$(1).lef
 $(1): $(1)-views
 endef
@@ -204,15 +218,15 @@ hymettus-eco: $(BUILD)/hymettus/eco.odb
 
 # TIMING VIEWS OF THE TOP
 # LEF and Liberty of the routed top for the chip, one corner a session as for the partitions.
-INPUTS_hymettus/views := $(BUILD)/hymettus/eco.odb constraints/hymettus_func.sdc $(FLOW_LIBRARY) \
+INPUTS_hymettus/views = $(BUILD)/hymettus/$(hymettus_routed).odb constraints/hymettus_func.sdc $(FLOW_LIBRARY) \
 	flow/hymettus/setup.tcl flow/hymettus/views.tcl $(hymettus_floorplan_inputs)
 $(BUILD)/hymettus/views.sum: $(INPUTS_hymettus/views)
 $(BUILD)/hymettus/hymettus_SS.lib $(BUILD)/hymettus/hymettus.lef &: $(BUILD)/hymettus/views.sum
-	VIEW_CORNER=SS $(call route,hymettus,flow/hymettus/views.tcl,$(BUILD)/hymettus/views_SS.log)
+	VIEW_CORNER=SS ROUTED_STAGE=$(hymettus_routed) $(call route,hymettus,flow/hymettus/views.tcl,$(BUILD)/hymettus/views_SS.log)
 $(BUILD)/hymettus/hymettus_TT.lib: $(BUILD)/hymettus/views.sum
-	VIEW_CORNER=TT $(call route,hymettus,flow/hymettus/views.tcl,$(BUILD)/hymettus/views_TT.log)
+	VIEW_CORNER=TT ROUTED_STAGE=$(hymettus_routed) $(call route,hymettus,flow/hymettus/views.tcl,$(BUILD)/hymettus/views_TT.log)
 $(BUILD)/hymettus/hymettus_FF.lib: $(BUILD)/hymettus/views.sum
-	VIEW_CORNER=FF $(call route,hymettus,flow/hymettus/views.tcl,$(BUILD)/hymettus/views_FF.log)
+	VIEW_CORNER=FF ROUTED_STAGE=$(hymettus_routed) $(call route,hymettus,flow/hymettus/views.tcl,$(BUILD)/hymettus/views_FF.log)
 hymettus-views: $(foreach corner,$(CORNERS),$(BUILD)/hymettus/hymettus_$(corner).lib) $(BUILD)/hymettus/hymettus.lef
 
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
@@ -275,6 +289,7 @@ final-signoff: final-views $(if $(filter signoff,$(MAKECMDGOALS)),base-signoff)
 	$(FINAL_MAKE) -k checks flat-timing cell-counts CHECK_AT=routed REVISION=final
 
 final-handoff: final-views
+	$(FINAL_MAKE) handoff-sdc
 	python3 scripts/handoff.py --build $(FINAL)/build --tree $(FINAL)/tree --out $(BUILD)/handoff/final \
 	  $(call HANDOFF_LEVELS,_final)
 
@@ -285,3 +300,5 @@ clean-stamps:
 	rm -f $(foreach level,$(LEVELS),$(BUILD)/$(level)/*.sum)
 
 include tools/equivalence.mk
+include handoff_sdc.mk
+include release_1_1.mk

@@ -1,13 +1,12 @@
 # PROJECT CHECKS
 # Checks that the sign-off command does not make, on what the flow has built for each level. Each fails when its
 # input is missing. CHECK_AT=routed reads each level's routed DEF (the one sign-off reads) in place of the placed
-# one, and SCAN_DEF and FLOORPLAN_DEF name another DEF of the level. REVISION=final takes the final revision's
-# utilization target and sign-off configuration.
+# one, and SCAN_DEF and FLOORPLAN_DEF name another DEF of the level. REVISION=final and REVISION=release_1_1 take
+# the final revision's utilization target and their own sign-off configuration.
 CHECK_LEVELS := camera merge hymettus
 CHECK_AT ?= placed
 REVISION ?= base
 check_def = $(BUILD)/$(1)/$(if $(filter routed,$(CHECK_AT)),$($(1)_routed),place).def
-check_stage = $(if $(filter routed,$(CHECK_AT)),final,place)
 
 .PHONY: checks xcheck scan-check floorplan-check slvt-check ir-source-check \
 	$(foreach level,$(CHECK_LEVELS),xcheck-$(level)-rtl xcheck-$(level)-netlist scan-check-$(level) floorplan-check-$(level) \
@@ -24,9 +23,11 @@ $(CHECK_LEVELS:%=xcheck-%-netlist): xcheck-%-netlist:
 	tools/checks/xcheck.sh $* netlist
 
 # SCAN SHIFT
+# The top's chains run on through the partitions, which are read from their own DEFs at the same CHECK_AT.
 scan-check: $(foreach level,$(CHECK_LEVELS),scan-check-$(level))
+partition_defs = $(foreach partition,$(PARTITIONS),--partition-def $(partition)=$(call check_def,$(partition)))
 $(CHECK_LEVELS:%=scan-check-%): scan-check-%:
-	python3 scripts/check_scan.py $* $(or $(SCAN_DEF),$(call check_def,$*)) --stage $(check_stage)
+	python3 scripts/check_scan.py $* $(or $(SCAN_DEF),$(call check_def,$*)) $(if $(filter hymettus,$*),$(partition_defs))
 
 # FLOORPLAN AND SCAN TARGETS
 floorplan-check: $(foreach level,$(CHECK_LEVELS),floorplan-check-$(level))
@@ -44,6 +45,7 @@ $(CHECK_LEVELS:%=slvt-check-%): slvt-check-%:
 # IR SOURCES
 # The top's sign-off power sources are the feed points under the bump pads of its built grid. IR_SOURCE_CONFIG names
 # another configuration.
-ir_source_config = signoff/$(if $(filter final,$(REVISION)),hymettus_final,hymettus).toml
+ir_source_revision = $(if $(filter final,$(REVISION)),_final)$(if $(filter release_1_1,$(REVISION)),_1_1)
+ir_source_config = signoff/hymettus$(ir_source_revision).toml
 ir-source-check:
 	python3 scripts/bump_sources.py $(call check_def,hymettus) --check $(or $(IR_SOURCE_CONFIG),$(ir_source_config))

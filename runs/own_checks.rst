@@ -24,6 +24,10 @@ Failures on bad inputs
    * - scan structure
      - ``make scan-check-camera SCAN_DEF=tests/cases/checks/scan/camera_broken_chain.def``
      - ``FAIL chain 2 broken: net chain2_link after 1 flops reaches no scan input nor scan_out``
+   * - scan structure
+     - ``make scan-check-camera SCAN_DEF=tests/cases/checks/scan/camera_unchained_flop.def``
+       (``extra_flop`` on the clock and scan enable, its scan input tied low)
+     - ``FAIL 1 scan flops on no chain (extra_flop)``
    * - scan shift
      - ``make scan-check-camera SCAN_DEF=tests/cases/checks/scan/camera_scan_enable_low.def``
        (structure intact, scan enable held low)
@@ -58,3 +62,92 @@ three side by side, about 4.5 min), and passed the early sign-off runs of all th
 (constraints, exceptions, taps). It also showed that the flow is repeatable: the camera's and
 the merge's final DEF in the clean build have the same SHA-256 as the ones that were signed
 off.
+
+
+Spare cells of release 1.1
+--------------------------
+
+Release 1.1 adds groups of spare cells to the camera and the top (section Release 1.1 of the
+specification). Each group holds one scan flop, ``spare_NN_flop_0``, whose clock, data, scan
+input and scan enable are tied low by the group's tie cell, so it is on no chain and off the
+clock tree. Before the change both checks failed on the release 1.1 layouts for that reason
+alone::
+
+    FAIL 11 scan flops on no chain (spare_00_flop_0, spare_01_flop_0, spare_02_flop_0)
+    FAIL scan chains: 6 chains, longest 589 flops (at most 909), 3529 of 3540 scan flops chained, 0 flops without scan
+
+The scan check and the floorplan check now leave unchained flops named ``spare_*`` out and
+report how many they left out. Any other unchained flop still fails. The scan check also fails
+a spare flop whose clock traces back to a clock port, because such a flop toggles in shift
+with no chain to observe it. The cell counts give the spare cells a column of their own, and
+the placed figure excludes them, so it stays comparable with release 1.0.
+
+In the release tree the camera's and the top's routed stage is ``eco11``. The top's scan check
+therefore takes each partition's DEF from ``checks.mk`` (``--partition-def camera=DEF``, once
+per partition, the same DEFs as before in the base), ``REVISION=release_1_1`` takes the final
+revision's utilization targets and ``signoff/hymettus_1_1.toml`` for the IR sources, and the
+cell counts take ``--stage camera=eco11 --stage hymettus=eco11``.
+
+Two camera cases were added, written by the case generator like the others:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Case
+     - Command
+     - What it printed
+   * - ``spare_00_flop_0`` off every chain, its clock and inputs on ``spare_00_tie``
+     - ``make scan-check-camera SCAN_DEF=tests/cases/checks/scan/camera_spare_flop.def``
+     - ``1 spare flops off the chains by design: spare cells``, ``SCAN SHIFT PASS: 204 bits
+       checked over 36 cycles`` and ``SCAN CHECK camera ...: PASS``
+   * - ``extra_flop`` on the clock and scan enable, on no chain
+     - ``make scan-check-camera SCAN_DEF=tests/cases/checks/scan/camera_unchained_flop.def``
+     - ``FAIL 1 scan flops on no chain (extra_flop)``, ``SCAN SHIFT PASS: 204 bits checked
+       over 36 cycles`` and ``SCAN CHECK camera ...: FAIL`` (exit status 1)
+
+The floorplan check on the same two DEFs passes its scan chains line for the spare flop
+(``12 of 13 scan flops chained and 1 spare flops off the chains by design``) and fails it for
+``extra_flop`` (``12 of 13 scan flops chained``). Both DEFs fail that check's other targets,
+as they have no memories and not the camera's outline. A copy of the first case with the
+spare flop's clock moved to ``core_clk`` failed with ``FAIL 1 spare flops on a clock
+(spare_00_flop_0)``. That copy is not kept.
+
+On the base's routed layouts (``CHECK_AT=routed``) the scan check and the floorplan check
+print exactly what they printed before the change, and the cell counts the same figures with
+a column of zero spares. So does the top's scan check on the placed layouts. On a trial build
+of release 1.1's layouts, run with the release tree's DEFs on the command line, all of them
+pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Check
+     - Base, routed
+     - Release 1.1 trial, routed
+   * - scan, camera
+     - 6 chains, 3,671 bits shifted, PASS
+     - 6 chains, 11 spare flops off the chains, 3,731 bits shifted, PASS
+   * - scan, merge
+     - 12 chains, 9,474 bits shifted, PASS
+     - the base's merge, same figures, PASS
+   * - scan, top
+     - 42 chains, longest 757 flops, 38,907 bits shifted, PASS
+     - 42 chains through ``eco11.def`` of the camera, 20 spare flops off the chains, 38,635
+       bits shifted, PASS
+   * - floorplan, camera
+     - 3,469 of 3,469 flops chained, utilization 49.5% (at most 50%), PASS
+     - 3,529 of 3,540 flops chained and 11 spares, utilization 53.5% (at most 54%), PASS
+   * - floorplan, top
+     - 3,071 of 3,071 flops chained, PASS
+     - 3,103 of 3,123 flops chained and 20 spares, PASS
+   * - cell counts
+     - 103,724 placed, 0 spares
+     - 108,582 placed, 768 spares (4 x 132 + 240)
+
+The top's own chains gain the 32 flops of ``u_encoder.index_count`` (3,071 to 3,103 chained).
+The trial's camera has 13,490 placed cells without its spares, as many as release 1.0's final
+revision, and its top 23,570 against 23,206. The IR source check of ``REVISION=release_1_1``
+was not run, because ``signoff/hymettus_1_1.toml`` does not exist yet. Only its command
+line was checked (``make -n``).

@@ -213,14 +213,18 @@ def check_chains(report, level, layout, masters):
     chains = layout_reader.trace_chains(connectivity, bits)
     flops = layout_reader.scan_flops(layout)
     chained = sum(chain.length for chain in chains)
-    plain = [c.name for c in layout.components.values()
-             if layout_reader.FLOP.match(c.master) and not layout_reader.SCAN_FLOP.match(c.master)]
+    on_chains = {flop for chain in chains for _, flop in chain.flops}
+    spares = [flop for flop in flops if flop not in on_chains and layout_reader.is_spare(flop)]
+    plain = [c.name for c in layout.components.values() if layout_reader.FLOP.match(c.master)
+             and not layout_reader.SCAN_FLOP.match(c.master) and not layout_reader.is_spare(c.name)]
     broken = [f"{chain.bit}: {chain.error}" for chain in chains if chain.error]
     longest = max((chain.length for chain in chains), default=0)
     limit = layout_reader.CHAIN_MAX_FLOPS
-    report.line(not broken and longest <= limit and chained == len(flops) and not plain, "scan chains",
+    report.line(not broken and longest <= limit and chained == len(flops) - len(spares) and not plain, "scan chains",
                 f"{len(chains)} chains, longest {longest} flops (at most {limit}), {chained} of {len(flops)} "
-                f"scan flops chained, {len(plain)} flops without scan"
+                f"scan flops chained"
+                + (f" and {len(spares)} spare flops off the chains by design" if spares else "")
+                + f", {len(plain)} flops without scan"
                 + (f", broken {'; '.join(broken[:2])}" if broken else ""))
     if level == "hymettus":
         check_pass_through(report, layout, connectivity, total - own)
@@ -291,7 +295,7 @@ def main():
     parser.add_argument("--camera-def", default="build/camera/place.def")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--pins", help="frozen pin file (default flow/LEVEL/pins.txt)")
-    parser.add_argument("--revision", choices=["base", "final"], default="base")
+    parser.add_argument("--revision", choices=["base", "final", "release_1_1"], default="base")
     arguments = parser.parse_args()
     level = arguments.level
     def_file = arguments.def_file or f"build/{level}/place.def"
@@ -307,7 +311,7 @@ def main():
         if layout.design != level:
             raise ValueError(f"design is {layout.design}, not {level}")
         check_utilization(report, level, layout, masters,
-                          UTILIZATION_FINAL if arguments.revision == "final" else UTILIZATION)
+                          UTILIZATION if arguments.revision == "base" else UTILIZATION_FINAL)
         check_outline(report, level, layout, arguments.camera_def)
         check_keep_outs(report, level, layout, masters)
         check_pins(report, level, layout)

@@ -135,10 +135,16 @@ def structure(level, layout, connectivity, chains, flops):
         if layout_reader.SYNCHRONIZER_FIRST_STAGE.search(layout_reader.unescape(last)):
             problems.append(f"{name} ends on the synchronizer first stage {layout_reader.unescape(last)}")
     chained = {flop for chain in chains for prefix, flop in chain.flops if not prefix}
-    loose = [layout_reader.unescape(flop) for flop in flops if flop not in chained]
+    loose = [flop for flop in flops if flop not in chained]
+    spares = [flop for flop in loose if layout_reader.is_spare(flop)]
+    # A spare flop must also stay off the clock tree, or it toggles in shift with nothing to observe it.
+    clocked = [layout_reader.unescape(flop) for flop in spares if connectivity.clock_root(flop)]
+    if clocked:
+        problems.append(f"{len(clocked)} spare flops on a clock ({', '.join(clocked[:3])})")
+    loose = [layout_reader.unescape(flop) for flop in loose if not layout_reader.is_spare(flop)]
     if loose:
         problems.append(f"{len(loose)} scan flops on no chain ({', '.join(loose[:3])})")
-    return problems
+    return problems, len(spares)
 
 
 def main():
@@ -146,11 +152,19 @@ def main():
     parser.add_argument("level", choices=["camera", "merge", "hymettus"])
     parser.add_argument("def_file", nargs="?")
     parser.add_argument("--stage", default="place")
+    parser.add_argument("--partition-def", action="append", default=[], metavar="PARTITION=DEF",
+                        help="DEF of a partition at the top (default build/PARTITION/STAGE.def)")
     parser.add_argument("--out")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
     level = arguments.level
     def_file = arguments.def_file or f"build/{level}/{arguments.stage}.def"
+    partition_defs = {partition: f"build/{partition}/{arguments.stage}.def" for partition in PARTITIONS}
+    for entry in arguments.partition_def:
+        partition, _, path = entry.partition("=")
+        if partition not in PARTITIONS or not path:
+            parser.error(f"--partition-def {entry}: expected PARTITION=DEF, PARTITION one of {', '.join(PARTITIONS)}")
+        partition_defs[partition] = path
     out = arguments.out or f"build/checks/scan/{level}"
     os.makedirs(out, exist_ok=True)
     for stale in os.listdir(out):
@@ -163,7 +177,7 @@ def main():
         masters = layout_reader.read_kit_lefs(lefs)
         if level == "hymettus":
             for partition in PARTITIONS:
-                inner = layout_reader.read_def(f"build/{partition}/{arguments.stage}.def", masters)
+                inner = layout_reader.read_def(partition_defs[partition], masters)
                 count = layout_reader.package_constant(partition.upper() + "_SCAN_CHAINS")
                 partition_chains[partition] = layout_reader.trace_chains(
                     layout_reader.Connectivity(inner, masters), range(count))
@@ -174,7 +188,7 @@ def main():
         connectivity = layout_reader.Connectivity(layout, masters)
         bits = sorted(int(bus_split(name)[1]) for name in layout.ports if name.startswith("scan_in["))
         chains = layout_reader.trace_chains(connectivity, bits, partition_chains)
-        problems = structure(level, layout, connectivity, chains, layout_reader.scan_flops(layout))
+        problems, spares = structure(level, layout, connectivity, chains, layout_reader.scan_flops(layout))
         write_verilog(layout, masters, os.path.join(out, f"{level}.v"))
         write_wrapper(layout, len(chains), os.path.join(out, "scan_dut.sv"))
     except (OSError, ValueError, KeyError, AttributeError, IndexError, TypeError) as error:
@@ -185,6 +199,8 @@ def main():
         domains = ", ".join(sorted(str(domain) for domain in chain_domains(connectivity, chain)))
         print(f"chain {chain.bit}: {chain.length} flops, {chain.inversions} inversions, {domains}"
               + (f", {chain.error}" if chain.error else ""))
+    if spares:
+        print(f"{spares} spare flops off the chains by design: spare cells")
     for problem in problems:
         print(f"FAIL {problem}")
 

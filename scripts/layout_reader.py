@@ -21,6 +21,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x")
 FLOP = re.compile(r"^(DFF|SDF)")
 CLOCK_GATE = re.compile(r"^ICG")
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"(^|\.)stage1(\$|$)")
+SPARE = re.compile(r"^spare_")          # ECO spare cells, off the chains and the clock tree
 
 
 class Master:
@@ -317,6 +318,10 @@ def read_special_nets(layout, tokens, masters):
 
 def unescape(name):
     return name.replace("\\", "")
+
+
+def is_spare(name):
+    return bool(SPARE.match(unescape(name)))
 
 
 # Drivers and loads of every net, by the masters' pin directions

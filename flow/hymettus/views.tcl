@@ -23,7 +23,7 @@ close $copy
 set sdc_file $view_sdc
 
 # The routed top on extracted wires, with the partitions' views of the same corner.
-open_stage eco $corner
+open_stage $::env(ROUTED_STAGE) $corner
 extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
 if {$corner eq "SS"} {

@@ -24,14 +24,21 @@ def pin(name, x, y, layer="M3"):
 
 
 def chain_design(script, path, broken=None, scan_enable_low=None, extra_components=(), extra_pins=(),
-                 die=(10800, 21600), rows=((1080, 160), (1350, 160))):
+                 die=(10800, 21600), rows=((1080, 160), (1350, 160)), spare=None, unchained=None):
     flops = [f"chain{chain}_flop{stage}" for chain in range(CHAINS) for stage in range(2)]
+    clocked = flops + ([unchained] if unchained else [])
     lines = header(script, *die, rows)
 
     # COMPONENTS
     components = [f"    - {flop} SDFHx1_ASAP7_75t_R + PLACED ( {1080 + (index % CHAINS) * 1296} "
                   f"{1080 + 270 * (index // CHAINS)} ) {'N' if index < CHAINS else 'FS'} ;" for index, flop in enumerate(flops)]
     components.append(f"    - tie_low TIELOx1_ASAP7_75t_R + PLACED ( 9072 1080 ) N ;")
+    if unchained:
+        components.append(f"    - {unchained} SDFHx1_ASAP7_75t_R + PLACED ( 1080 1620 ) N ;")
+    if spare:
+        group = spare.rsplit("_flop", 1)[0]
+        components.append(f"    - {spare} SDFHx1_ASAP7_75t_R + PLACED ( 2484 1620 ) N ;")
+        components.append(f"    - {group}_tie TIELOx1_ASAP7_75t_R + PLACED ( 3888 1620 ) N ;")
     components.extend(extra_components)
     lines += [f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS"]
 
@@ -42,17 +49,22 @@ def chain_design(script, path, broken=None, scan_enable_low=None, extra_componen
     lines += [f"PINS {len(pins)} ;", *pins, "END PINS"]
 
     # NETS
-    nets = [f"    - core_clk ( PIN core_clk ) {' '.join(f'( {flop} CLK )' for flop in flops)} + USE SIGNAL ;",
+    nets = [f"    - core_clk ( PIN core_clk ) {' '.join(f'( {flop} CLK )' for flop in clocked)} + USE SIGNAL ;",
             "    - rst_n ( PIN rst_n ) + USE SIGNAL ;",
-            f"    - scan_en ( PIN scan_en ) {' '.join(f'( {flop} SE )' for flop in flops if flop != scan_enable_low)} "
+            f"    - scan_en ( PIN scan_en ) {' '.join(f'( {flop} SE )' for flop in clocked if flop != scan_enable_low)} "
             "+ USE SIGNAL ;",
             "    - test_mode ( PIN test_mode ) + USE SIGNAL ;"]
-    low = [f"( {flop} D )" for flop in flops]
+    low = [f"( {flop} D )" for flop in clocked]
     if scan_enable_low:
         low.append(f"( {scan_enable_low} SE )")
     if broken is not None:
         low.append(f"( chain{broken}_flop1 SI )")
+    if unchained:
+        low.append(f"( {unchained} SI )")
     nets.append(f"    - logic_low ( tie_low L ) {' '.join(low)} + USE SIGNAL ;")
+    if spare:
+        tied = " ".join(f"( {spare} {name} )" for name in ("CLK", "D", "SE", "SI"))
+        nets.append(f"    - {group}_low ( {group}_tie L ) {tied} + USE SIGNAL ;")
     for chain in range(CHAINS):
         nets.append(f"    - scan_in[{chain}] ( PIN scan_in[{chain}] ) ( chain{chain}_flop0 SI ) + USE SIGNAL ;")
         following = "" if chain == broken else f" ( chain{chain}_flop1 SI )"
@@ -119,6 +131,11 @@ def main():
     chain_design("chain 2 is cut after its first flop", "scan/camera_broken_chain.def", broken=2)
     chain_design("the first flop of chain 4 has its scan enable tied low", "scan/camera_scan_enable_low.def",
                  scan_enable_low="chain4_flop0")
+    three_rows = ((1080, 160), (1350, 160), (1620, 160))
+    chain_design("a spare flop off every chain, its inputs and clock on its group's tie cell",
+                 "scan/camera_spare_flop.def", rows=three_rows, spare="spare_00_flop_0")
+    chain_design("a flop on the clock and scan enable but on no chain", "scan/camera_unchained_flop.def",
+                 rows=three_rows, unchained="extra_flop")
 
     # A 40 x 80 um camera whose west memory faces the core edge, with a buffer 0.5 um from it and a link pin north.
     chain_design("west memory facing the edge, a buffer in its keep-out, link_tvalid on the north edge",
