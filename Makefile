@@ -54,18 +54,22 @@ ci:
 # The project's copies of the locked limits are compared first. Under -j the final revision and its ECO are built
 # while the base's runs go on; release 1.1's runs wait for the base's. Release 1.0's final revision is still built,
 # as the ECO's start, and make final-signoff judges it.
+# Each run goes on after a failed one, so that one pass shows every level; the verdicts of all six then decide.
 SIGNOFF_FLAGS ?= --record
+VERDICT_FLAGS = $(if $(filter --release,$(SIGNOFF_FLAGS)),--release)
 
 signoff: lock base-checks release-checks
 	$(MAKE) handoff
+	python3 scripts/signoff_verdicts.py $(VERDICT_FLAGS) $(foreach level,$(LEVELS),$(BUILD)/signoff/$(level)/report.json) \
+	  $(foreach level,$(LEVELS),$(RELEASE)/build/signoff/$(level)_1_1/report.json)
 
 lock:
 	signoff lock
 
 base-signoff: views
-	signoff run signoff/camera.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/merge.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/hymettus.toml $(SIGNOFF_FLAGS)
+	-signoff run signoff/camera.toml $(SIGNOFF_FLAGS)
+	-signoff run signoff/merge.toml $(SIGNOFF_FLAGS)
+	-signoff run signoff/hymettus.toml $(SIGNOFF_FLAGS)
 
 base-checks: base-signoff
 	$(MAKE) -k checks flat-timing CHECK_AT=routed
@@ -87,7 +91,7 @@ base-handoff: views
 # CELL COUNTS
 # Standard cells of every level, synthesized and placed without fill, decap and taps, and their sum.
 cell-counts:
-	python3 scripts/cell_counts.py --build $(BUILD)
+	python3 scripts/cell_counts.py --build $(BUILD) $(foreach level,$(LEVELS),--stage $(level)=$($(level)_routed))
 
 # FLAT TIMING
 # The top's final netlist with every partition's netlist and parasitics, each mode at the slow and fast corner.
