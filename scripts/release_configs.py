@@ -6,9 +6,9 @@
 writes signoff/camera_1_1.toml, merge_1_1.toml and hymettus_1_1.toml. Each is the base's configuration with the same
 locked limits. The camera and the top are judged on their ECO layouts (eco11.def) with a [frozen] table against
 release 1.0's routed layout of the level, two folders up from the tree in the final revision's build: pins, pin
-order, outline and placement. Its except list names the cells that the ECO added (the copied cones, the new
-registers, the spares) and the start cells that it removed as dead, from the lists that the ECO stage wrote. The
-merge is the base's database, judged again on release 1.1's bench.
+order, outline and placement. Its except list names the start cells that the ECO removed as dead, from the list
+that the ECO stage wrote; new cells move no start cell and need no entry. The merge is the base's database, judged
+again on release 1.1's bench.
 """
 import argparse
 import os
@@ -53,17 +53,18 @@ def release_config(level, removed, registers):
     if START[level] is None:
         table = ["# No [frozen] table: the layout is the base's routed merge itself, compared byte for byte by make."]
     else:
-        names = ["spare_*"]
+        # New cells (the copied cones eco11_*, the new registers, repair buffers and spare_*) move no start cell,
+        # so the check counts them as added and they need no entry; an entry that matches no change fails it.
         reason = ("release 1.1 is an ECO on release 1.0's routed layout: pins, pin order, outline and every start "
-                  "cell's place are kept; the spare cells are new")
+                  "cell's place are kept, and its new cells go in free sites")
+        table = ["[frozen]", f'start = "{START[level]}"', f"keep = {KEEP}"]
         if level == "hymettus":
-            names += ["eco11_*"] + registers + removed
-            reason += (", and so are the copied cones (eco11_*) and the registers of ENC_INDEX_COUNT; the cells "
-                       f"listed after these are the {len(removed)} gates of the old read path that the change left "
-                       "driving nothing, which the ECO removed")
-        table = ["[frozen]", f'start = "{START[level]}"', f"keep = {KEEP}",
-                 "except = [" + ", ".join(toml_string(name) for name in names) + "]",
-                 f"reason = {toml_string(reason)}"]
+            if not removed:
+                raise ValueError("the top's ECO removed no cell, but its change leaves the old read path dead")
+            reason += (f"; the cells under except are the {len(removed)} gates of the old read path and index logic "
+                       "that the change left driving nothing, which the ECO removed and listed")
+            table.append("except = [" + ", ".join(toml_string(name) for name in removed) + "]")
+        table.append(f"reason = {toml_string(reason)}")
     marker = "\n# POWER SOURCES"
     head, _, tail = text.partition(marker)
     body = head.rstrip("\n") + "\n\n" + "\n".join(table) + "\n"
