@@ -59,7 +59,7 @@ SIGNOFF_FLAGS ?= --record
 VERDICT_FLAGS = $(if $(filter --release,$(SIGNOFF_FLAGS)),--release)
 
 signoff: lock base-checks release-checks
-	$(MAKE) handoff
+	$(MAKE) handoff release-pictures
 	python3 scripts/signoff_verdicts.py $(VERDICT_FLAGS) $(foreach level,$(LEVELS),$(BUILD)/signoff/$(level)/report.json) \
 	  $(foreach level,$(LEVELS),$(RELEASE)/build/signoff/$(level)_1_1/report.json)
 

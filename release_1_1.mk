@@ -13,7 +13,7 @@ ECO_LIBERTY := $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach vt,LVT RVT SLVT
 	$(wildcard $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 
 .PHONY: release-tree release-start release-views release-signoff release-checks release-handoff release-bench \
-	release-configs
+	release-configs release-pictures
 
 release-tree:
 	rm -rf $(RELEASE)/tree
@@ -59,6 +59,10 @@ release-handoff: release-views
 	python3 scripts/handoff.py --build $(RELEASE)/build --tree $(RELEASE)/tree --out $(BUILD)/handoff/final \
 	  camera:eco11:camera_1_1 merge:final:merge_1_1 hymettus:eco11:hymettus_1_1
 
+# Layout picture of the ECO's region of the top, new cells and spares marked.
+release-pictures: release-views
+	$(RELEASE_MAKE) $(BUILD)/hymettus/eco11_region.png
+
 release-bench: release-tree
 	$(MAKE) -C $(RELEASE)/tree ci-bench-hymettus
 
@@ -91,3 +95,7 @@ $(BUILD)/hymettus/eco11.odb $(BUILD)/hymettus/eco11.def &: $(BUILD)/hymettus/eco
 	$(call route,hymettus,flow/eco/hymettus_edit.tcl,$(BUILD)/hymettus/eco11_edit.log)
 	$(call route,hymettus,flow/eco/hymettus_repair.tcl,$(BUILD)/hymettus/eco11_func.log)
 	$(call route,hymettus,flow/eco/hymettus_shift.tcl,$(BUILD)/hymettus/eco11.log)
+
+$(BUILD)/hymettus/eco11_region.png: $(BUILD)/hymettus/eco11.def flow/eco/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS='$(hymettus_picture_lefs)' QT_QPA_PLATFORM=offscreen \
+	openroad -gui -no_splash flow/eco/picture.tcl > $(BUILD)/hymettus/eco11_region_picture.log 2>&1

@@ -6,6 +6,7 @@ foreach lef $::env(PICTURE_LEFS) { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 
 # ECO REGION
+# Highlighting needs the GUI, so this script runs with -gui on an offscreen display and exits itself.
 # The box of the ECO's own cells with a margin; the copied cones and new registers in one colour, spares in another.
 set block [ord::get_db_block]
 set unit [[ord::get_db] getDbuPerMicron]
@@ -30,3 +31,4 @@ select -type Inst -name *index_count* -highlight 0
 select -type Inst -name spare_* -highlight 2
 save_image -area $area -resolution 0.06 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} $::env(PICTURE_PNG)
+exit
