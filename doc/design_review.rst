@@ -4,13 +4,16 @@ Hymettus-MFA design review
 The plan was reviewed against the requirements before any design work, by working concrete
 cases through it. Findings R1 to R14 come from that review. The revised plan was reviewed
 again, and its cases are S1 to S5. The final revision's write-packing plan was reviewed the
-same way, and its cases are F1 to F11. Every finding has a fix in *Hymettus-MFA
-specification*, and those that change what is seen at the ports also in *Hymettus-MFA
+same way, and its cases are F1 to F11. So was the plan of release 1.1, a functional ECO with
+spare cells on the customer's card, with cases E1 to E4. Every finding has a fix in
+*Hymettus-MFA specification*, and those that change what is seen at the ports also in *Hymettus-MFA
 interface* or *Hymettus-MFA integration notes*. Bench runs are named by their ``+test``
 argument, sign-off checks by their names. The final revision's two runs ride in the chained
 entries ``+test=time_wrap:final_windows`` and ``+test=reset_both:final_window_write`` of its
-bench, which pass on its RTL with coverage and mutants of its camera (make final-bench); its
-layout is not signed off yet.
+bench, which pass on its RTL with coverage and mutants of its camera (make final-bench).
+Release 1.1's two runs ride in ``+test=axi_errors:encoder_index`` and
+``+test=reset_core:encoder_index_reset`` of the customer's card's bench at 1.1 (make
+release-bench).
 
 .. list-table::
    :header-rows: 1
@@ -275,3 +278,44 @@ layout is not signed off yet.
        the change spreads over the parser, the unpacker and the registers.
      - pin identity script on both revisions, utilization script on the final routed camera,
        the camera's sign-off with its die-area goal
+   * - E1
+     - Synthesis maps plain flops and scan flops come in the floorplan stage, so the ECO's 32
+       new flops would arrive unscanned and the spare scan flops unchained, and the project's
+       scan and floorplan checks would fail.
+     - serious
+     - The ECO swaps each new flop to the scan flop of its drive and threshold, stitches it
+       behind the nearest flop of its clock in that flop's chain, and repairs hold in shift
+       mode on the changed scan nets in a round of its own. Spare flops stay off the chains
+       and the clock tree, and the scan and floorplan checks exempt ``spare_*`` by name.
+     - scan check with shift simulation and floorplan check on release 1.1's camera and top
+       (``make release-checks``), sign-off shift mode at 1.1's top, and
+       ``tests/cases/checks/scan/camera_unchained_flop.def``, which fails
+   * - E2
+     - The new ID and read-multiplexer input change the fan-in of every ``s_axil_rdata``
+       flop, and the old cone's gates become dead, each a removed start cell that a frozen
+       placement check fails. Resized start cells could shift, and a change to the shared ECO
+       procedure would change the base top's routed stage.
+     - serious
+     - The ECO writes the names of the cells it removes, and the 1.1 configurations list them
+       under ``except`` with the reason (``scripts/release_configs.py``). Start cells are kept
+       from optimization in the repair rounds, so none is resized. The ECO's procedures are
+       new files in ``flow/eco``, and the base and release 1.0 stages are unchanged.
+     - sign-off ``frozen`` at release 1.1's camera and top, and make's byte comparison of the
+       merge with the base
+   * - E3
+     - With clear on index and the index on an A edge the clear wins over that cycle's step,
+       so a capture of the count reads 4,095 and 4,096 by turns on a 1,024-line encoder.
+     - moderate
+     - ENC_INDEX_COUNT takes the count with the cycle's step and before any clear, as the
+       specification's section Release 1.1 and the interface state.
+     - ``+test=axi_errors:encoder_index`` (index on an A edge, on a B edge and between edges,
+       both directions, clear on index on and off, a 1,024-line encoder over four turns)
+   * - E4
+     - The plan asked for a cfg reset alone, which does not exist: ``core_rst_n`` resets both
+       domains.
+     - low
+     - The specification states that ``core_rst_n`` clears the register in both domains, and
+       the interface what the first accepted read after it returns (0, with
+       ``encoder_index`` held high through the reset).
+     - ``+test=reset_core:encoder_index_reset`` (read in the first accepted cycle after
+       reset with the index pin high, reset during traffic)

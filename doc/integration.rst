@@ -242,9 +242,9 @@ on both cards.
 Views for each card
 ~~~~~~~~~~~~~~~~~~~
 
-``make handoff``, which ``make signoff`` runs last, writes one folder a revision under the
-build folder: ``handoff/base`` for the standard card and ``handoff/final`` for the customer's
-card. Each holds a folder for the camera, the merge and the top, with a ``MANIFEST`` of
+``make handoff``, which ``make signoff`` runs last, writes one folder a card under the build
+folder: ``handoff/base`` for the standard card (release 1.0) and ``handoff/final`` for the
+customer's card at release 1.1. Each holds a folder for the camera, the merge and the top, with a ``MANIFEST`` of
 every file and its SHA-256.
 
 .. list-table::
@@ -264,7 +264,11 @@ every file and its SHA-256.
    * - ``LEVEL.v``, ``LEVEL.spef``
      - routed netlist (no taps or fill) and its extracted parasitics
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - constraints of the functional and the scan shift mode
+     - constraints of the functional and the scan shift mode, as the timer wrote them on the
+       routed netlist at SS: every port delay stands with its clock and reference pin by
+       name, and the file sources nothing. Read back, it gives every port the same slack
+       as the project's constraints (``make handoff-sdc``). The reference pins are chosen
+       at SS, so the file is the SS view's
    * - ``LEVEL_pins.txt``
      - the frozen pin file of the level: layer, shape and position of every pin
    * - ``LEVEL_signoff.json``
@@ -286,16 +290,26 @@ Which level's views belong to which card:
      - base camera, ``handoff/base/camera``
      - ``handoff/base/merge``
      - base top, ``handoff/base/hymettus``
-   * - customer's
-     - final camera, ``handoff/final/camera``
+   * - customer's, release 1.1
+     - final camera with spares, ``handoff/final/camera``
      - the base's merge in ``handoff/final/merge``: the same files with the same checksums,
-       except the sign-off report, which is the final tree's run of the same database
-     - final top, ``handoff/final/hymettus``
+       except the sign-off report, which is release 1.1's run of the same database
+     - final top with ENC_INDEX_COUNT and spares, ``handoff/final/hymettus``
 
 The chip places the top (``hymettus``) as one hard block and needs only its folder; the
-partitions' views serve flat timing and debug. The pin files of both revisions are the
-same, and sign-off's ``frozen`` check compares the final camera's and the final top's pins,
-pin order and outline with the base's routed layouts.
+partitions' views serve flat timing and debug. The pin files of both cards are the same.
+Sign-off's ``frozen`` check compares release 1.1's camera and top with release 1.0's routed
+final layouts (pins, pin order, outline and the place of every start cell), and release 1.0
+compared the final revision's pins, pin order and outline with the base's.
+
+Spare cells
+~~~~~~~~~~~
+
+On the customer's card at release 1.1 the top holds 20 spare groups and the camera 11, each of
+12 cells named ``spare_GG_*`` (*Hymettus-MFA specification*, section Release 1.1). Their
+inputs are tied low, their outputs open and the spare flops are off the scan chains and the
+clock tree, so they add no timing arc and no scan cycle. A later metal-only change of the
+block uses them with new wires and vias only.
 
 Window and binning registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

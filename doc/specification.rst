@@ -1666,8 +1666,9 @@ The placed counts are without fill, decap and tap cells, from the release 1.0 ru
 ``b92b99b`` (run record *Release 1.0*).
 
 Group centres lie on a regular grid over the core's standard-cell area, outside macros and
-partitions. Each group's cells stand in free sites near its centre, and no start cell moves
-to make room. Cells are named ``spare_GG_CELL_K``, for example ``spare_07_nand2_1`` and
+partitions and 2 um clear of them. Each group stands in one run of free sites in the row
+nearest its centre, with the tie cell in the middle and a free site at each end, so that the
+tie net stays short. No start cell moves to make room. Cells are named ``spare_GG_CELL_K``, for example ``spare_07_nand2_1`` and
 ``spare_07_tie``. Outputs are left open and the cells are kept from optimization. The spare
 flops stay off the scan chains and the clock tree, so the project's scan check exempts
 ``spare_*`` by name.
@@ -1676,6 +1677,43 @@ A later metal-only change disconnects the inputs of the spares it uses from thei
 tie net, and connects those inputs and the outputs to the nets of the change, with new wires
 and vias only. No cell is added, moved or removed. A spare flop used this way is clocked by a
 new wire and stays unscanned, and the change must list it.
+
+The ECO
+~~~~~~~
+
+No tool computes a functional patch, so the ECO finds it by comparing the synthesis netlist of
+the changed RTL with release 1.0's. Registers, partitions and macros keep their names between
+the two syntheses, and gates and nets do not. Every register input, output port and partition
+input is an endpoint, and its cone runs back to registers, ports, partition outputs and tie
+cells. An endpoint whose cone has the same structure in both netlists (buffers transparent,
+inverter pairs cancelled, pins of one group interchangeable) is unchanged. Synthesis maps the
+whole top again for a small change, so many cones come back in another structure. Each of
+those is proved equal or different by a satisfiability check of the two cones over the same
+leaves. For the 1.1 change this leaves 32 new registers and 32 changed endpoints, the D
+inputs of ``s_axil_rdata``, and 376 endpoints proved equal in another structure.
+
+The ECO copies the gates of the changed and new cones into release 1.0's routed top under
+names that start with ``eco11_``, and the new registers under their synthesis names. A cone
+stops at an old net of the same structure only if that net already has three loads or more.
+One more load on a net of a single load, such as a carry inside the count's adder, slows a
+path that the old logic needs. The changed endpoints then move to their new cones, and the
+gates that drive nothing afterwards are removed. The stage writes their names, and the frozen
+check of sign-off excepts them with that reason.
+
+The new cells are placed by global placement with every start cell locked, so that a copied
+cone lies together in free sites, and then legalized. Each input of a new cell that joins an
+old net then moves behind that net's repair buffers, to the copy whose driver is nearest. A
+load added at the root of a buffered tree, such as the core reset, slows every path through
+it. The new registers are scan flops of the family in use. Each takes the clock net of the
+nearest register that launches into it, at most two new flops per clock net, and follows the
+nearest flop of its clock in that flop's chain, so it joins a chain of its own domain.
+
+Two repair rounds follow on extracted wires, one with the functional constraints (setup and
+hold) and one with the shift constraints (hold on the new scan nets, which the functional
+round does not see). Every start cell and every net without an ECO cell is kept from
+optimization during them, so the repairs only add buffers and resize ECO cells, and no clock
+net takes a buffer. Wires of the nets whose pins changed are taken off and routed again, and
+the fill is placed again.
 
 
 Verification
