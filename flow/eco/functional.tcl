@@ -582,8 +582,9 @@ proc eco_route {before name} {
   set rerouted 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    set changed [expr {![dict exists $before nets $name] || [dict get $before nets $name] ne [dict get $after nets $name]}]
+    set net_name [$net getName]
+    set changed [expr {![dict exists $before nets $net_name] || \
+                       [dict get $before nets $net_name] ne [dict get $after nets $net_name]}]
     if {!$changed} {
       foreach iterm [$net getITerms] {
         set inst_name [[$iterm getInst] getName]

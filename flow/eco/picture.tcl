@@ -29,6 +29,6 @@ puts "picture: ECO region [join $area { }] um"
 select -type Inst -name eco11_* -highlight 0
 select -type Inst -name *index_count* -highlight 0
 select -type Inst -name spare_* -highlight 2
-save_image -area $area -resolution 0.06 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -area $area -resolution 0.08 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} $::env(PICTURE_PNG)
 exit
