@@ -63,8 +63,9 @@ release-handoff: release-views
 release-pictures: release-views
 	$(RELEASE_MAKE) $(BUILD)/hymettus/eco11_region.png
 
+# CI runs release 1.1's bench and coverage on the top; its mutants run in the top's sign-off run, to keep CI short.
 release-bench: release-tree
-	$(MAKE) -C $(RELEASE)/tree ci-bench-hymettus
+	cd $(RELEASE)/tree && signoff run signoff/hymettus.toml --only lock,design,bench,coverage --out build/signoff/ci-hymettus
 
 # IN THE RELEASE TREE
 # The sign-off configurations of release 1.1, from the base's and the ECO's lists of new and removed cells.
