@@ -15,6 +15,29 @@ camera,setup_slack_ns,0.084989
 camera,synth_cells,9085
 camera,timed_endpoints,15250
 camera,wire_length_um,116822
+camera_1_1,bench_binned_line_latency_cycles,13
+camera_1_1,bench_binned_lines_dropped,0
+camera_1_1,bench_binned_link_stall_cycles,0
+camera_1_1,bench_binned_write_beats_per_kcycle,831
+camera_1_1,bench_cycles,15116
+camera_1_1,bench_line_latency_cycles,13
+camera_1_1,bench_link_stall_cycles,0
+camera_1_1,bench_window_line_latency_cycles,13
+camera_1_1,bench_window_link_stall_cycles,0
+camera_1_1,bench_window_write_beats_per_kcycle,1000
+camera_1_1,bench_write_beats_per_kcycle,1000
+camera_1_1,cell_area_um2,2246.46
+camera_1_1,core_area_um2,9915.33
+camera_1_1,die_area_um2,10378.2
+camera_1_1,excepted_endpoints,0
+camera_1_1,exceptions,4
+camera_1_1,hold_slack_ns,0.004598
+camera_1_1,period_ns,0.943
+camera_1_1,power_mw,42.4456
+camera_1_1,setup_slack_ns,0.063936
+camera_1_1,synth_cells,9640
+camera_1_1,timed_endpoints,15528
+camera_1_1,wire_length_um,120483
 camera_final,bench_binned_line_latency_cycles,13
 camera_final,bench_binned_lines_dropped,0
 camera_final,bench_binned_link_stall_cycles,0
@@ -55,6 +78,30 @@ hymettus,setup_slack_ns,0.052527
 hymettus,synth_cells,8150
 hymettus,timed_endpoints,16650
 hymettus,wire_length_um,549576
+hymettus_1_1,bench_binned_line_latency_cycles,13
+hymettus_1_1,bench_binned_lines_dropped,0
+hymettus_1_1,bench_binned_link_stall_cycles,0
+hymettus_1_1,bench_binned_write_beats_per_kcycle,831
+hymettus_1_1,bench_cycles,15116
+hymettus_1_1,bench_line_latency_cycles,13
+hymettus_1_1,bench_link_stall_cycles,0
+hymettus_1_1,bench_window_line_latency_cycles,13
+hymettus_1_1,bench_window_link_stall_cycles,0
+hymettus_1_1,bench_window_write_beats_per_kcycle,1000
+hymettus_1_1,bench_write_beats_per_kcycle,1000
+hymettus_1_1,cell_area_um2,2867.87
+hymettus_1_1,core_area_um2,108436
+hymettus_1_1,die_area_um2,109949
+hymettus_1_1,excepted_endpoints,808
+hymettus_1_1,exceptions,16
+hymettus_1_1,hold_slack_ns,0.015589
+hymettus_1_1,max_delays_ns,0.943
+hymettus_1_1,period_ns,0.943
+hymettus_1_1,power_mw,212.23
+hymettus_1_1,setup_slack_ns,0.038181
+hymettus_1_1,synth_cells,8284
+hymettus_1_1,timed_endpoints,16778
+hymettus_1_1,wire_length_um,547675
 hymettus_final,bench_binned_line_latency_cycles,13
 hymettus_final,bench_binned_lines_dropped,0
 hymettus_final,bench_binned_link_stall_cycles,0
@@ -95,6 +142,29 @@ merge,setup_slack_ns,0.024904
 merge,synth_cells,24567
 merge,timed_endpoints,38226
 merge,wire_length_um,245239
+merge_1_1,bench_binned_line_latency_cycles,13
+merge_1_1,bench_binned_lines_dropped,0
+merge_1_1,bench_binned_link_stall_cycles,0
+merge_1_1,bench_binned_write_beats_per_kcycle,831
+merge_1_1,bench_cycles,15116
+merge_1_1,bench_line_latency_cycles,13
+merge_1_1,bench_link_stall_cycles,0
+merge_1_1,bench_window_line_latency_cycles,13
+merge_1_1,bench_window_link_stall_cycles,0
+merge_1_1,bench_window_write_beats_per_kcycle,1000
+merge_1_1,bench_write_beats_per_kcycle,1000
+merge_1_1,cell_area_um2,5657.21
+merge_1_1,core_area_um2,16813
+merge_1_1,die_area_um2,17380.3
+merge_1_1,excepted_endpoints,0
+merge_1_1,exceptions,4
+merge_1_1,hold_slack_ns,0.006386
+merge_1_1,period_ns,0.943
+merge_1_1,power_mw,35.791
+merge_1_1,setup_slack_ns,0.024904
+merge_1_1,synth_cells,24567
+merge_1_1,timed_endpoints,38226
+merge_1_1,wire_length_um,245239
 merge_final,bench_binned_line_latency_cycles,13
 merge_final,bench_binned_lines_dropped,0
 merge_final,bench_binned_link_stall_cycles,0
