@@ -1,37 +1,69 @@
-Hymettus-MFA release 1.0
-========================
+Hymettus-MFA releases
+=====================
 
-Release 1.0 is commit ``b92b99b``.
+Release 1.1
+-----------
 
-One ``make -j3 signoff`` on a clean clone of that commit, with an empty build folder, built
-both revisions from their sources and ended with exit status 0 (run record *Release 1.0*):
+Release 1.1 is commit ``675c9d7``. It changes the customer's card only: the standard card stays
+at release 1.0.
 
-* the base, for the standard card: SIGNOFF PASS at the camera, the merge and the top;
-* the final revision, for the customer's card (second window and 2:1 binning in the camera):
-  SIGNOFF PASS at the camera, the merge (the base's database, judged again with the final
-  bench) and the top, with the camera's and the top's pins, pin order and outline unchanged
-  against the base (sign-off ``frozen``);
-* every project check of both revisions: floorplan targets with the frozen outlines and pin
-  files, scan chains with a shift simulation, four-state reset, SLVT share, the top's IR
-  sources, flat timing in both modes at SS and FF, and the cell counts;
-* the hand-off folders of both revisions (*Hymettus-MFA integration notes*, section
-  Revisions and hand-off).
+* ENC_INDEX_COUNT, a new read-only top register at byte 0x0040, holds the encoder count taken at
+  the last index, with that cycle's step and before any clear (*Hymettus-MFA interface*,
+  section Top). The top's ID reads 0x48594D02 on the customer's card.
+* The customer's card at 1.1 is built by an ECO on release 1.0's routed final camera and top,
+  with no start cell moved: the changed cones copied in, the gates left dead removed, the new
+  flops scanned and stitched, repairs that touch no start cell (*Hymettus-MFA specification*,
+  section Release 1.1).
+* The top carries 20 spare groups and the camera 11, 12 cells each, for later metal-only
+  changes.
+* The hand-off SDC of every level is the one that the timer writes on the routed netlist, so it
+  names each port delay's clock and reference pin and sources no file of this machine.
+
+One ``make -j3 signoff SIGNOFF_FLAGS=--release`` on a clean clone of the release commit, with an
+empty build folder, ended with exit status 0 (run record *Release 1.1*):
+
+* ``signoff lock`` passed;
+* the standard card (release 1.0's base): SIGNOFF PASS in release runs at the camera, the merge
+  and the top, with the same layouts as release 1.0;
+* the customer's card at 1.1: SIGNOFF PASS in release runs at the camera, the merge (release
+  1.0's database, judged on 1.1's bench) and the top, with pins, pin order, outline and every
+  start cell's place unchanged against release 1.0's routed layouts (sign-off ``frozen``);
+* every project check of both cards: floorplan targets with the frozen outlines and pin files,
+  scan chains with a shift simulation (spare flops exempt by name), four-state reset, SLVT share,
+  the top's IR sources, flat timing in both modes at SS and FF, and the cell counts;
+* the hand-off folders of both cards (*Hymettus-MFA integration notes*, section Revisions and
+  hand-off) and the layout pictures.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``b92b99b`` (run record *Release 1.0*): the base for the standard card and
+the final revision for the customer's card, both signed off. A clean clone of that commit and
+``make -j3 signoff`` rebuild it. At release 1.1 the standard card's layouts are the same, and
+release 1.0's final revision is still built as the ECO's start (``make final-views``);
+``make final-signoff`` judges it.
 
 What stays on the pending list
 ------------------------------
 
 ``signoff/pending`` holds one row, ``surviving_mutants``: camera mutant 93 and merge mutants 15,
 92 and 103 survive the bench while the mutant bars pass. The specification's verification
-section judges each (93 needs 2^28 short lines; 15, 92 and 103 are equivalent at the ports).
+section judges each (93 needs 2^28 short lines; 15, 92 and 103 are equivalent at the ports). The
+top's mutants at 1.1 all die.
 
 Known limits
 ------------
 
-* Hold at FF is thin inside the partitions: +6.9 ps (base camera), +4.6 ps (final camera),
-  +6.4 ps (merge). Flat timing's setup at SS is +19.5 ps, in the merge's pick.
+* Hold at FF is thin inside the partitions: +6.9 ps (standard camera), +4.6 ps (the customer's
+  camera), +6.4 ps (merge). Flat timing's setup at SS is +19.5 ps, in the merge's pick.
+* The top at 1.1 has +38.2 ps of setup at SS, against +84.5 ps at 1.0, on the copied index
+  logic beside the count.
 * The memories have a typical timing view only, so every memory path is an estimate.
-* The base top routes clean with the base camera; a camera with more hold buffers overflowed
-  its global route at the mouth between camera 3 and the merge in a trial. A change of the
-  base camera needs floorplan work there first.
-* The placed cell count (103,724 in the base, 108,218 in the final revision) is below the
-  first estimate of about 115,000, which is corrected, not met.
+* The standard card's top routes clean with the base camera; a camera with more hold buffers
+  overflowed its global route at the mouth between camera 3 and the merge in a trial. A change
+  of the base camera needs floorplan work there first.
+* The hand-off SDC's reference pins are chosen at SS; the FF file of the same mode names other
+  pins and was checked on its own.
+* The placed cell count (103,724 on the standard card, 108,582 on the customer's card at 1.1
+  besides 768 spare cells) is below the first estimate of about 115,000, which is corrected,
+  not met.

@@ -62,7 +62,7 @@ Levels and sizes
      -
      - 12,000
      - 8,150
-     - 27,097
+     - 24,588
      - 0
      - ``hymettus``
 
@@ -71,9 +71,10 @@ counts from the routed layout that sign-off reads, without fill, decap and tap c
 ``make cell-counts``. The first estimate was 4 x 21,000 + 19,000 + 12,000 = 115,000 cells
 and 4 x 8 + 6 = 38 macros. As built (release 1.0 run, commit ``b92b99b``), the base has
 4 x 12,021 + 31,052 + 24,588 = 103,724 placed cells (69,057 synthesized) and the final
-revision 4 x 13,490 + 31,052 + 23,206 = 108,218. Release 1.1 adds 240 spare cells to the
-customer's top and 132 to its camera, besides the cells of the change itself (section
-Release 1.1). The design is sized by its function, with the tag queue
+revision 4 x 13,490 + 31,052 + 23,206 = 108,218. The table gives the base. At release 1.1
+(run record *Release 1.1*) the customer's top has 8,284 synthesized and 23,570 placed cells
+besides 240 spare cells, and its camera 132 spare cells, so the customer's card has
+4 x 13,490 + 31,052 + 23,570 = 108,582 placed cells besides 768 spares (section Release 1.1). The design is sized by its function, with the tag queue
 at its largest accepted depth of 16, so the estimate is corrected to these counts rather
 than met: the cameras came out smaller than estimated and the merge and the top larger.
 About two thirds of the top's placed cells are repair, hold and clock buffers on its long wires.
@@ -1729,6 +1730,18 @@ of F1 to F10, the window latency and throughput figures) and
 ``+test=reset_both:final_window_write`` (window and CTRL writes aligned with headers at r,
 r+1 and r+2, and both windows moved with and without CTRL.enable at 0). Its registers run
 expects the final ID and bits.
+
+The customer's card's bench at release 1.1 chains two more tests the same way, and its
+registers run expects the top ID 0x48594D02 and reads ENC_INDEX_COUNT at reset, after a write
+and after an index. ``+test=axi_errors:encoder_index`` places the index one cycle before, at
+and one cycle after an A or B edge and between edges, in both directions, with clear on index
+on and off and the filter on and off, against a reference of the decoder; it also places an
+index at a read's sample edge, an ENC_CTRL[8] clear and a quadrature error at an index, and
+turns a 1,024-line encoder four times, each turn reading exactly 4,096.
+``+test=reset_core:encoder_index_reset`` holds ``encoder_index`` high through a core reset and
+reads ENC_INDEX_COUNT in the first accepted cycle after it (0), then resets the core during
+traffic with the encoder moving. Both fail on an RTL copy whose capture drops the step or
+takes the count after the clear. The twelve runs then take about 55 s.
 
 .. list-table::
    :header-rows: 1

@@ -373,3 +373,111 @@ over the core less the macros, fill left out.
      - 
      - 12-26, b92b99b
      - ``release_1_0.rst``; release run SIGNOFF PASS, setup +84.5 (sign-off)
+   * - hymettus (1.1)
+     - 1.1 ECO trial 1, 400 gates, repair over the whole top
+     - ECO
+     - -56.6
+     - -82.9
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12-26, before 6a7ac4b
+     - ``release_1_1.rst``; 950 buffers on untouched nets
+   * - hymettus (1.1)
+     - 1.1 ECO trial 2, repairs on ECO nets only
+     - ECO
+     - -34.0
+     - -117.2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12-26, before 6a7ac4b
+     - ``release_1_1.rst``; new flop clocked early
+   * - hymettus (1.1)
+     - 1.1 ECO trial 3, clock of the launching register
+     - ECO
+     - -55.9
+     - -205.9
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12-26, before 6a7ac4b
+     - ``release_1_1.rst``; fifteen flops on one clock leaf
+   * - hymettus (1.1)
+     - 1.1 ECO trial 4, two new flops a clock net
+     - ECO
+     - -43.1
+     - -168.1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12-26, before 6a7ac4b
+     - ``release_1_1.rst``; loads on the count's carries
+   * - hymettus (1.1)
+     - 1.1 ECO trial 5, 570 gates, shared nets of three loads
+     - ECO
+     - -63.0
+     - -131.4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12-26, before 6a7ac4b
+     - ``release_1_1.rst``; copied adder scattered
+   * - hymettus (1.1)
+     - 1.1 ECO trial 6, global placement of new cells
+     - ECO
+     - +0.3
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12-26, before 6a7ac4b
+     - ``release_1_1.rst``; reset tree loaded at its root
+   * - hymettus (1.1)
+     - 1.1 ECO trial 7, taps behind repair buffers
+     - ECO
+     - +20.5
+     - 0
+     - 
+     - 
+     - 0
+     - 3,161.9
+     - 
+     - 12-26, before 6a7ac4b
+     - ``release_1_1.rst``; kept
+   * - camera (1.1)
+     - spares on release 1.0's final camera
+     - ECO
+     - +58.1
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0
+     - 2,300.0
+     - 53.5%
+     - 12-26, 675c9d7
+     - ``release_1_1.rst``; release run SIGNOFF PASS, setup +63.9 (sign-off)
+   * - hymettus (1.1)
+     - change and spares on release 1.0's final top, on the 1.1 camera's views
+     - ECO
+     - +20.5
+     - 0
+     - +15.6 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,161.9
+     - 
+     - 12-26, 675c9d7
+     - ``release_1_1.rst``; release run SIGNOFF PASS, setup +38.2 (sign-off)
