@@ -122,12 +122,13 @@ The release run
 
 ``make -j3 signoff SIGNOFF_FLAGS=--release`` ran on a clean clone of ``675c9d7`` at
 ``/work/release11`` (beside the locked limits), with an empty build folder, from 20:39 on
-2026-12-26 to 23:33 (173 min 36 s, 15 cores), and ended with exit status 0. A first attempt with ``SIGNOFF_FLAGS="--release --record"`` was stopped
+2026-12-26 to 23:33 (173 min 36 s, 15 cores), and ended with exit status 0. A first attempt
+with ``SIGNOFF_FLAGS="--release --record"`` was stopped
 after its base runs, each of which printed "SIGNOFF ERROR: CI and releases compare figures with
 the record; write it in a run of your own": a release run compares its figures with
 ``runs/signoff.csv`` and cannot write them. The 1.1 rows were then taken from the recorded runs
-of the same layouts described above (commit ``675c9d7``), and the release run compared against
-them. From its log::
+of the same layouts described above (committed in ``675c9d7``), and the release run compared
+against them. From its log::
 
     LOCK PASS
     SIGNOFF PASS camera: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
