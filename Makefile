@@ -104,8 +104,9 @@ flat-timing-%: $(BUILD)/hymettus/final.v $(BUILD)/camera/final.v $(BUILD)/merge/
 	|| (grep -A1 '^FLAT' $(BUILD)/flat/$*.log; exit 1)
 	@grep '^FLAT' $(BUILD)/flat/$*.log
 
+CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 ci-bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-$*
+	signoff run signoff/$*.toml --only $(CI_BENCH_CHECKS) --out $(BUILD)/signoff/ci-$*
 
 # CONTENT STAMPS
 # A stage reruns only when the content of one of its inputs changes: its stamp is rewritten only then.

@@ -65,10 +65,10 @@ release-pictures: release-views
 
 # CI runs release 1.1's bench and coverage on the top; its mutants run in the top's sign-off run, to keep CI short.
 release-bench: release-tree
-	cd $(RELEASE)/tree && signoff run signoff/hymettus.toml --only lock,design,bench,coverage --out build/signoff/ci-hymettus
+	$(MAKE) -C $(RELEASE)/tree ci-bench-hymettus CI_BENCH_CHECKS=lock,design,bench,coverage
 
 # IN THE RELEASE TREE
-# The sign-off configurations of release 1.1, from the base's and the ECO's lists of new and removed cells.
+# The sign-off configurations of release 1.1, from the base's and the ECO's list of removed cells.
 release-configs: $(BUILD)/hymettus/eco11.def $(BUILD)/camera/eco11.def
 	python3 scripts/release_configs.py --removed $(BUILD)/hymettus/eco11_removed.txt \
 	  --registers $(BUILD)/hymettus/eco11_registers.txt
