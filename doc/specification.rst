@@ -74,8 +74,9 @@ and 4 x 8 + 6 = 38 macros. As built (release 1.0 run, commit ``b92b99b``), the b
 revision 4 x 13,490 + 31,052 + 23,206 = 108,218. The table gives the base. At release 1.1
 (run record *Release 1.1*) the customer's top has 8,284 synthesized and 23,570 placed cells
 besides 240 spare cells, and its camera 132 spare cells, so the customer's card has
-4 x 13,490 + 31,052 + 23,570 = 108,582 placed cells besides 768 spares (section Release 1.1). The design is sized by its function, with the tag queue
-at its largest accepted depth of 16, so the estimate is corrected to these counts rather
+4 x 13,490 + 31,052 + 23,570 = 108,582 placed cells besides 768 spares (section Release 1.1).
+The design is sized by its function, with the tag queue at its largest accepted depth of 16,
+so the estimate is corrected to these counts rather
 than met: the cameras came out smaller than estimated and the merge and the top larger.
 About two thirds of the top's placed cells are repair, hold and clock buffers on its long wires.
 The final revision adds about 8% to the camera's logic in the same outline. The camera

@@ -25,9 +25,12 @@ limits (`signoff lock`: pass), built the standard card (release 1.0's base) and 
 from their sources, built the customer's card at 1.1 by ECO on the final revision's routed camera and top,
 and gave SIGNOFF PASS in release runs at every level of both cards: the base's camera, merge and top, and
 release 1.1's camera, merge and top. Every project check passed on both cards, and the run wrote both
-hand-off folders and the pictures. It took 173 min 36 s on 15 cores (20:39 to 23:33 on 2026-12-26, exit 0) (`runs/release_1_1.rst`, release note
-`doc/release.rst`). Figures below come from that run unless their source says otherwise. The commits after it change only documents and records. CI passed on a fresh clone of `675c9d7` with an
-empty HOME in 16 min 5 s, while the release run loaded the machine.
+hand-off folders and the pictures. It ended with exit 0 after 173 min 36 s on 15 cores, from 20:39 to 23:33 on
+2026-12-26 (`runs/release_1_1.rst`, release note `doc/release.rst`). Figures below come from that run unless
+their source says otherwise. The commits after it change only documents, records and the CI bench target.
+CI passed on a fresh clone of `675c9d7` with an empty HOME in 16 min 5 s, while the release run loaded the
+machine; after the CI bench target was reused (`eb50164`), CI passed on a fresh clone of `eb50164` in
+15 min 46 s.
 
 - **Standard card, release 1.0: signed off.** Its three layouts came out byte for byte as in release 1.0's
   run (commit `b92b99b`); release runs now also compare their figures with `runs/signoff.csv`.
@@ -78,6 +81,7 @@ release 1.1; the merge is one database on both cards.
 | spare cells | about 1% of placed cells | 0 / 132 (11 groups) | 0 | 0 / 240 (20 groups) | `make cell-counts` |
 | utilization (routed, taps in, fill out) | camera 50% base, about 54% final; merge 46% | 49.5% / 53.5% | 45.3% | no target | floorplan check |
 | outline | camera 1:2, top 2:1, frozen | 71.71 x 144.72 um, both | 120.10 x 144.72 um | 466.99 x 235.44 um, both | sign-off `goals`, floorplan check |
+| pins against the frozen pin files | identical on both cards | 489, 0 differ | 1,528, 0 differ | 753, 0 differ | floorplan check, sign-off `frozen` |
 | channels between partitions | <= 12 um | | | 9.94 um | floorplan check |
 | SLVT share of the routed netlist | <= 28% of cells | 2.9% / 3.4% | 8.1% | 10.2% / 9.3% | `make slvt-check` |
 | static IR drop | 0.7% per partition, 2.3% top | 0.37% / 0.32% | 0.51% | 1.10% / 1.11% VDD, 1.13% / 1.13% VSS (fed at the bump pads) | sign-off `ir` |
