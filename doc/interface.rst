@@ -14,7 +14,9 @@ integration notes*, section Resets).
 
 Two revisions share these ports, the base on the standard card and the final revision on the
 customer's card. Release 1.1 changes the customer's card only. It adds the top register
-ENC_INDEX_COUNT and a top ID of its own, and no pin.
+ENC_INDEX_COUNT and a top ID of its own, and no pin. Release 1.2 changes the customer's card
+again. It adds ENC_CTRL[3], which makes the falling edge of ``encoder_index`` the index, and a
+new top ID, and no pin.
 
 
 Ports
@@ -265,7 +267,8 @@ Encoder, interrupt and test (north)
    * - ``encoder_index``
      - in
      - 1
-     - asynchronous, the rising edge is the index
+     - asynchronous, the rising edge is the index, or the falling edge with ENC_CTRL[3] = 1
+       on the customer's card from release 1.2
    * - ``irq``
      - out
      - 1
@@ -556,7 +559,8 @@ Top
      - ID
      - RO
      - 0x48594D01
-     - 0x48594D02 on the customer's card from release 1.1
+     - 0x48594D02 on the customer's card at release 1.1, 0x48594D03 on the customer's card
+       from release 1.2
    * - 0x0008
      - IRQ_STATUS
      - RO
@@ -608,8 +612,9 @@ Top
      - ENC_CTRL
      - RW
      - 0x4
-     - [0] clear on index, [1] reverse direction, [2] glitch filter enable. Write [8] = 1
-       clears the count (reads 0)
+     - [0] clear on index, [1] reverse direction, [2] glitch filter enable, [3] INDEX_FALLING,
+       index on the falling edge (customer's card from release 1.2, reserved on the standard
+       card). Write [8] = 1 clears the count (reads 0)
    * - 0x0038
      - ENC_STATUS
      - W1C
@@ -632,7 +637,7 @@ change in one sample the count holds and ENC_STATUS[1] is set. With the glitch f
 input level is taken after four successive equal samples. An index is a rising edge of
 ``encoder_index``, and with ENC_CTRL[0] = 1 it clears the count. Decoding starts seven core
 cycles after the core reset ends, so an input that is already high gives no step, index or
-error.
+error. A write with [8] = 1 also writes ENC_CTRL's other bits.
 
 On the customer's card from release 1.1, every index loads ENC_INDEX_COUNT, whether or not
 ENC_CTRL[0] clears the count on it. The register takes the value that the count would hold
@@ -642,6 +647,18 @@ same as one between edges, and with ENC_CTRL[0] = 1 the register reads the count
 revolution, 4,096 on every turn of a 1,024-line encoder. The value holds until the next
 index. A count clear by ENC_CTRL[8], a change of ENC_CTRL[1] and a quadrature error leave it
 as it is, and ``core_rst_n`` clears it.
+
+On the customer's card from release 1.2, ENC_CTRL[3] = 1 makes the index a falling edge of
+``encoder_index``, after the synchronizer and, when it is on, the glitch filter. Everything
+that an index does follows the chosen edge: ENC_STATUS[0], the clear on index, the load of
+ENC_INDEX_COUNT (with that cycle's step and before any clear, as above) and the encoder
+interrupt. The bit changes the current and the previous filtered level together, so a write
+of it gives no index by itself at either input level. The filtered level follows the pin two
+core edges after the first synchronizer flop takes a new level with the filter off, and five
+edges after it with the filter on when the level holds. An edge is judged in the core cycle
+after its filtered level changes, and the index flag of that cycle sets ENC_STATUS[0], clears
+the count and loads ENC_INDEX_COUNT at the second core edge after the change. On the standard
+card, ENC_CTRL[3] reads 0 and ignores writes.
 
 A read of a top register returns the value that the register holds in the core cycle before
 the ``cfg_clk`` edge that raises ``s_axil_rvalid``. The slave's read data register takes the
@@ -909,13 +926,31 @@ cycle, or when the order is free.
        rises at a later edge returns the new value. ENC_COUNT behaves the same against a
        step or a clear.
    * - ``core_rst_n`` asserted during traffic, customer's card from release 1.1
-     - ENC_INDEX_COUNT returns to 0 with the rest of the top and reads 0 after the reset. An
-       AXI4-Lite access in progress is lost with the slave and whatever is attached to it
-       (*Hymettus-MFA specification*, section Ports in reset).
+     - ENC_INDEX_COUNT returns to 0 with the rest of the top and reads 0 after the reset, and
+       from release 1.2 so does ENC_CTRL[3]. An AXI4-Lite access in progress is lost with the
+       slave and whatever is attached to it (*Hymettus-MFA specification*, section Ports in
+       reset).
    * - first accepted read of ENC_INDEX_COUNT after ``core_rst_n``, with ``encoder_index``
        held high through the reset, customer's card from release 1.1
      - Returns 0. Decoding starts on the input levels held seven core cycles after the reset
        ends, so a high input gives no index, and ENC_STATUS[0] stays 0 too.
+   * - ENC_CTRL[3] written with ``encoder_index`` held high or held low, customer's card
+       from release 1.2
+     - No index. The write itself sets no ENC_STATUS[0], loads no ENC_INDEX_COUNT, clears no
+       count and raises no interrupt, whether the bit goes to 1 or to 0, because it inverts
+       the current and the previous filtered level in the same cycle.
+   * - ENC_CTRL[3] written in the cycle of an ``encoder_index`` edge, customer's card from
+       release 1.2
+     - The ENC_CTRL flop loads at the ``cfg_clk`` edge that raises the write's
+       ``s_axil_bvalid``, and the decoder uses the new value from the core cycle that begins at
+       that edge. An input edge is judged with the setting of the one core cycle after its
+       filtered level changes, for both levels together. An edge whose filtered level changes
+       at the loading edge or later is judged with the new setting, and one that changes at an
+       earlier edge with the old. The edge gives one index if it is the edge that its setting
+       selects and none otherwise. For example, with the bit written from 0 to 1, a rising edge
+       judged with the new setting gives no index, and the next falling edge gives the first
+       one. Judged with the old setting, the rising edge gives an index and the next falling
+       edge another.
    * - TIME_CTRL[0] = 1 written while a load is pending
      - Ignored. The pending load keeps its value.
    * - TIME_LOAD_LO or TIME_LOAD_HI written while a load is pending

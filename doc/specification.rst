@@ -18,6 +18,8 @@ outlines and pins: the base, and the final revision, which adds a second window 
 binning to the camera. The base goes on the standard card and the final revision on the
 customer's card. Release 1.0 (commit ``b92b99b``) signs off both. Release 1.1 changes the
 customer's card only, by an ECO on the final revision's routed layouts (section Release 1.1).
+Release 1.2 changes the customer's top again, by metal only on release 1.1's routed top
+(section Release 1.2).
 
 The ports and registers seen at the top, the line format on a link, the descriptor and the
 layout of host memory are specified in *Hymettus-MFA interface*. What the chip must provide
@@ -915,7 +917,8 @@ The top contains these units:
   error. A pin edge reaches the count in about eight core cycles. Count clears and
   ENC_STATUS clears cross from cfg as a toggle with held fields and become one-cycle pulses
   in the core domain, so a W1C applies once. On the customer's card from release 1.1 the
-  decoder also loads ENC_INDEX_COUNT at every index (section Release 1.1).
+  decoder also loads ENC_INDEX_COUNT at every index (section Release 1.1), and from release
+  1.2 ENC_CTRL[3] makes the falling edge of the index input the index (section Release 1.2).
 * Interrupt combining: each partition's ``interrupt`` is registered in the core domain, and
   ``irq`` is a cfg flop of the OR of (IRQ_STATUS and IRQ_ENABLE).
 * The core reset tree and the cfg and ts reset flops.
@@ -1716,6 +1719,140 @@ round does not see). Every start cell and every net without an ECO cell is kept 
 optimization during them, so the repairs only add buffers and resize ECO cells, and no clock
 net takes a buffer. Wires of the nets whose pins changed are taken off and routed again, and
 the fill is placed again.
+
+
+Release 1.2
+-----------
+
+Release 1.2 changes the customer's card's top only. Its camera and merge stay at release 1.1,
+and the standard card stays at release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Customer's card at release 1.2
+   * - ENC_CTRL[3]
+     - INDEX_FALLING, read-write, reset 0. With 1 the index is a falling edge of
+       ``encoder_index``, with 0 a rising edge as before
+   * - top ID
+     - 0x48594D03, where release 1.1 reads 0x48594D02 and the standard card 0x48594D01
+   * - cells
+     - none added, removed, resized or moved. The change is made of spare cells and new wires
+   * - pins, outlines
+     - unchanged, no pin added
+   * - camera, merge
+     - the release 1.1 databases, unchanged
+
+The new ID lets software tell whether ENC_CTRL[3] exists. On the standard card the bit stays
+reserved, so it reads 0 and ignores writes. What software sees is specified in
+*Hymettus-MFA interface*, sections Top and Where requests meet.
+
+Index edge select
+~~~~~~~~~~~~~~~~~
+
+The decoder finds an index by comparing the filtered index level of the current cycle with
+that of the cycle before. The filtered level is taken after the synchronizer and, when it is
+on, after the glitch filter. At 1.1 the index flag is registered when the current level is
+high and the previous one low. At 1.2 both levels first pass an XOR with ENC_CTRL[3], so with
+the bit at 1 the flag is registered on a low current level after a high one, that is on a
+falling edge.
+
+Nothing after the flag changes. ENC_STATUS[0], the clear on index (ENC_CTRL[0]), the load of
+ENC_INDEX_COUNT and, through ENC_STATUS, the encoder interrupt therefore all follow the chosen
+edge. The load still takes the count with that cycle's step and before any clear, as at 1.1
+(section Index capture).
+
+The one bit inverts the current and the previous level in the same cycle. A level that is
+held stays held through a change of the bit, so a write of ENC_CTRL[3] never makes an index by
+itself, whether ``encoder_index`` is high or low. The two levels differ for one core cycle
+per input edge, and that edge is judged with the value that the bit holds in that cycle,
+never with one level under each setting.
+
+ENC_CTRL[3] is a cfg flop beside the other ENC_CTRL bits and reaches the decoder the same way,
+as a single-cycle path from ``cfg_clk`` to ``core_clk`` (section Clocks). The decoder uses the
+written value from the core cycle that begins at the ``cfg_clk`` edge that loads it.
+``core_rst_n`` resets it with the cfg domain, and it reads back in ENC_CTRL[3].
+
+The metal-only change
+~~~~~~~~~~~~~~~~~~~~~
+
+We make 1.2's top as a metal revision is made, on release 1.1's routed top, with only wires
+and vias. No cell is added, removed, resized or moved, and the fill stays. The change maps
+onto the spare cells of the top's groups (section Spare cells):
+
+* a spare ``SDFHx1`` holds ENC_CTRL[3], with its scan enable and scan input left on the tie
+  net so that it works as a plain flop,
+* spare gates form its write enable and its synchronous reset,
+* spare gates form the edge select in front of the index flag (``index_rise``),
+* spare gates add the read-back into the cone of ``s_axil_rdata[3]`` and the ID's new 1 into
+  the cone of ``s_axil_rdata[0]``.
+
+The used spares' inputs come off their group's tie net, and they and the spares' outputs join
+the change's nets. The existing gate inputs that must take a spare's output, in the index
+detect and in the two read cones, move off their old nets. The mapping stage writes every pin
+it moves, from which net to which, and the spares it uses.
+
+The flop's clock is a new branch of ``cfg_clk``, taken above a leaf of the tree so that no
+leaf's own wires or arrival change, through a spare buffer where its length needs one. The
+flop stays off the scan chains, so the project's scan check names it apart as a functional
+flop of a metal-only change, left unscanned, and still exempts the unused spares.
+
+Only the change's nets are routed: every net that gains or loses a pin, including the used
+groups' tie nets and the moved inputs' old nets, whose wires are cut back from the freed pins.
+Every other net keeps its wiring. Timing is repaired only with unused spares and by the choice
+of group and layer. Every layer that the change leaves as it was is held. M8 and M9 carry only
+the supplies, so they and their vias are among the held layers.
+
+The groups and layers that the change uses, and the spares left in the final top's 240, are
+these figures from the release 1.2 run (run record *Release 1.2*):
+
+.. figures from the release 1.2 run
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item (of the final top)
+     - Used or changed at 1.2
+     - Left or held
+   * - spare groups (20)
+     -
+     -
+   * - ``INVx2`` (40)
+     -
+     -
+   * - ``BUFx2`` (20)
+     -
+     -
+   * - ``NAND2x1`` (40)
+     -
+     -
+   * - ``NOR2x1`` (20)
+     -
+     -
+   * - ``AOI22x1`` (20)
+     -
+     -
+   * - ``OAI22x1`` (20)
+     -
+     -
+   * - ``XOR2x1`` (20)
+     -
+     -
+   * - ``AO22x1`` (20)
+     -
+     -
+   * - ``SDFHx1`` (20)
+     -
+     -
+   * - metal layers (M1 to M9)
+     -
+     -
+   * - via layers
+     -
+     -
 
 
 Verification

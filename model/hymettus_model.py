@@ -302,7 +302,10 @@ def bursts(address, rows):
     return result
 
 
-TOP_ID = {"standard": 0x48594D01, "customer": 0x48594D02}
+RELEASES = ("1.0", "1.1", "1.2")
+CARD_RELEASE = {"standard": "1.0", "customer": "1.2"}
+TOP_ID = {("standard", "1.0"): 0x48594D01, ("customer", "1.0"): 0x48594D01, ("customer", "1.1"): 0x48594D02,
+          ("customer", "1.2"): 0x48594D03}
 TOP_ID_WORD = 0x000
 ENC_COUNT_WORD = 0x00C
 ENC_CTRL_WORD = 0x00D
@@ -317,16 +320,31 @@ class EncoderDecoder:
     def __init__(self):
         self.reset()
 
-    def reset(self):
+    def reset(self, index_level=False):
+        """index_level: encoder_index held through the reset, taken as settled so that it gives no index."""
         self.clear_on_index = False
         self.reverse = False
+        self.filter_enable = True
+        self.index_falling = False
         self.count = 0
         self.index_count = 0
         self.status = 0
+        self.index_level = index_level
+        self.index_flag = False
 
-    def cycle(self, step=False, up=True, index=False, error=False, clear=False):
-        """up: A leads B, before ENC_CTRL[1]. clear: the core-side pulse of an ENC_CTRL[8] command."""
+    def cycle(self, step=False, up=True, index=False, error=False, clear=False, index_level=None):
+        """up: A leads B, before ENC_CTRL[1]. clear: the core-side pulse of an ENC_CTRL[8] command.
+        index_level: the filtered encoder_index in this cycle, held when None. Its edge is judged with
+        index_falling as it stands in this cycle and raises the index flag of the next cycle."""
         assert not (step and error)
+        index = index or self.index_flag
+
+        # Edge select, both levels inverted together
+        if index_level is None:
+            index_level = self.index_level
+        self.index_flag = bool(index_level != self.index_falling and self.index_level == self.index_falling)
+        self.index_level = index_level
+
         stepped = self.count
         if step:
             stepped = (self.count + (1 if up != self.reverse else -1)) & COUNT_MASK
@@ -344,19 +362,34 @@ class EncoderDecoder:
             self.count = stepped
 
 
-def read_top_register(card, word, decoder):
-    """Top register read on a card at release 1.1, sampled before the decoder's next cycle."""
+def has_feature(card, release, first):
+    """Whether a customer's card feature first built at release first is there. None: the card's own release."""
+    release = release or CARD_RELEASE[card]
+    return card == "customer" and RELEASES.index(release) >= RELEASES.index(first)
+
+
+def read_top_register(card, word, decoder, release=None):
+    """Top register read, sampled before the decoder's next cycle."""
     if word == TOP_ID_WORD:
-        return TOP_ID[card]
+        return TOP_ID[card, release or CARD_RELEASE[card]]
     if word == ENC_COUNT_WORD:
         return decoder.count
     if word == ENC_CTRL_WORD:
-        return int(decoder.clear_on_index) | int(decoder.reverse) << 1
+        value = int(decoder.clear_on_index) | int(decoder.reverse) << 1 | int(decoder.filter_enable) << 2
+        return value | int(decoder.index_falling) << 3
     if word == ENC_STATUS_WORD:
         return decoder.status
-    if word == ENC_INDEX_COUNT_WORD and card == "customer":
+    if word == ENC_INDEX_COUNT_WORD and has_feature(card, release, "1.1"):
         return decoder.index_count
     return 0
+
+
+def write_encoder_control(card, value, decoder, release=None):
+    """ENC_CTRL write, applied from the decoder's next cycle. Bit 8 reaches the decoder as cycle(clear=True)."""
+    decoder.clear_on_index = bool(value & 1)
+    decoder.reverse = bool(value & 2)
+    decoder.filter_enable = bool(value & 4)
+    decoder.index_falling = bool(value & 8) and has_feature(card, release, "1.2")
 
 
 def signed(value):
@@ -445,13 +478,90 @@ def self_test():
                 assert signed(decoder.index_count) == 4096 * direction
                 assert decoder.count == 0
 
-    # Register reads by card, and reset
+    # Register reads by card and release, and reset
     assert read_top_register("standard", TOP_ID_WORD, decoder) == 0x48594D01
-    assert read_top_register("customer", TOP_ID_WORD, decoder) == 0x48594D02
+    assert read_top_register("customer", TOP_ID_WORD, decoder) == 0x48594D03
+    assert read_top_register("customer", TOP_ID_WORD, decoder, "1.1") == 0x48594D02
     assert read_top_register("customer", ENC_INDEX_COUNT_WORD, decoder) == (-4096) & COUNT_MASK
+    assert read_top_register("customer", ENC_INDEX_COUNT_WORD, decoder, "1.0") == 0
     assert read_top_register("standard", ENC_INDEX_COUNT_WORD, decoder) == 0
     decoder.reset()
     assert read_top_register("customer", ENC_INDEX_COUNT_WORD, decoder) == 0
+    assert read_top_register("customer", ENC_CTRL_WORD, decoder) == 0x4
+
+    # ENC_CTRL[3] read-back, reserved on the standard card and at 1.1
+    for card, release, expected in (("customer", None, 0xF), ("customer", "1.1", 0x7), ("standard", None, 0x7)):
+        decoder = EncoderDecoder()
+        write_encoder_control(card, 0x10F, decoder, release)
+        assert read_top_register(card, ENC_CTRL_WORD, decoder, release) == expected
+        write_encoder_control(card, 0x8, decoder, release)
+        assert read_top_register(card, ENC_CTRL_WORD, decoder, release) == expected & 0x8
+
+    # Falling-edge index between edges and on an edge, both directions
+    for reverse in (False, True):
+        for clear_on_index in (False, True):
+            decoder = EncoderDecoder()
+            decoder.reset(index_level=True)
+            write_encoder_control("customer", 0xC | int(reverse) << 1 | int(clear_on_index), decoder)
+            sign = -1 if reverse else 1
+            for _ in range(5):
+                decoder.cycle(step=True)
+            decoder.cycle(index_level=False)
+            assert decoder.status == 0
+            decoder.cycle()
+            assert signed(decoder.index_count) == 5 * sign and decoder.status == 1
+            assert signed(decoder.count) == (0 if clear_on_index else 5 * sign)
+            start = signed(decoder.count)
+            decoder.status = 0
+            decoder.cycle(index_level=True)
+            decoder.cycle(step=True)
+            assert signed(decoder.index_count) == 5 * sign and decoder.status == 0
+            decoder.cycle(step=True, index_level=False)
+            decoder.cycle(step=True)
+            assert signed(decoder.index_count) == start + 3 * sign and decoder.status == 1
+            assert signed(decoder.count) == (0 if clear_on_index else start + 3 * sign)
+
+    # 1,024-line encoder with a falling index on the last edge, every turn 4,096
+    for direction in (1, -1):
+        decoder = EncoderDecoder()
+        write_encoder_control("customer", 0xD, decoder)
+        for _ in range(4):
+            decoder.cycle(index_level=True)
+            for _ in range(4 * 1024 - 2):
+                decoder.cycle(step=True, up=direction > 0)
+                decoder.cycle()
+            decoder.cycle(step=True, up=direction > 0, index_level=False)
+            decoder.cycle(step=True, up=direction > 0)
+            decoder.cycle()
+            assert signed(decoder.index_count) == 4096 * direction and decoder.count == 0
+
+    # Writes of ENC_CTRL[3] with the input held give no index, status, capture or clear
+    for level in (False, True):
+        decoder = EncoderDecoder()
+        decoder.reset(index_level=level)
+        for value in (0x9, 0x1, 0x9, 0x1):
+            write_encoder_control("customer", value, decoder)
+            decoder.cycle(step=True, index_level=level)
+            decoder.cycle(index_level=level)
+        assert decoder.status == 0 and decoder.index_count == 0 and decoder.count == 4
+
+    # ENC_CTRL[3] written in the cycle of an edge: the edge is judged with the bit of its own cycle
+    for before, after, rising, new_setting, indexes in (
+            (0, 1, True, True, 0), (0, 1, True, False, 1), (0, 1, False, True, 1), (0, 1, False, False, 0),
+            (1, 0, True, True, 1), (1, 0, True, False, 0), (1, 0, False, True, 0), (1, 0, False, False, 1)):
+        decoder = EncoderDecoder()
+        decoder.reset(index_level=not rising)
+        write_encoder_control("customer", 0x1 | before << 3, decoder)
+        decoder.cycle(step=True)
+        if new_setting:
+            write_encoder_control("customer", 0x1 | after << 3, decoder)
+        decoder.cycle(step=True, index_level=rising)
+        if not new_setting:
+            write_encoder_control("customer", 0x1 | after << 3, decoder)
+        decoder.cycle(step=True)
+        decoder.cycle()
+        assert decoder.status == indexes
+        assert decoder.index_count == 3 * indexes and decoder.count == (0 if indexes else 3)
 
     block = Hymettus([0x1000 * (k + 1) * 16 for k in range(4)], [256] * 4)
     for camera, start in ((2, 30), (0, 10), (1, 20)):
