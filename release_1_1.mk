@@ -68,10 +68,17 @@ release-bench: release-tree
 	$(MAKE) -C $(RELEASE)/tree ci-bench-hymettus CI_BENCH_CHECKS=lock,design,bench,coverage
 
 # IN THE RELEASE TREE
-# The sign-off configurations of release 1.1, from the base's and the ECO's list of removed cells.
+# The sign-off configurations of release 1.1 are committed, and sign-off reads them. The generator writes them again
+# into a scratch folder from the ECO's lists, and any difference from the committed files fails with its diff.
+RELEASE_CONFIGS := camera_1_1 merge_1_1 hymettus_1_1
+release_configs_compare = written=$$(mktemp -d) && trap 'rm -rf "$$written"' EXIT && \
+	python3 scripts/release_configs.py --removed $(1) --registers $(2) --out "$$written" && status=0 && \
+	for config in $(RELEASE_CONFIGS); do diff -u signoff/$$config.toml "$$written/$$config.toml" || status=1; done && \
+	if [ $$status -eq 0 ]; then echo "RELEASE CONFIGS PASS: $(RELEASE_CONFIGS:%=signoff/%.toml) as written from $(1)"; \
+	else echo "RELEASE CONFIGS FAIL: the generator writes other configurations from $(1) than the committed ones"; exit 1; fi
+
 release-configs: $(BUILD)/hymettus/eco11.def $(BUILD)/camera/eco11.def
-	python3 scripts/release_configs.py --removed $(BUILD)/hymettus/eco11_removed.txt \
-	  --registers $(BUILD)/hymettus/eco11_registers.txt
+	$(call release_configs_compare,$(BUILD)/hymettus/eco11_removed.txt,$(BUILD)/hymettus/eco11_registers.txt)
 
 # Cones of the changed RTL, by comparison of the two synthesis netlists of the top.
 $(BUILD)/hymettus/eco11_plan.tcl: $(BUILD)/hymettus/start_synth.v $(BUILD)/hymettus/synth.v scripts/eco_cones.py \

@@ -113,7 +113,7 @@ def chain_domains(connectivity, chain):
     return domains
 
 
-def structure(level, layout, connectivity, chains, flops):
+def structure(level, layout, connectivity, chains, flops, used):
     problems = []
     expected = layout_reader.package_constant("SCAN_CHAINS" if level == "hymettus" else level.upper() + "_SCAN_CHAINS")
     if len(chains) != expected:
@@ -136,7 +136,9 @@ def structure(level, layout, connectivity, chains, flops):
             problems.append(f"{name} ends on the synchronizer first stage {layout_reader.unescape(last)}")
     chained = {flop for chain in chains for prefix, flop in chain.flops if not prefix}
     loose = [flop for flop in flops if flop not in chained]
-    spares = [flop for flop in loose if layout_reader.is_spare(flop)]
+    # A used spare flop is logic of a metal-only change, clocked and with its scan pins tied, so it is named apart.
+    functional = [(layout_reader.unescape(flop), connectivity.clock_root(flop)) for flop in loose if flop in used]
+    spares = [flop for flop in loose if layout_reader.is_spare(flop) and flop not in used]
     # A spare flop must also stay off the clock tree, or it toggles in shift with nothing to observe it.
     clocked = [layout_reader.unescape(flop) for flop in spares if connectivity.clock_root(flop)]
     if clocked:
@@ -144,7 +146,24 @@ def structure(level, layout, connectivity, chains, flops):
     loose = [layout_reader.unescape(flop) for flop in loose if not layout_reader.is_spare(flop)]
     if loose:
         problems.append(f"{len(loose)} scan flops on no chain ({', '.join(loose[:3])})")
-    return problems, len(spares)
+    return problems, len(spares), functional
+
+
+# Cells of the layout that a used-spares list names, and what is wrong with the list
+def used_spares(layout, path, names):
+    if path is None:
+        return set(), []
+    cells = {layout_reader.unescape(name): name for name in layout.components}
+    problems = []
+    if not names:
+        problems.append(f"used spares {path} names no cell")
+    unknown = [name for name in names if name not in cells]
+    if unknown:
+        problems.append(f"{len(unknown)} used spares in {path} are no cell of the layout ({', '.join(unknown[:3])})")
+    others = [name for name in names if name in cells and not layout_reader.is_spare(name)]
+    if others:
+        problems.append(f"{len(others)} cells in {path} are no spare cells ({', '.join(others[:3])})")
+    return {cells[name] for name in names if name in cells}, problems
 
 
 def main():
@@ -156,6 +175,8 @@ def main():
                         help="DEF of a partition at the top (default build/PARTITION/STAGE.def)")
     parser.add_argument("--out")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--used-spares", metavar="FILE",
+                        help="spare cells that a metal-only change uses at this level, one instance a line")
     arguments = parser.parse_args()
     level = arguments.level
     def_file = arguments.def_file or f"build/{level}/{arguments.stage}.def"
@@ -165,6 +186,14 @@ def main():
         if partition not in PARTITIONS or not path:
             parser.error(f"--partition-def {entry}: expected PARTITION=DEF, PARTITION one of {', '.join(PARTITIONS)}")
         partition_defs[partition] = path
+    names = []
+    if arguments.used_spares:
+        try:
+            with open(arguments.used_spares) as handle:
+                names = [line.strip() for line in handle if line.strip()]
+        except OSError as error:
+            print(f"SCAN CHECK {level} {def_file}: FAIL, cannot read the used spares: {error}")
+            sys.exit(1)
     out = arguments.out or f"build/checks/scan/{level}"
     os.makedirs(out, exist_ok=True)
     for stale in os.listdir(out):
@@ -188,7 +217,10 @@ def main():
         connectivity = layout_reader.Connectivity(layout, masters)
         bits = sorted(int(bus_split(name)[1]) for name in layout.ports if name.startswith("scan_in["))
         chains = layout_reader.trace_chains(connectivity, bits, partition_chains)
-        problems, spares = structure(level, layout, connectivity, chains, layout_reader.scan_flops(layout))
+        used, list_problems = used_spares(layout, arguments.used_spares, names)
+        problems, spares, functional = structure(level, layout, connectivity, chains, layout_reader.scan_flops(layout),
+                                                 used)
+        problems = list_problems + problems
         write_verilog(layout, masters, os.path.join(out, f"{level}.v"))
         write_wrapper(layout, len(chains), os.path.join(out, "scan_dut.sv"))
     except (OSError, ValueError, KeyError, AttributeError, IndexError, TypeError) as error:
@@ -201,6 +233,9 @@ def main():
               + (f", {chain.error}" if chain.error else ""))
     if spares:
         print(f"{spares} spare flops off the chains by design: spare cells")
+    for name, clock in functional:
+        print(f"{name} off the chains{f' on {clock}' if clock else ''}: functional flop of a metal-only change, "
+              "unscanned")
     for problem in problems:
         print(f"FAIL {problem}")
 
