@@ -44,24 +44,25 @@ early: $(addsuffix -early,$(LEVELS))
 ci:
 	$(MAKE) placed
 	$(MAKE) equivalence-camera
-	$(MAKE) -j4 $(addprefix ci-bench-,$(LEVELS)) final-bench release-bench
+	$(MAKE) -j4 $(addprefix ci-bench-,$(LEVELS)) final-bench release12-bench
 	$(MAKE) -k early
 	$(MAKE) -k floorplan-check scan-check xcheck slvt-check ir-source-check
 
 # Both cards from a clean checkout: the standard card (the base, release 1.0) and the customer's card at release
-# 1.1 (the final revision of release 1.0 changed by ECO, release_1_1.mk). Every level to GDS and its views, the
-# sign-off command at each level, one whole run at a time, the project's own checks, and each card's hand-off folder.
-# The project's copies of the locked limits are compared first. Under -j the final revision and its ECO are built
-# while the base's runs go on; release 1.1's runs wait for the base's. Release 1.0's final revision is still built,
-# as the ECO's start, and make final-signoff judges it.
-# Each run goes on after a failed one, so that one pass shows every level; the verdicts of all six then decide.
+# 1.2 (release 1.1's routed top changed by metal only, release_1_2.mk, on release 1.1's camera and merge). Every level
+# to GDS and its views, the sign-off command at each level, one whole run at a time, the project's own checks, and
+# each card's hand-off folder. The project's copies of the locked limits are compared first. Release 1.0's final
+# revision and release 1.1 are still built, as the starts of the ECOs; make final-signoff judges the first, and
+# release 1.1's commit signs off the second. Under -j they are built while the base's runs go on; release 1.2's runs
+# wait for the base's. Each run goes on after a failed one, so that one pass shows every level; the verdicts of all
+# six then decide.
 SIGNOFF_FLAGS ?= --record
 VERDICT_FLAGS = $(if $(filter --release,$(SIGNOFF_FLAGS)),--release)
 
-signoff: lock base-checks release-checks
-	$(MAKE) handoff release-pictures
+signoff: lock base-checks release12-checks
+	$(MAKE) handoff release-pictures release12-pictures
 	python3 scripts/signoff_verdicts.py $(VERDICT_FLAGS) $(foreach level,$(LEVELS),$(BUILD)/signoff/$(level)/report.json) \
-	  $(foreach level,$(LEVELS),$(RELEASE)/build/signoff/$(level)_1_1/report.json)
+	  $(foreach config,$(RELEASE12_CONFIGS),$(RELEASE12)/build/signoff/$(config)/report.json)
 
 lock:
 	signoff lock
@@ -82,7 +83,7 @@ base-checks: base-signoff
 # the routed netlist (handoff_sdc.mk). The sign-off reports must be there: make signoff runs this target last.
 HANDOFF_LEVELS = camera:$(camera_routed):camera$(1) merge:$(merge_routed):merge$(1) hymettus:$(hymettus_routed):hymettus$(1)
 
-handoff: base-handoff release-handoff
+handoff: base-handoff release12-handoff
 
 base-handoff: views
 	$(MAKE) handoff-sdc
@@ -91,7 +92,8 @@ base-handoff: views
 # CELL COUNTS
 # Standard cells of every level, synthesized and placed without fill, decap and taps, and their sum.
 cell-counts:
-	python3 scripts/cell_counts.py --build $(BUILD) $(foreach level,$(LEVELS),--stage $(level)=$($(level)_routed))
+	python3 scripts/cell_counts.py --build $(BUILD) $(foreach level,$(LEVELS),--stage $(level)=$($(level)_routed)) \
+	  $(if $(filter release_1_2,$(REVISION)),--used-spares hymettus=$(BUILD)/hymettus/eco12_used_spares.txt)
 
 # FLAT TIMING
 # The top's final netlist with every partition's netlist and parasitics, each mode at the slow and fast corner.
@@ -267,7 +269,7 @@ final-tree:
 	for patch in $(sort $(wildcard eco/final/*.patch)); do patch -s -p1 -d $(FINAL)/tree < $$patch || exit 1; done
 	ln -s ../build $(FINAL)/tree/build
 
-final-merge: $(BUILD)/merge/final.def $(BUILD)/merge/final.gds $(addprefix $(BUILD)/merge/,merge.lef $(CORNERS:%=merge_%.lib))
+final-merge: $(addprefix $(BUILD)/merge/,final.def final.gds final.v final.sdc final.spef merge.lef $(CORNERS:%=merge_%.lib))
 	rm -rf $(FINAL)/build/merge
 	cp -a $(BUILD)/merge $(FINAL)/build/merge
 
@@ -307,3 +309,4 @@ clean-stamps:
 include tools/equivalence.mk
 include handoff_sdc.mk
 include release_1_1.mk
+include release_1_2.mk
