@@ -1,12 +1,13 @@
 Release 1.1 of the customer's card, testbench: ENC_INDEX_COUNT and the top ID 0x48594D02.
 
 The registers run expects the new ID, reads ENC_INDEX_COUNT at reset, after a write and after its index, and no
-longer counts byte 0x0040 as a hole. Two directed tests are chained into existing runs: axi_errors:encoder_index
-(index on an A edge, on a B edge and between edges in both directions, with ENC_CTRL[0] and ENC_CTRL[1], the
-index at a read's sample point, an ENC_CTRL[8] clear in the cycle of an index, a quadrature error at an index,
-what leaves the register alone, and turns of a 1,024-line encoder) and reset_core:encoder_index_reset (index
-held high through the reset with a read in the first accepted cycle, and a core reset during traffic). Apply
-with patch -p1 at the project's root, after the release 1.1 RTL patch.
+longer counts byte 0x0040 as a hole. The base's check that ENC_CTRL bit 3 reads 0 and ignores writes holds on this
+card too, and only its comment changes. Two directed tests are chained into existing runs: axi_errors:encoder_index
+(index on an A edge, on a B edge and between edges in both directions, with ENC_CTRL[0] and ENC_CTRL[1], the index
+at a read's sample point, an ENC_CTRL[8] clear in the cycle of an index, a quadrature error at an index, what
+leaves the register alone, and turns of a 1,024-line encoder) and reset_core:encoder_index_reset (index held high
+through the reset with a read in the first accepted cycle, and a core reset during traffic). Apply with patch -p1
+at the project's root, after the release 1.1 RTL patch.
 
 diff -ruN a/designs/hymettus.json b/designs/hymettus.json
 --- a/designs/hymettus.json	2026-12-26 18:14:21.169742508 +0000
@@ -82,15 +83,24 @@ diff -ruN a/tb/hymettus_tb_tests.svh b/tb/hymettus_tb_tests.svh
      int camera_holes [6] = '{'h009, 'h00F, 'h018, 'h01F, 'h021, 'h3FF};
      int merge_holes [8] = '{'h006, 'h01F, 'h021, 'h03F, 'h047, 'h07F, 'h080, 'h3FF};
      logic [15:0] decode_holes [4] = '{16'h6000, 16'h7FFC, 16'hA000, 16'hFFFC};
-@@ -844,6 +844,7 @@
+@@ -842,7 +842,7 @@
+     check_read_only(TOP_EPOCH, 32'h0, 32'hF);
+     check_read_only(TOP_ENC_COUNT, 32'h0);
      expect_register(TOP_ENC_CTRL, 32'h4, 32'hFFFF_FFFF);
+-    // ENC_CTRL bit 3 is reserved on the standard card
++    // ENC_CTRL bit 3 is reserved on both cards
+     write_register(TOP_ENC_CTRL, 32'hFFFF_FEFF);
+     expect_register(TOP_ENC_CTRL, 32'h7);
+     write_register(TOP_ENC_CTRL, 32'h8);
+@@ -851,6 +851,7 @@
+     expect_register(TOP_ENC_CTRL, 32'h4);
      expect_register(TOP_ENC_STATUS, 32'h0);
      check_read_write(TOP_ENC_IRQ_ENABLE, 32'h0, 32'h3);
 +    check_read_only(TOP_ENC_INDEX_COUNT, 32'h0);
      foreach (top_holes[i]) check_unmapped(top_holes[i]);
      expect_register(TOP_TIME_NOW_HI, 32'h0);
      check_time_register("TIME_NOW after reset");
-@@ -993,6 +994,7 @@
+@@ -1000,6 +1001,7 @@
      wait_cycles(60);
      expect_register(TOP_ENC_COUNT, 32'd0);
      expect_register(TOP_ENC_STATUS, 32'h1, 32'h3);
@@ -98,7 +108,7 @@ diff -ruN a/tb/hymettus_tb_tests.svh b/tb/hymettus_tb_tests.svh
      write_register(TOP_ENC_STATUS, 32'h1);
      expect_register(TOP_ENC_STATUS, 32'h0, 32'h3);
      write_register(TOP_ENC_CTRL, 32'h4);
-@@ -1725,3 +1727,531 @@
+@@ -1732,3 +1734,531 @@
      move_windows(3, right, left, 1'b0);
      check_quiet();
    endtask
