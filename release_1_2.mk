@@ -12,7 +12,7 @@ RELEASE12_CONFIGS := camera_1_1 merge_1_1 hymettus_1_2
 PARTITION_FILES := synth.v final.def final.gds final.v final.sdc final.spef
 
 .PHONY: release12-tree release12-start release12-views release12-signoff release12-checks release12-handoff \
-	release12-bench release12-pictures
+	release12-bench release12-pictures metal-eco-selftest
 
 release12-tree:
 	rm -rf $(RELEASE12)/tree
@@ -49,7 +49,7 @@ release12-signoff: release12-views $(if $(filter signoff,$(MAKECMDGOALS)),base-s
 	cp $(RELEASE12)/tree/runs/signoff.csv runs/signoff.csv
 
 release12-checks: release12-signoff
-	$(RELEASE12_MAKE) -k checks flat-timing cell-counts CHECK_AT=routed REVISION=release_1_2
+	$(RELEASE12_MAKE) -k checks flat-timing cell-counts metal-eco-selftest CHECK_AT=routed REVISION=release_1_2
 
 release12-handoff: release12-views
 	$(RELEASE12_MAKE) handoff-sdc HANDOFF_SDC_LEVELS='camera hymettus'
@@ -83,6 +83,25 @@ $(BUILD)/hymettus/eco12.odb $(BUILD)/hymettus/eco12.def &: $(BUILD)/hymettus/eco
 	python3 scripts/splice_routes.py --base $(BUILD)/hymettus/eco12_edit.def --routes $(BUILD)/hymettus/eco12_route.def \
 	  --nets $(BUILD)/hymettus/eco12_nets.txt --out $(BUILD)/hymettus/eco12.def
 	$(call route,hymettus,flow/metal/finish.tcl,$(BUILD)/hymettus/eco12_finish.log)
+
+# The mapping's checks and the splice, each seen failing on a wrong input: a decode of another address, a level
+# net that is not the index gate's, a load net in place of ENC_CTRL's, and a change net that the routes lack.
+metal_plan = python3 scripts/metal_eco_plan.py --netlist $(BUILD)/hymettus/start.v \
+	$(foreach partition,$(PARTITIONS),--lef $(BUILD)/$(partition)/$(partition).lef) $(addprefix --liberty ,$(ECO_LIBERTY)) \
+	--plan $(SELFTEST)/plan.tcl --report $(SELFTEST)/pins.txt --used $(SELFTEST)/used.txt --nets $(SELFTEST)/nets.txt
+metal_splice = printf 'eco12_no_such_net route\n' > $(SELFTEST)/nets_extra.txt && python3 scripts/splice_routes.py \
+	--base $(BUILD)/hymettus/eco12_edit.def --routes $(BUILD)/hymettus/eco12_route.def \
+	--nets $(SELFTEST)/nets_extra.txt --out $(SELFTEST)/eco12.def
+metal-eco-selftest: $(BUILD)/hymettus/eco12.def
+	@mkdir -p $(SELFTEST)
+	@$(call check_selftest,metal plan: the mapping,0,$(metal_plan),METAL ECO PLAN: 14 spare cells)
+	@$(call check_selftest,metal plan: another decode,1,$(metal_plan) --net select_enc_ctrl=eco11__07187_,\
+	  select_enc_ctrl decodes)
+	@$(call check_selftest,metal plan: another level net,1,$(metal_plan) --net index_level=_02609_,\
+	  B is not the named level net)
+	@$(call check_selftest,metal plan: another hold net,1,$(metal_plan) --net hold=_07534_,\
+	  next state is not load/hold as mapped)
+	@$(call check_selftest,splice: a net the routes lack,1,$(metal_splice),net eco12_no_such_net is missing)
 
 region_picture = PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LEFS='$(hymettus_picture_lefs)' \
 	PICTURE_SPARES=$(BUILD)/hymettus/eco12_used_spares.txt PICTURE_PINS=$(BUILD)/hymettus/eco12_pins.txt \

@@ -288,8 +288,15 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--used", required=True)
     parser.add_argument("--nets", required=True)
+    parser.add_argument("--net", action="append", default=[], metavar="ROLE=NET",
+                        help="another net for a role of the mapping, to see a check fail")
     arguments = parser.parse_args()
     try:
+        for item in arguments.net:
+            role, _, name = item.partition("=")
+            if role not in NETS:
+                raise PlanError(f"no role {role} in the mapping")
+            NETS[role] = name
         masters = layout_reader.read_kit_lefs(arguments.lef)
         netlist = eco_cones.read_netlist(arguments.netlist, masters)
         functions = eco_cones.read_functions(arguments.liberty)
