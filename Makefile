@@ -38,13 +38,14 @@ views: $(addsuffix -views,$(LEVELS)) $(addsuffix -gds,$(LEVELS)) $(addsuffix -ha
 early: $(addsuffix -early,$(LEVELS))
 
 # Checks of every landing: the flow through placement at every level with the equivalence of the camera's placed
-# netlist, the bench with its coverage and mutants at every level and on the final revision's camera (the top's
-# design lists the partitions' views, so placement comes first), each level's constraints and taps, and the
-# project's own floorplan, scan and reset checks.
+# netlist, the bench with its coverage and mutants at every level and on the final revision's camera, and release
+# 1.2's bench with its coverage on the top (the top's design lists the partitions' views, so placement comes first),
+# each level's constraints and taps, and the project's own floorplan, scan and reset checks. The five bench runs go
+# side by side, so that the short one does not wait behind a run with mutants.
 ci:
 	$(MAKE) placed
 	$(MAKE) equivalence-camera
-	$(MAKE) -j4 $(addprefix ci-bench-,$(LEVELS)) final-bench release12-bench
+	$(MAKE) -j5 $(addprefix ci-bench-,$(LEVELS)) final-bench release12-bench
 	$(MAKE) -k early
 	$(MAKE) -k floorplan-check scan-check xcheck slvt-check ir-source-check
 

@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work, by workin
 cases through it. Findings R1 to R14 come from that review. The revised plan was reviewed
 again, and its cases are S1 to S5. The final revision's write-packing plan was reviewed the
 same way, and its cases are F1 to F11. So was the plan of release 1.1, a functional ECO with
-spare cells on the customer's card, with cases E1 to E4. Every finding has a fix in
+spare cells on the customer's card, with cases E1 to E4, and the plan of release 1.2, a
+metal-only change on those spares, with cases M1 to M4. Every finding has a fix in
 *Hymettus-MFA specification*, and those that change what is seen at the ports also in *Hymettus-MFA
 interface* or *Hymettus-MFA integration notes*. Bench runs are named by their ``+test``
 argument, sign-off checks by their names. The final revision's two runs ride in the chained
@@ -13,7 +14,9 @@ entries ``+test=time_wrap:final_windows`` and ``+test=reset_both:final_window_wr
 bench, which pass on its RTL with coverage and mutants of its camera (make final-bench).
 Release 1.1's two runs ride in ``+test=axi_errors:encoder_index`` and
 ``+test=reset_core:encoder_index_reset`` of the customer's card's bench at 1.1 (make
-release-bench).
+release-bench). Release 1.2's three runs ride in ``+test=mixed_lengths:encoder_falling``,
+``+test=host_stall:encoder_falling_write`` and ``+test=reset_ts:encoder_falling_reset`` of
+the customer's card's bench at 1.2 (make release12-bench).
 
 .. list-table::
    :header-rows: 1
@@ -319,3 +322,50 @@ release-bench).
        ``encoder_index`` held high through the reset).
      - ``+test=reset_core:encoder_index_reset`` (read in the first accepted cycle after
        reset with the index pin high, reset during traffic)
+   * - M1
+     - The plan let the change connect spares and change nothing else of the netlist. The edge
+       select must sit between the two filtered index levels and the gate that forms
+       ``index_rise``'s D, and the read-back and the ID's new bit must enter the cones of
+       ``s_axil_rdata[3]`` and ``[0]``, so existing gate inputs must move to spare outputs.
+       Without that, equiv and rtl against the patched RTL fail, and a spare output joined to a
+       driven net fails structure.
+     - serious
+     - The mapping stage moves the six gate inputs that must take a spare's output (the index
+       gate's B and C, A2 and A3 of ``s_axil_rdata[3]``'s and of ``s_axil_rdata[0]``'s next
+       state gates) off their old nets and writes every connected or moved pin with its old
+       and new net (``eco12_pins.txt``). Each existing net that it names is checked first by
+       its driver, loads and function (``scripts/metal_eco_plan.py``).
+     - sign-off ``equiv``, ``rtl`` and ``structure`` on 1.2's top; the pin list in the run
+       record *Release 1.2*; ``make metal-eco-selftest``, whose wrong nets fail the plan
+   * - M2
+     - Nets that lose pins (the used groups' tie nets and the old nets of moved inputs) were
+       not counted among the change's nets, so their held wiring would still land on the freed
+       pins: two nets on one pin, shorts in routing, and the pins found on the tie net by lvs.
+     - serious
+     - Every net that gains or loses a pin is a change net (28). A net that loses a pin, and
+       every new net, is routed again whole, so no wire is left on a freed pin. A net that only
+       gains pins keeps its wiring and gets a branch. Every other net is held as special
+       wiring in the routing session, and the splice takes only the change nets' wiring.
+     - sign-off ``routing``, ``lvs`` and ``frozen`` (``nets_rerouted`` equal to the change's
+       28 nets) on 1.2's top
+   * - M3
+     - A new branch of a register file's clock to a far spare flop can break the clock slew
+       limit at TT or move a leaf's arrival and fail hold at FF (+15.6 ps at 1.1's top).
+     - moderate
+     - The flop's clock is taken from ``clknet_2_0__f_cfg_clk``, the net above four cfg
+       leaves, through group 16's spare buffer 6 um from the tree's buffer, and no leaf's own
+       wires change. The first trial read the clocks check (TT slew included) and hold at FF.
+     - sign-off ``clocks`` and hold at FF on 1.2's top; the first trial in the run record
+       (hold +9.3 ps at FF on the new flop's path to ``index_rise``)
+   * - M4
+     - The change's endpoints lie in the top's most crowded box (590 gcells over capacity at
+       1.1's first global route). With every other net held, detailed routing can leave opens
+       or markers, or climb through M4 to M6 so that ``layers`` cannot hold them.
+     - moderate
+     - The mapping was routed in the scratch session before the groups were chosen. Group 07,
+       inside the box, left 212 markers, and gate pins of the read cone's OR walled in by held
+       wires left more; the change takes groups 16 and 15 outside the box, and joins the read
+       cone at a gate above it. It is routed on M2 to M5, and ``layers`` holds V5 to V9, M6 to
+       M9 and Pad.
+     - sign-off ``routing``, ``drc`` and ``frozen`` layers on 1.2's top; the ten trials in the
+       run record *Release 1.2*

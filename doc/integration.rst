@@ -239,12 +239,18 @@ also tell the cards apart by the top's ID. Apart from this register and the fina
 window registers (section Window and binning registers below), the register map is the same
 on both cards.
 
+Release 1.2 changes the customer's card again, by metal only. ENC_CTRL[3] (INDEX_FALLING,
+reset 0) makes the falling edge of ``encoder_index`` the index, and the top's ID reads
+0x48594D03. Software that finds 0x48594D03 may set the bit. On the standard card, and on the
+customer's card before 1.2, the bit reads 0 and ignores writes. The pins, the outline, the
+timing budgets of the ports and every view but the top's are those of release 1.1.
+
 Views for each card
 ~~~~~~~~~~~~~~~~~~~
 
 ``make handoff``, which ``make signoff`` runs last, writes one folder a card under the build
 folder: ``handoff/base`` for the standard card (release 1.0) and ``handoff/final`` for the
-customer's card at release 1.1. Each holds a folder for the camera, the merge and the top, with a ``MANIFEST`` of
+customer's card at release 1.2. Each holds a folder for the camera, the merge and the top, with a ``MANIFEST`` of
 every file and its SHA-256.
 
 .. list-table::
@@ -290,17 +296,21 @@ Which level's views belong to which card:
      - base camera, ``handoff/base/camera``
      - ``handoff/base/merge``
      - base top, ``handoff/base/hymettus``
-   * - customer's, release 1.1
-     - final camera with spares, ``handoff/final/camera``
+   * - customer's, release 1.2
+     - release 1.1's final camera with spares, ``handoff/final/camera``: the same layout,
+       netlist and views as at 1.1, signed off again on 1.2's bench
      - the base's merge in ``handoff/final/merge``: the same files with the same checksums,
-       except the sign-off report, which is release 1.1's run of the same database
-     - final top with ENC_INDEX_COUNT and spares, ``handoff/final/hymettus``
+       except the sign-off report, which is release 1.2's run of the same database
+     - release 1.2's top, ``handoff/final/hymettus``: release 1.1's cells with ENC_CTRL[3] and
+       the ID on spares, new wires on M1 to M5
 
 The chip places the top (``hymettus``) as one hard block and needs only its folder; the
 partitions' views serve flat timing and debug. The pin files of both cards are the same.
-Sign-off's ``frozen`` check compares release 1.1's camera and top with release 1.0's routed
-final layouts (pins, pin order, outline and the place of every start cell), and release 1.0
-compared the final revision's pins, pin order and outline with the base's.
+Sign-off's ``frozen`` check compares release 1.2's top with release 1.1's routed top (the same
+cells and fill in the same places, pins, pin order, outline, and V5 to M9 unchanged), release
+1.1's camera and top with release 1.0's routed final layouts (pins, pin order, outline and the
+place of every start cell), and release 1.0 compared the final revision's pins, pin order and
+outline with the base's.
 
 Spare cells
 ~~~~~~~~~~~
@@ -310,6 +320,14 @@ On the customer's card at release 1.1 the top holds 20 spare groups and the came
 inputs are tied low, their outputs open and the spare flops are off the scan chains and the
 clock tree, so they add no timing arc and no scan cycle. A later metal-only change of the
 block uses them with new wires and vias only.
+
+Release 1.2 uses 14 of the top's spare cells: all 11 logic cells of group 16 (the flop of
+ENC_CTRL[3] on a branch of ``cfg_clk``, its write enable and reset, the edge select and the
+read-back) and 3 of group 15 (the ID's new bit). The flop ``spare_16_flop_0`` is clocked and
+stays off the scan chains, so a scan test neither loads nor observes ENC_CTRL[3]. Left for
+later changes in the top: 18 untouched groups, and of all groups 37 INVx2, 19 BUFx2, 37
+NAND2x1, 19 NOR2x1, 19 AOI22x1, 19 OAI22x1, 19 XOR2x1, 18 AO22x1 and 19 SDFHx1. The camera's
+132 spares are all left.
 
 Window and binning registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1805,54 +1805,63 @@ Every other net keeps its wiring. Timing is repaired only with unused spares and
 of group and layer. Every layer that the change leaves as it was is held. M8 and M9 carry only
 the supplies, so they and their vias are among the held layers.
 
-The groups and layers that the change uses, and the spares left in the final top's 240, are
-these figures from the release 1.2 run (run record *Release 1.2*):
-
-.. figures from the release 1.2 run
+The change takes 14 of the top's 220 spare logic cells, 11 in group 16 and 3 in group 15, and
+28 nets, and it changes M1 to M5 and the vias V1 to V4. The figures are from the release 1.2
+layout (run record *Release 1.2*).
 
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
 
-   * - Item (of the final top)
+   * - Item (of the customer's top)
      - Used or changed at 1.2
      - Left or held
    * - spare groups (20)
-     -
-     -
+     - group 16 (all 11 logic cells), group 15 (3 cells). Both tie cells still tie the
+       unused inputs and the flop's scan enable and scan input
+     - 18 groups untouched
    * - ``INVx2`` (40)
-     -
-     -
+     - 3: group 16 both, group 15 one
+     - 37
    * - ``BUFx2`` (20)
-     -
-     -
+     - 1: group 16 (the flop's clock branch)
+     - 19
    * - ``NAND2x1`` (40)
-     -
-     -
+     - 3: group 16 both, group 15 one
+     - 37
    * - ``NOR2x1`` (20)
-     -
-     -
+     - 1: group 16
+     - 19
    * - ``AOI22x1`` (20)
-     -
-     -
+     - 1: group 16
+     - 19
    * - ``OAI22x1`` (20)
-     -
-     -
+     - 1: group 16
+     - 19
    * - ``XOR2x1`` (20)
-     -
-     -
+     - 1: group 16
+     - 19
    * - ``AO22x1`` (20)
-     -
-     -
+     - 2: groups 16 and 15
+     - 18
    * - ``SDFHx1`` (20)
-     -
-     -
+     - 1: group 16 (ENC_CTRL[3])
+     - 19
    * - metal layers (M1 to M9)
-     -
-     -
+     - M1 (the landing of new V1 vias on cell pins), M2, M3, M4, M5
+     - M6, M7, M8, M9 and Pad unchanged
    * - via layers
-     -
-     -
+     - V1, V2, V3, V4
+     - V5, V6, V7, V8, V9 unchanged
+
+Each changed layer had to change. V1 and M1 land the new connections on cell pins, and M2 and
+M3 connect them within the groups and the cones. M4 and M5 carry the runs of 10 to 40 um
+between the two groups and the register file's and the decoder's gates, and five of the
+change's nets that keep their wiring have wires on M5 that their new branches join. A trial
+that let the router use M6 and M7 as well put new wires there, so the change is routed on M2
+to M5 only.
+
+The camera keeps its 132 spares unused.
 
 
 Verification
@@ -1880,6 +1889,20 @@ turns a 1,024-line encoder four times, each turn reading exactly 4,096.
 reads ENC_INDEX_COUNT in the first accepted cycle after it (0), then resets the core during
 traffic with the encoder moving. Both fail on an RTL copy whose capture drops the step or
 takes the count after the clear. The twelve runs then take about 55 s.
+
+At release 1.2 the customer's card's bench chains three more tests, and its registers run
+expects the ID 0x48594D03 and ENC_CTRL's bits 3:0 read back with bit 8 and the reserved bits
+at 0. ``+test=mixed_lengths:encoder_falling`` sets INDEX_FALLING and places the index one cycle
+before, at and after an A or B edge and between edges, in both directions, with clear on index
+on and off and the filter on and off, reads ENC_INDEX_COUNT after each turn of a 1,024-line
+encoder, and writes the bit with ``encoder_index`` held high and held low (no index, status,
+capture, clear or interrupt). ``+test=host_stall:encoder_falling_write`` sweeps an input edge
+of each direction across writes of the bit, with the filter on and off, against the timing in
+*Hymettus-MFA interface*, section Where requests meet. ``+test=reset_ts:encoder_falling_reset``
+asserts ``core_rst_n`` during traffic with falling indexes and reads ENC_CTRL in the first
+accepted cycle after it (0x4). On the standard card the registers run writes ENC_CTRL's bit 3
+and reads it as 0. Each of five RTL copies with the bit ignored, a write that makes an index,
+the bit a cycle late, no read-back or a reset value of 1 fails at least one of these runs.
 
 .. list-table::
    :header-rows: 1

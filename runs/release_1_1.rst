@@ -120,8 +120,8 @@ left 141 gcells over capacity in the same box, also cleared.
 The release run
 ---------------
 
-``make -j3 signoff SIGNOFF_FLAGS=--release`` ran on a clean clone of ``675c9d7`` at
-``/work/release11`` (beside the locked limits), with an empty build folder, from 20:39 on
+``make -j3 signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of ``675c9d7`` beside the
+locked limits, with an empty build folder, from 20:39 on
 2026-12-26 to 23:33 (173 min 36 s, 15 cores), and ended with exit status 0. A first attempt
 with ``SIGNOFF_FLAGS="--release --record"`` was stopped
 after its base runs, each of which printed "SIGNOFF ERROR: CI and releases compare figures with

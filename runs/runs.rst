@@ -481,3 +481,135 @@ over the core less the macros, fill left out.
      - 
      - 12-26, 675c9d7
      - ``release_1_1.rst``; release run SIGNOFF PASS, setup +38.2 (sign-off)
+   * - hymettus (1.2)
+     - 1.2 routing trial 1, groups 16 and 07, every change net laid again
+     - metal ECO
+     - 
+     - 
+     - 
+     - 
+     - 212
+     - 
+     - 
+     - 12-27, before 2ca07ee
+     - ``release_1_2.rst``; group 07 in the crowded box
+   * - hymettus (1.2)
+     - 1.2 routing trial 2, read-back in group 16, gaining nets kept
+     - metal ECO
+     - 
+     - 
+     - 
+     - 
+     - 58
+     - 
+     - 
+     - 12-27, before 2ca07ee
+     - ``release_1_2.rst``; ID gates at group 07, walled OR4 pin
+   * - hymettus (1.2)
+     - 1.2 routing trial 3, ID in group 15, another OR4 input
+     - metal ECO
+     - 
+     - 
+     - 
+     - 
+     - 59
+     - 
+     - 
+     - 12-27, before 2ca07ee
+     - ``release_1_2.rst``; every pin of the OR4 walled in
+   * - hymettus (1.2)
+     - 1.2 routing trial 4, as 3 with losing nets kept
+     - metal ECO
+     - 
+     - 
+     - 
+     - 
+     - 56
+     - 
+     - 
+     - 12-27, before 2ca07ee
+     - ``release_1_2.rst``; same walled pins
+   * - hymettus (1.2)
+     - 1.2 routing trial 5, read-back on the AO332's B2
+     - metal ECO
+     - 
+     - 
+     - 
+     - 
+     - 2
+     - 
+     - 
+     - 12-27, before 2ca07ee
+     - ``release_1_2.rst``; old M6 and M7 wiring stripped
+   * - hymettus (1.2)
+     - 1.2 routing trial 6, as 5 up to M7
+     - metal ECO
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 12-27, before 2ca07ee
+     - ``release_1_2.rst``; new wires on M6 and M7
+   * - hymettus (1.2)
+     - 1.2 routing trial 7, as 6 with global routing on M2 to M5
+     - metal ECO
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 12-27, before 2ca07ee
+     - ``release_1_2.rst``; same M6 and M7 wires
+   * - hymettus (1.2)
+     - 1.2 routing trial 8, as 5 with the net's M6 and M7 held
+     - metal ECO
+     - 
+     - 
+     - 
+     - 
+     - 3
+     - 
+     - 
+     - 12-27, before 2ca07ee
+     - ``release_1_2.rst``; net laid again below M6
+   * - hymettus (1.2)
+     - 1.2 routing trial 9, read-back on the AO332's A2 and A3, losing nets kept
+     - metal ECO
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 12-27, before 2ca07ee
+     - ``release_1_2.rst``; clean on M2 to M5
+   * - hymettus (1.2)
+     - 1.2 routing trial 10, as 9 with losing nets laid again
+     - metal ECO
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 12-27, before 2ca07ee
+     - ``release_1_2.rst``; clean on M2 to M5; kept
+   * - hymettus (1.2)
+     - trial 10 in the build, sign-off slack, electrical and clocks
+     - metal ECO
+     - +38.4 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0
+     - 
+     - 
+     - 12-27, 2ca07ee
+     - ``release_1_2.rst``; new cfg-to-core path holds least

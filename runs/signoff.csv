@@ -102,6 +102,30 @@ hymettus_1_1,setup_slack_ns,0.038181
 hymettus_1_1,synth_cells,8284
 hymettus_1_1,timed_endpoints,16778
 hymettus_1_1,wire_length_um,547675
+hymettus_1_2,bench_binned_line_latency_cycles,13
+hymettus_1_2,bench_binned_lines_dropped,0
+hymettus_1_2,bench_binned_link_stall_cycles,0
+hymettus_1_2,bench_binned_write_beats_per_kcycle,831
+hymettus_1_2,bench_cycles,15116
+hymettus_1_2,bench_line_latency_cycles,13
+hymettus_1_2,bench_link_stall_cycles,0
+hymettus_1_2,bench_window_line_latency_cycles,13
+hymettus_1_2,bench_window_link_stall_cycles,0
+hymettus_1_2,bench_window_write_beats_per_kcycle,1000
+hymettus_1_2,bench_write_beats_per_kcycle,1000
+hymettus_1_2,cell_area_um2,2867.87
+hymettus_1_2,core_area_um2,108436
+hymettus_1_2,die_area_um2,109949
+hymettus_1_2,excepted_endpoints,808
+hymettus_1_2,exceptions,16
+hymettus_1_2,hold_slack_ns,0.009277
+hymettus_1_2,max_delays_ns,0.943
+hymettus_1_2,period_ns,0.943
+hymettus_1_2,power_mw,212.232
+hymettus_1_2,setup_slack_ns,0.038445
+hymettus_1_2,synth_cells,8324
+hymettus_1_2,timed_endpoints,16780
+hymettus_1_2,wire_length_um,548202
 hymettus_final,bench_binned_line_latency_cycles,13
 hymettus_final,bench_binned_lines_dropped,0
 hymettus_final,bench_binned_link_stall_cycles,0
