@@ -61,7 +61,8 @@ SIGNOFF_FLAGS ?= --record
 VERDICT_FLAGS = $(if $(filter --release,$(SIGNOFF_FLAGS)),--release)
 
 signoff: lock base-checks release12-checks
-	$(MAKE) handoff release-pictures release12-pictures
+	$(MAKE) handoff
+	$(MAKE) release-pictures release12-pictures
 	python3 scripts/signoff_verdicts.py $(VERDICT_FLAGS) $(foreach level,$(LEVELS),$(BUILD)/signoff/$(level)/report.json) \
 	  $(foreach config,$(RELEASE12_CONFIGS),$(RELEASE12)/build/signoff/$(config)/report.json)
 
