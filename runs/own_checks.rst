@@ -151,3 +151,62 @@ The trial's camera has 13,490 placed cells without its spares, as many as releas
 revision, and its top 23,570 against 23,206. The IR source check of ``REVISION=release_1_1``
 was not run, because ``signoff/hymettus_1_1.toml`` does not exist yet. Only its command
 line was checked (``make -n``).
+
+Release 1.2
+-----------
+
+Release 1.2's top uses spare cells, and its flop ``spare_16_flop_0`` is clocked by a branch of
+``cfg_clk`` and stays off the chains, which the spare rule above would fail. The scan check
+takes ``--used-spares FILE``, the list that the metal-only change's stage writes
+(``eco12_used_spares.txt``): each listed flop is printed apart by name, with the reason
+"functional flop of a metal-only change, unscanned", and may be clocked. Unused spares are
+still exempt and must still be off the clock, any other unchained flop still fails, and a
+listed name that is no spare cell of the layout fails. ``make checks-selftest`` runs twelve
+cases, the four of release 1.1 and eight new ones, each with its expected exit status and line
+(3 s):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Case
+     - Exit
+     - Line
+   * - used spare flop, clocked, unchained, listed
+     - 0
+     - ``spare_00_flop_0 off the chains on core_clk: functional flop of a metal-only change, unscanned``
+   * - the same DEF without the list
+     - 1
+     - ``FAIL 1 spare flops on a clock (spare_00_flop_0)``
+   * - an unchained non-spare flop beside a listed spare
+     - 1
+     - ``FAIL 1 scan flops on no chain (extra_flop)``
+   * - a list naming a cell that is not in the layout
+     - 1
+     - ``no cell of the layout (spare_01_flop_0)``
+   * - cell counts with a list of used spares
+     - 0
+     - ``total 10 3 7`` (cells, used, left)
+   * - cell counts with a name that is no spare
+     - 1
+     - ``no spare cell of hymettus at eco12 (spare_02_flop_0)``
+   * - release 1.1's committed configurations against the lists they came from
+     - 0
+     - ``RELEASE CONFIGS PASS``
+   * - the same with one removed cell more in the list
+     - 1
+     - the diff, with ``extra_removed_cell``
+
+``make metal-eco-selftest`` runs in release 1.2's checks on the build: the change's plan as
+mapped passes, and it fails with its reason on a decode of byte 0x0c in place of ENC_CTRL's,
+on a level net that is not the index gate's and on a load net in place of the hold net; the
+splice fails on a change net that the routes lack.
+
+On release 1.2's layouts (``REVISION=release_1_2``, a run of ``make release12-checks``'s
+targets on the build of ``2ca07ee``'s flow, 11 min) every check passed: the top's scan check
+printed ``spare_16_flop_0 off the chains on cfg_clk: functional flop of a metal-only change,
+unscanned`` and shifted 38,635 bits through 42 chains, the floorplan checks passed with the
+frozen pin files, four-state reset passed at every level, SLVT 9.3% at the top, the IR sources
+of ``signoff/hymettus_1_2.toml`` matched its straps, and flat timing gave func SS setup
++19.5 ps, func FF hold +6.4 ps and shift FF hold +9.2 ps. The cell counts listed 14 spare
+cells used in groups 15 and 16 and 226 left of the top's 240.
