@@ -40,12 +40,12 @@ early: $(addsuffix -early,$(LEVELS))
 # Checks of every landing: the flow through placement at every level with the equivalence of the camera's placed
 # netlist, the bench with its coverage and mutants at every level and on the final revision's camera, and release
 # 1.2's bench with its coverage on the top (the top's design lists the partitions' views, so placement comes first),
-# each level's constraints and taps, and the project's own floorplan, scan and reset checks. The five bench runs go
-# side by side, so that the short one does not wait behind a run with mutants.
+# each level's constraints and taps, and the project's own floorplan, scan and reset checks. Four bench runs go side
+# by side; the short one starts first, so that it does not wait behind a run with mutants.
 ci:
 	$(MAKE) placed
 	$(MAKE) equivalence-camera
-	$(MAKE) -j5 $(addprefix ci-bench-,$(LEVELS)) final-bench release12-bench
+	$(MAKE) -j4 release12-bench $(addprefix ci-bench-,$(LEVELS)) final-bench
 	$(MAKE) -k early
 	$(MAKE) -k floorplan-check scan-check xcheck slvt-check ir-source-check
 
