@@ -1,11 +1,51 @@
 Hymettus-MFA releases
 =====================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``3a31583``. It changes the customer's card's top only, by metal: the
+standard card stays at release 1.0, and the customer's card's camera and merge at release 1.1.
+
+* ENC_CTRL[3], INDEX_FALLING (read-write, reset 0), makes the falling edge of
+  ``encoder_index`` the index, for ENC_STATUS[0], the clear on index, ENC_INDEX_COUNT's capture
+  and the encoder interrupt alike. A write of the bit makes no index by itself at either input
+  level (*Hymettus-MFA interface*, sections Top and Where requests meet). The top's ID reads
+  0x48594D03 on the customer's card.
+* The change is made of 14 spare cells of release 1.1's routed top, in groups 16 and 15, with
+  new wires on M1 to M5 and vias V1 to V4 only. No cell is added, removed, resized or moved,
+  the fill stays, and V5 to M9 are as release 1.1 made them (*Hymettus-MFA specification*,
+  section Release 1.2). The new flop is off the scan chains and is named apart by the scan
+  check.
+* 206 of the top's 220 spare logic cells stay for later changes, and all the camera's 132
+  spare cells.
+
+One ``make -j3 signoff SIGNOFF_FLAGS=--release`` on a fresh clone of the release commit beside
+the locked limits, with an empty build folder, ended with exit status 0 after 167 min 55 s (run
+record *Release 1.2*):
+
+* ``signoff lock`` passed;
+* the standard card (release 1.0's base): SIGNOFF PASS in release runs at the camera, the merge
+  and the top;
+* the customer's card at 1.2: SIGNOFF PASS in release runs at the camera and the merge (release
+  1.1's databases, judged on 1.2's bench) and at the top, with cells added, removed, resized
+  and moved all 0, 28 nets rerouted and V5 to Pad unchanged against release 1.1's routed top
+  (sign-off ``frozen``), and its netlist proved equal to the patched RTL (``equiv``, ``rtl``);
+* every project check of both cards, the used spare flop named apart by the scan check;
+* the hand-off folders of both cards and the layout pictures.
+
+Known limits at 1.2: hold at FF is +9.3 ps at the top, on the new flop's path to the index
+flag, and ENC_CTRL[3]'s flop is not on a scan chain.
+
 Release 1.1
 -----------
 
-Release 1.1 is commit ``675c9d7``. It changes the customer's card only: the standard card stays
-at release 1.0.
+Release 1.1 is commit ``675c9d7`` (run record *Release 1.1*). A clean clone of that commit and
+``make -j3 signoff`` rebuild it and sign off its camera, merge and top. At release 1.2 its
+layouts are still built, as the start of 1.2's top, and its top's sign-off run has left
+``make signoff``.
+
+What release 1.1 changed, on the customer's card only:
 
 * ENC_INDEX_COUNT, a new read-only top register at byte 0x0040, holds the encoder count taken at
   the last index, with that cycle's step and before any clear (*Hymettus-MFA interface*,

@@ -124,3 +124,87 @@ wires on M3, 51 wires and 6 patches on M4, 26 wires on M5, and 67 V1, 67 V2, 48 
 vias, and takes off 67, 27, 14 and 6 wires on M2 to M5 and 52, 34, 11 and 8 vias on V1 to V4,
 all on the 28 change nets. M1 changes only by the landings of the V1 vias. No shape on V5 or
 above changes.
+
+The release run
+---------------
+
+``make -j3 signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of ``3a31583`` beside the
+locked limits, with an empty build folder, from 08:12:37 on 2026-12-27 to 11:00:32 (167 min 55 s,
+15 cores), and ended with exit status 0. A first release run of ``8b30100``, started
+at 07:09, was stopped: a CI run started beside it on the same machine ran the machine out of
+memory, and the kernel killed the base top's sign-off process, which the run then counted as
+a failed run. ``3a31583`` adds only a record and makes the copy of the merge's hand-off SDC
+wait for the file, which the first run's order had left to chance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Run
+     - Verdict
+     - Main figures
+   * - camera (standard)
+     - SIGNOFF PASS, 29
+     - setup +85.0 ps SS, hold +6.9 ps FF, coverage 99.3% / 98.3%, mutants 100% / 95%
+   * - merge
+     - SIGNOFF PASS, 29
+     - setup +24.9 ps SS, hold +6.4 ps FF, coverage 100% / 100%, mutants 96.7% / 90%
+   * - hymettus (standard)
+     - SIGNOFF PASS, 30
+     - setup +52.5 ps SS, hold +16.9 ps FF, IR 1.10% VDD and 1.13% VSS
+   * - camera_1_1 (1.2 tree)
+     - SIGNOFF PASS, 29
+     - setup +63.9 ps SS, hold +4.6 ps FF, frozen 132 added (spares), 0 removed, resized or moved
+   * - merge_1_1 (1.2 tree)
+     - SIGNOFF PASS, 28
+     - the base's database on 1.2's bench, the same figures as the merge
+   * - hymettus_1_2
+     - SIGNOFF PASS, 30
+     - setup +38.4 ps SS, hold +9.3 ps FF (``spare_16_flop_0`` to ``index_rise``), frozen 0
+       added, removed, resized or moved, 28 nets rerouted, V5 to Pad 0 changes, equiv and rtl
+       proved, coverage 99.6% / 99.1%, mutants 100% / 100%, IR 1.11% VDD and 1.13% VSS
+
+``signoff lock`` passed from the project's root first; runs in the 1.2 tree report ``lock``
+as not applicable, as at 1.1. Every release run's ``record`` check compared its figures with
+``runs/signoff.csv`` and passed, and ``scripts/signoff_verdicts.py`` printed ``SIGNOFF
+VERDICTS: PASS`` for the six reports. Release 1.1's committed configurations passed their
+comparison with the generator (``RELEASE CONFIGS PASS``). The 1.2 tree's ``eco12.def`` has the
+SHA-256 of the trials' and of the working build's (``8eeb06ae``), and the region pictures are
+byte for byte the committed ones.
+
+The project's checks passed on both cards: floorplan targets and frozen pins, scan chains with
+shift simulation (the 1.2 top's ``spare_16_flop_0 off the chains on cfg_clk: functional flop
+of a metal-only change, unscanned``, 38,635 bits shifted), four-state reset at every level,
+SLVT share (9.3% at the 1.2 top), IR sources, ``metal-eco-selftest`` (the plan and its three
+wrong nets, the splice and its missing net) and the cell counts (103,724 placed on the standard
+card; 108,582 on the customer's card besides 768 spares, 14 of the top's 240 used, 226 left).
+Flat timing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Mode and corner
+     - Standard card
+     - Customer's card at 1.2
+   * - func SS
+     - setup +19.5 ps, hold +21.3 ps
+     - setup +19.5 ps, hold +21.3 ps
+   * - func FF
+     - setup +241.2 ps, hold +6.4 ps
+     - setup +255.8 ps, hold +6.4 ps
+   * - shift SS
+     - setup +766.6 ps, hold +29.7 ps
+     - setup +759.0 ps, hold +29.7 ps
+   * - shift FF
+     - setup +860.2 ps, hold +8.5 ps
+     - setup +855.6 ps, hold +9.2 ps
+
+``make handoff`` wrote ``handoff/base`` and ``handoff/final`` (release 1.2's camera, merge and
+top), each with its ``MANIFEST``; the hand-off SDC of every level and mode was written by the
+timer and read back with the same port slacks at SS and FF (``HANDOFF SDC PASS``: 12 cases for
+the standard card, 8 for 1.2's camera and top, the merge's being the base's).
+
+Not run here: CI on the release commit itself (a fresh clone of ``e354f01`` passed ``make ci``
+under load before the run; the later commits change records, documents, make ordering and CI's
+job order).

@@ -613,3 +613,15 @@ over the core less the macros, fill left out.
      - 
      - 12-27, 2ca07ee
      - ``release_1_2.rst``; new cfg-to-core path holds least
+   * - hymettus (1.2)
+     - metal-only change on release 1.1's top, the release run
+     - metal ECO
+     - +38.4 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 2,867.9
+     - 
+     - 12-27, 3a31583
+     - ``release_1_2.rst``; release run SIGNOFF PASS, 0 cells changed, 28 nets rerouted
