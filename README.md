@@ -15,7 +15,8 @@ change of release 1.1's routed top that makes ENC_CTRL[3] (the index on the fall
 
 ![Top-level layout of the customer's card at release 1.1: four cameras and the merge above the south pins](runs/release_1_1_top.png)
 
-![Release 1.2's change region: used spares of groups 15 and 16, the gates whose pins moved and the change's nets, beside the same region at release 1.1](runs/release_1_2_region.png)
+![Release 1.2's change region: used spares of groups 15 and 16, the gates whose pins moved and the change's nets](runs/release_1_2_region.png)
+![The same region at release 1.1, with the same cells and nets marked](runs/release_1_2_region_1_1.png)
 
 The specification is `doc/specification.rst`, the ports and registers `doc/interface.rst`, the integration
 notes with the hand-off `doc/integration.rst`, the review table `doc/design_review.rst` and the release note
