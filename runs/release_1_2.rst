@@ -205,6 +205,7 @@ top), each with its ``MANIFEST``; the hand-off SDC of every level and mode was w
 timer and read back with the same port slacks at SS and FF (``HANDOFF SDC PASS``: 12 cases for
 the standard card, 8 for 1.2's camera and top, the merge's being the base's).
 
-Not run here: CI on the release commit itself (a fresh clone of ``e354f01`` passed ``make ci``
-under load before the run; the later commits change records, documents, make ordering and CI's
-job order).
+CI (``.ci/run``, ``make ci``) passed on a fresh clone of ``db08eac``, the release commit with
+CI's bench runs four at a time again, with an empty HOME, in 13 min 45 s after the release run.
+An earlier CI run of ``e354f01`` with five bench runs at once took 22 min 38 s beside two
+sign-off runs.

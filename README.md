@@ -33,8 +33,8 @@ merge and top, and release 1.2's camera, merge and top. Every project check pass
 run wrote both hand-off folders and the pictures. It ended with exit 0 after 167 min 55 s on 15 cores, from
 08:12 to 11:00 on 2026-12-27 (`runs/release_1_2.rst`, release note `doc/release.rst`). Figures below come
 from that run unless their source says otherwise. The commits after it change documents, records and CI's
-job order only. CI passed on a fresh clone of `e354f01` with an empty HOME in 22 min 38 s while two sign-off
-runs loaded the machine; CI on the commits after it had not run when this was written.
+job order only. CI passed on a fresh clone of `db08eac` (the release commit with the CI job order) with an
+empty HOME in 13 min 45 s; the commits after it change documents and records only.
 
 - **Standard card, release 1.0: signed off.** Its RTL, constraints and layout flow are release 1.0's (commit
   `b92b99b`; the top's view script now takes its stage by name, with the same result), and its release runs
