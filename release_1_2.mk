@@ -51,8 +51,9 @@ release12-signoff: release12-views $(if $(filter signoff,$(MAKECMDGOALS)),base-s
 release12-checks: release12-signoff
 	$(RELEASE12_MAKE) -k checks flat-timing cell-counts metal-eco-selftest CHECK_AT=routed REVISION=release_1_2
 
-# The merge's hand-off SDC is the base's, written by base-handoff's run in the base tree.
-release12-handoff: release12-views $(BUILD)/merge/handoff_func.sdc $(BUILD)/merge/handoff_shift.sdc
+# The merge's hand-off SDC is the base's, which base-handoff's own run of handoff-sdc writes; waiting for that
+# target, not for its files, leaves those files one writer.
+release12-handoff: release12-views base-handoff
 	$(RELEASE12_MAKE) handoff-sdc HANDOFF_SDC_LEVELS='camera hymettus'
 	cp $(BUILD)/merge/handoff_func.sdc $(BUILD)/merge/handoff_shift.sdc $(RELEASE12)/build/merge/
 	python3 scripts/handoff.py --build $(RELEASE12)/build --tree $(RELEASE12)/tree --out $(BUILD)/handoff/final \

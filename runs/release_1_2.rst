@@ -134,7 +134,11 @@ locked limits, with an empty build folder, from 08:12:37 on 2026-12-27 to 11:00:
 at 07:09, was stopped: a CI run started beside it on the same machine ran the machine out of
 memory, and the kernel killed the base top's sign-off process, which the run then counted as
 a failed run. ``3a31583`` adds only a record and makes the copy of the merge's hand-off SDC
-wait for the file, which the first run's order had left to chance.
+wait for its files, which the first run's order had left to chance. That prerequisite made
+the top-level make write the merge's SDC too, beside ``base-handoff``'s own run of
+``handoff-sdc``: the release run's log shows ``HANDOFF merge func SS write`` twice, both
+sessions ending with the same 1,526 ports and ``HANDOFF SDC PASS``. A later commit makes
+``release12-handoff`` wait for ``base-handoff`` itself, so that those files have one writer.
 
 .. list-table::
    :header-rows: 1
