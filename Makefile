@@ -25,7 +25,7 @@ camera_clock_script := flow/lib/partition_clock.tcl
 merge_clock_script := flow/lib/partition_clock.tcl
 hymettus_clock_script := flow/hymettus/clock.tcl
 
-.PHONY: all ci placed views signoff early clean-stamps FORCE $(LEVELS) $(addsuffix -synth,$(LEVELS)) \
+.PHONY: all ci ci-placed placed views signoff early clean-stamps FORCE $(LEVELS) $(addsuffix -synth,$(LEVELS)) \
 	$(addsuffix -floorplan,$(LEVELS)) $(addsuffix -place,$(LEVELS)) $(addsuffix -clock,$(LEVELS)) \
 	$(addsuffix -route,$(LEVELS)) $(addsuffix -gds,$(LEVELS)) $(addsuffix -handoff,$(LEVELS)) \
 	$(addsuffix -early,$(LEVELS)) $(addsuffix -views,$(LEVELS)) hymettus-eco bump-sources pin-files cell-counts \
@@ -40,14 +40,19 @@ early: $(addsuffix -early,$(LEVELS))
 # Checks of every landing: the flow through placement at every level with the equivalence of the camera's placed
 # netlist, the bench with its coverage and mutants at every level and on the final revision's camera, and release
 # 1.2's bench with its coverage on the top (the top's design lists the partitions' views, so placement comes first),
-# each level's constraints and taps, and the project's own floorplan, scan and reset checks. Four bench runs go side
-# by side; the short one starts first, so that it does not wait behind a run with mutants.
+# each level's constraints and taps, and the project's own floorplan, scan and reset checks. The fast grade's merge
+# is laid out through placement beside the base's levels, with its early run and floorplan check. Four bench runs go
+# side by side; the short one starts first, so that it does not wait behind a run with mutants.
 ci:
-	$(MAKE) placed
+	$(MAKE) -j2 ci-placed fast-ci
 	$(MAKE) equivalence-camera
 	$(MAKE) -j4 release12-bench $(addprefix ci-bench-,$(LEVELS)) final-bench
 	$(MAKE) -k early
 	$(MAKE) -k floorplan-check scan-check xcheck slvt-check ir-source-check
+
+# One level at a time: a level's target names its placement picture, whose DEF the placement stage writes.
+ci-placed:
+	$(MAKE) -j1 placed
 
 # Both cards from a clean checkout: the standard card (the base, release 1.0) and the customer's card at release
 # 1.2 (release 1.1's routed top changed by metal only, release_1_2.mk, on release 1.1's camera and merge). Every level
@@ -60,11 +65,12 @@ ci:
 SIGNOFF_FLAGS ?= --record
 VERDICT_FLAGS = $(if $(filter --release,$(SIGNOFF_FLAGS)),--release)
 
-signoff: lock base-checks release12-checks
+signoff: lock base-checks release12-checks fast-checks
 	$(MAKE) handoff
-	$(MAKE) release-pictures release12-pictures
+	$(MAKE) release-pictures release12-pictures fast-pictures
 	python3 scripts/signoff_verdicts.py $(VERDICT_FLAGS) $(foreach level,$(LEVELS),$(BUILD)/signoff/$(level)/report.json) \
-	  $(foreach config,$(RELEASE12_CONFIGS),$(RELEASE12)/build/signoff/$(config)/report.json)
+	  $(foreach config,$(RELEASE12_CONFIGS),$(RELEASE12)/build/signoff/$(config)/report.json) \
+	  $(foreach config,$(FAST_CONFIGS),$(FAST)/build/signoff/$(config)/report.json)
 
 lock:
 	signoff lock
@@ -85,7 +91,7 @@ base-checks: base-signoff
 # the routed netlist (handoff_sdc.mk). The sign-off reports must be there: make signoff runs this target last.
 HANDOFF_LEVELS = camera:$(camera_routed):camera$(1) merge:$(merge_routed):merge$(1) hymettus:$(hymettus_routed):hymettus$(1)
 
-handoff: base-handoff release12-handoff
+handoff: base-handoff release12-handoff fast-handoff
 
 base-handoff: views
 	$(MAKE) handoff-sdc
@@ -312,3 +318,4 @@ include tools/equivalence.mk
 include handoff_sdc.mk
 include release_1_1.mk
 include release_1_2.mk
+include fast.mk

@@ -4,7 +4,8 @@
 # one, and SCAN_DEF and FLOORPLAN_DEF name another DEF of the level. REVISION=final and REVISION=release_1_1 take
 # the final revision's utilization target and their own sign-off configuration. REVISION=release_1_2 reads the top's
 # routed DEF at eco12 and the camera's at eco11, takes release 1.1's floorplan targets, since a metal-only change
-# keeps every cell in place, and names the top's used spares to the scan check.
+# keeps every cell in place, and names the top's used spares to the scan check. REVISION=fast takes the standard
+# card's floorplan targets, since the fast grade keeps its outlines, and the fast grade's sign-off configuration.
 CHECK_LEVELS := camera merge hymettus
 CHECK_AT ?= placed
 REVISION ?= base
@@ -40,7 +41,7 @@ $(CHECK_LEVELS:%=scan-check-%): scan-check-%:
 
 # FLOORPLAN AND SCAN TARGETS
 floorplan-check: $(foreach level,$(CHECK_LEVELS),floorplan-check-$(level))
-floorplan_revision = $(if $(filter release_1_2,$(REVISION)),release_1_1,$(REVISION))
+floorplan_revision = $(if $(filter release_1_2,$(REVISION)),release_1_1,$(if $(filter fast,$(REVISION)),base,$(REVISION)))
 $(CHECK_LEVELS:%=floorplan-check-%): floorplan-check-%:
 	python3 scripts/check_floorplan.py $* $(or $(FLOORPLAN_DEF),$(call check_def,$*)) --revision $(floorplan_revision)
 
@@ -56,7 +57,7 @@ $(CHECK_LEVELS:%=slvt-check-%): slvt-check-%:
 # The top's sign-off power sources are the feed points under the bump pads of its built grid. IR_SOURCE_CONFIG names
 # another configuration.
 ir_source_revision = $(if $(filter final,$(REVISION)),_final)$(if $(filter release_1_1,$(REVISION)),_1_1)$(if \
-	$(filter release_1_2,$(REVISION)),_1_2)
+	$(filter release_1_2,$(REVISION)),_1_2)$(if $(filter fast,$(REVISION)),_fast)
 ir_source_config = signoff/hymettus$(ir_source_revision).toml
 ir-source-check:
 	python3 scripts/bump_sources.py $(call check_def,hymettus) --check $(or $(IR_SOURCE_CONFIG),$(ir_source_config))

@@ -35,6 +35,24 @@ report_checks -path_delay min -digits 1
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts [format "FLAT %s %s setup %.1f ps hold %.1f ps" $mode $corner $setup $hold]
+
+# CONFIGURATION CLOCK AND AXI4-LITE
+# Paths on cfg_clk alone and those through the AXI4-Lite ports lose twice the core clock's share when the period
+# shrinks, so they are reported apart.
+proc worst_of {delay args} {
+  set paths [find_timing_paths -path_delay $delay {*}$args]
+  if {![llength $paths]} { error "no $delay path $args" }
+  return [format "%.1f ps" [get_property [lindex $paths 0] slack]]
+}
+set lite_inputs [delete_from_list [get_ports s_axil_*] [all_outputs]]
+set lite_outputs [concat [delete_from_list [get_ports s_axil_*] [all_inputs]] [get_ports irq]]
+report_checks -path_delay max -from [get_clocks cfg_clk] -to [get_clocks cfg_clk] -digits 1
+report_checks -path_delay max -from $lite_inputs -digits 1
+report_checks -path_delay max -to $lite_outputs -digits 1
+foreach {name args} [list cfg_clk_only [list -from [get_clocks cfg_clk] -to [get_clocks cfg_clk]] \
+    axi4_lite_inputs [list -from $lite_inputs] axi4_lite_outputs [list -to $lite_outputs]] {
+  puts [format "FLAT %s %s %s setup %s hold %s" $mode $corner $name [worst_of max {*}$args] [worst_of min {*}$args]]
+}
 report_check_types -max_slew -max_capacitance -violators
 
 # A negative slack anywhere fails the run.

@@ -1,0 +1,83 @@
+# FAST GRADE (RELEASE 1.3)
+# The standard card closed with core_clk at 869 ps in the same outlines and pins. Its tree is the base with the
+# patches of eco/fast applied in name order, and every level is laid out again there from synthesis, in its own
+# build folder, with the standard card's floorplans and frozen pin files. The sign-off configurations of the three
+# levels are committed, and written by scripts/fast_configs.py from the standard card's.
+FAST := $(BUILD)/fast
+FAST_MAKE = $(MAKE) -C $(FAST)/tree
+FAST_CONFIGS := camera_fast merge_fast hymettus_fast
+
+.PHONY: fast-tree fast-views fast-signoff fast-checks fast-handoff fast-configs fast-pictures fast-ci \
+	fast-configs-selftest fast-rtl fast-rtl-selftest
+
+fast-tree:
+	rm -rf $(FAST)/tree
+	mkdir -p $(FAST)/tree $(FAST)/build
+	git ls-files -z | tar --null -T - -c | tar -x -C $(FAST)/tree
+	for patch in $(sort $(wildcard eco/fast/*.patch)); do patch -s -p1 -d $(FAST)/tree < $$patch || exit 1; done
+	ln -s ../build $(FAST)/tree/build
+
+# Every level to GDS and its views, the partitions first, as in the base.
+fast-views: fast-tree
+	$(FAST_MAKE) camera-views camera-gds camera-handoff merge-views merge-gds merge-handoff
+	$(FAST_MAKE) hymettus-gds hymettus-handoff hymettus-views
+
+# The generator writes the three configurations again into a scratch folder; any difference from those in the
+# folder given (the committed ones) fails with its diff.
+fast_configs_compare = written=$$(mktemp -d) && trap 'rm -rf "$$written"' EXIT && \
+	python3 scripts/fast_configs.py --out "$$written" > /dev/null && status=0 && \
+	for config in $(FAST_CONFIGS); do diff -u $(1)/$$config.toml "$$written/$$config.toml" || status=1; done && \
+	if [ $$status -eq 0 ]; then echo "FAST CONFIGS PASS: $(FAST_CONFIGS:%=$(1)/%.toml) as written"; \
+	else echo "FAST CONFIGS FAIL: the generator writes other configurations than those in $(1)"; exit 1; fi
+fast-configs:
+	@$(call fast_configs_compare,signoff)
+
+# Seen failing once: a copy of the committed files with the merge's port budget of 943 ps put back.
+fast-configs-selftest:
+	@mkdir -p $(SELFTEST)/fast_configs && cp $(FAST_CONFIGS:%=signoff/%.toml) $(SELFTEST)/fast_configs/
+	@sed -i 's/0\.4345/0.4715/' $(SELFTEST)/fast_configs/merge_fast.toml
+	@$(call check_selftest,fast configs: a stale budget,1,$(call fast_configs_compare,$(SELFTEST)/fast_configs),FAST CONFIGS FAIL)
+
+# SAME FUNCTION
+# The fast grade has no RTL patch: every RTL file and model that its tree builds from is the standard card's, byte
+# for byte, so each port behaves the same in every cycle. Any patch of eco/fast that touches them fails here.
+fast_rtl_compare = status=0 && for folder in rtl models; do diff -r -q $(1)/$$folder $$folder || status=1; done && \
+	if [ $$status -eq 0 ]; then echo "FAST RTL PASS: rtl/ and models/ of $(1) are the standard card's"; \
+	else echo "FAST RTL FAIL: $(1) differs from the standard card's RTL"; exit 1; fi
+fast-rtl:
+	@$(call fast_rtl_compare,$(FAST)/tree)
+
+# Seen failing once: a copy of the tree whose merge pick gains one line.
+fast-rtl-selftest:
+	@rm -rf $(SELFTEST)/fast_rtl && mkdir -p $(SELFTEST)/fast_rtl && cp -r $(FAST)/tree/rtl $(FAST)/tree/models $(SELFTEST)/fast_rtl/
+	@echo "// changed" >> $(SELFTEST)/fast_rtl/rtl/merge/merge_pick.sv
+	@$(call check_selftest,fast RTL: a changed pick,1,$(call fast_rtl_compare,$(SELFTEST)/fast_rtl),FAST RTL FAIL)
+
+# Within make signoff the fast grade's runs follow those of both cards (one whole run at a time), with the run
+# table carried into its tree and back.
+fast-signoff: fast-views fast-configs $(if $(filter signoff,$(MAKECMDGOALS)),base-signoff release12-signoff)
+	cp runs/signoff.csv $(FAST)/tree/runs/signoff.csv
+	-cd $(FAST)/tree && signoff run signoff/camera_fast.toml $(SIGNOFF_FLAGS)
+	-cd $(FAST)/tree && signoff run signoff/merge_fast.toml $(SIGNOFF_FLAGS)
+	-cd $(FAST)/tree && signoff run signoff/hymettus_fast.toml $(SIGNOFF_FLAGS)
+	cp $(FAST)/tree/runs/signoff.csv runs/signoff.csv
+
+fast-checks: fast-signoff
+	$(FAST_MAKE) -k checks flat-timing cell-counts CHECK_AT=routed REVISION=fast
+	$(MAKE) fast-rtl fast-configs-selftest fast-rtl-selftest
+
+fast-handoff: fast-views
+	$(FAST_MAKE) handoff-sdc
+	python3 scripts/handoff.py --build $(FAST)/build --tree $(FAST)/tree --out $(BUILD)/handoff/fast \
+	  camera:final:camera_fast merge:final:merge_fast hymettus:eco:hymettus_fast
+
+# Routed pictures of the fast top and merge.
+fast-pictures: fast-views
+	$(FAST_MAKE) $(BUILD)/hymettus/eco.png $(BUILD)/merge/final.png
+
+# CI lays the fast merge out through global placement, then runs sign-off's early run and the floorplan check on it.
+fast-ci: fast-tree fast-configs
+	$(MAKE) fast-rtl
+	$(FAST_MAKE) -j1 merge-place
+	cd $(FAST)/tree && signoff run signoff/merge_fast.toml --early build/merge/place.def
+	$(FAST_MAKE) floorplan-check-merge REVISION=fast
