@@ -29,6 +29,8 @@ import json
 for entry in json.load(open("designs/hymettus.json"))["bench"]["plusargs"]:
     print(entry)
 ')
+# The first clock's period, as sign-off gives it to every run.
+PERIOD_NS=$(python3 -c 'import json; print(json.load(open("designs/hymettus.json"))["clocks"][0]["period_ns"])')
 
 # BUILD
 case "$SIMULATOR" in
@@ -64,7 +66,7 @@ run_one() {
   local start end
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "${PROGRAM[@]}" $args +period_ns=0.943 > "$log" 2>&1 || true
+  "${PROGRAM[@]}" $args +period_ns="$PERIOD_NS" > "$log" 2>&1 || true
   end=$(date +%s.%N)
   local verdict cpu
   verdict=$(grep -v '^$' "$log" | grep -v '^- \|^SIGNOFF' | tail -1)
