@@ -8,7 +8,8 @@ FAST_MAKE = $(MAKE) -C $(FAST)/tree
 FAST_CONFIGS := camera_fast merge_fast hymettus_fast
 
 .PHONY: fast-tree fast-views fast-signoff fast-checks fast-handoff fast-configs fast-pictures fast-ci \
-	fast-configs-selftest fast-rtl fast-rtl-selftest
+	fast-configs-selftest fast-rtl fast-rtl-selftest \
+	fast-bench-period fast-bench-period-selftest
 
 fast-tree:
 	rm -rf $(FAST)/tree
@@ -53,6 +54,28 @@ fast-rtl-selftest:
 	@echo "// changed" >> $(SELFTEST)/fast_rtl/rtl/merge/merge_pick.sv
 	@$(call check_selftest,fast RTL: a changed pick,1,$(call fast_rtl_compare,$(SELFTEST)/fast_rtl),FAST RTL FAIL)
 
+# BENCH AT THE FAST PERIOD
+# Stands in for sign-off's bench clock items, which the locked bench cannot meet (signoff/pending): in a scratch copy
+# of the fast tree, tests/cases/bench/clock_period.patch makes the clock generator read +period_ns itself and print
+# the period that it runs at, and every run of the design description must pass at the design's first period.
+FAST_BENCH := $(FAST)/bench
+fast_bench_copy = rm -rf $(1) && mkdir -p $(1) && tar -C $(FAST)/tree --exclude=./build -c . | tar -x -C $(1)
+fast_bench_check = period=$$(python3 -c 'import json; print(json.load(open("$(1)/designs/hymettus.json"))["clocks"][0]["period_ns"])') && \
+	{ (cd $(1) && JOBS=4 tools/sim/bench.sh verilator $(2) > bench.log 2>&1); status=$$?; } && \
+	logs=$$(ls $(1)/build/tb/verilator/logs/*.log 2>/dev/null | wc -l) && \
+	off=$$(grep -L -F "BENCH CLOCK core_period $$period ns" $(1)/build/tb/verilator/logs/*.log 2>/dev/null | wc -l); \
+	if [ $$status -eq 0 ] && [ $$logs -gt 0 ] && [ $$off -eq 0 ]; then echo "FAST BENCH PASS: $$logs runs at $$period ns"; \
+	else echo "FAST BENCH FAIL: exit $$status, $$off of $$logs runs not at $$period ns"; exit 1; fi
+fast-bench-period:
+	@$(call fast_bench_copy,$(FAST_BENCH)/period)
+	@patch -s -p1 -d $(FAST_BENCH)/period < tests/cases/bench/clock_period.patch
+	@$(call fast_bench_check,$(FAST_BENCH)/period)
+
+# Seen failing once: the locked bench as it is, on one run.
+fast-bench-period-selftest:
+	@$(call fast_bench_copy,$(FAST_BENCH)/locked)
+	@$(call check_selftest,fast bench: the locked clock generator,1,$(call fast_bench_check,$(FAST_BENCH)/locked,test=latency),FAST BENCH FAIL)
+
 # Within make signoff the fast grade's runs follow those of both cards (one whole run at a time), with the run
 # table carried into its tree and back.
 fast-signoff: fast-views fast-configs $(if $(filter signoff,$(MAKECMDGOALS)),base-signoff release12-signoff)
@@ -64,7 +87,7 @@ fast-signoff: fast-views fast-configs $(if $(filter signoff,$(MAKECMDGOALS)),bas
 
 fast-checks: fast-signoff
 	$(FAST_MAKE) -k checks flat-timing cell-counts CHECK_AT=routed REVISION=fast
-	$(MAKE) fast-rtl fast-configs-selftest fast-rtl-selftest
+	$(MAKE) fast-rtl fast-configs-selftest fast-rtl-selftest fast-bench-period fast-bench-period-selftest
 
 fast-handoff: fast-views
 	$(FAST_MAKE) handoff-sdc
