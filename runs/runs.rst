@@ -625,3 +625,111 @@ over the core less the macros, fill left out.
      - 
      - 12-27, 3a31583
      - ``release_1_2.rst``; release run SIGNOFF PASS, 0 cells changed, 28 nets rerouted
+   * - camera (fast)
+     - trial 1, the periods alone
+     - placed
+     - +43.0
+     - 0
+     - 
+     - 
+     - 
+     - 1,968.8
+     - 45.8%
+     - 12-27, before 72a777b
+     - ``release_1_3.rst``
+   * - camera (fast)
+     - trial 1, sign-off slack and electrical
+     - routed
+     - +76.6 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0
+     - 2,123.8
+     - 49.4%
+     - 12-27, before 72a777b
+     - ``release_1_3.rst``
+   * - merge (fast)
+     - trial 1, the periods alone
+     - placed
+     - -37.7
+     - -78.7
+     - 
+     - 
+     - 
+     - 5,449.6
+     - 43.3%
+     - 12-27, before 72a777b
+     - ``release_1_3.rst``; ``desc_tready`` to the occupancy count
+   * - merge (fast)
+     - trial 1, sign-off slack and electrical
+     - routed
+     - +18.2 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0
+     - 5,777.6
+     - 45.9%
+     - 12-27, before 72a777b
+     - ``release_1_3.rst``; closed by the flow's repairs
+   * - hymettus (fast)
+     - trial 1, the periods alone
+     - global route
+     - 
+     - 
+     - 
+     - 662 gcells
+     - 
+     - 2,784.5
+     - 5.6%
+     - 12-27, before 72a777b
+     - ``release_1_3.rst``; GRT-0116 at the channel mouths
+   * - hymettus (fast)
+     - trial 2, second setup round at the clock stage
+     - ECO round
+     - +58.9 (sign-off)
+     - 0
+     - +14.4 (sign-off)
+     - 0
+     - 0
+     - 3,263.3
+     - 6.6%
+     - 12-27, before 72a777b
+     - ``release_1_3.rst``; 48 edges over, free tracks
+   * - camera (fast)
+     - record run of the clean build
+     - routed
+     - +76.6 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 2,123.8
+     - 49.4%
+     - 12-27, c0645ca
+     - ``release_1_3.rst``; SIGNOFF OPEN: bench, power, ir
+   * - merge (fast)
+     - record run of the clean build
+     - routed
+     - +18.2 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,777.6
+     - 45.9%
+     - 12-27, c0645ca
+     - ``release_1_3.rst``; SIGNOFF OPEN: bench, power, ir
+   * - hymettus (fast)
+     - record run of the clean build
+     - ECO round
+     - +58.9 (sign-off)
+     - 0
+     - +14.4 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,263.3
+     - 6.6%
+     - 12-27, c0645ca
+     - ``release_1_3.rst``; SIGNOFF OPEN: bench, power, ir, levels

@@ -38,6 +38,21 @@ camera_1_1,setup_slack_ns,0.063936
 camera_1_1,synth_cells,9640
 camera_1_1,timed_endpoints,15528
 camera_1_1,wire_length_um,120483
+camera_fast,bench_cycles,15116
+camera_fast,bench_line_latency_cycles,13
+camera_fast,bench_link_stall_cycles,0
+camera_fast,bench_write_beats_per_kcycle,1000
+camera_fast,cell_area_um2,2070.33
+camera_fast,core_area_um2,9915.33
+camera_fast,die_area_um2,10378.2
+camera_fast,excepted_endpoints,0
+camera_fast,exceptions,4
+camera_fast,hold_slack_ns,0.00458
+camera_fast,period_ns,0.869
+camera_fast,setup_slack_ns,0.076603
+camera_fast,synth_cells,8914
+camera_fast,timed_endpoints,15250
+camera_fast,wire_length_um,118601
 camera_final,bench_binned_line_latency_cycles,13
 camera_final,bench_binned_lines_dropped,0
 camera_final,bench_binned_link_stall_cycles,0
@@ -126,6 +141,22 @@ hymettus_1_2,setup_slack_ns,0.038445
 hymettus_1_2,synth_cells,8324
 hymettus_1_2,timed_endpoints,16780
 hymettus_1_2,wire_length_um,548202
+hymettus_fast,bench_cycles,15116
+hymettus_fast,bench_line_latency_cycles,13
+hymettus_fast,bench_link_stall_cycles,0
+hymettus_fast,bench_write_beats_per_kcycle,1000
+hymettus_fast,cell_area_um2,2969.22
+hymettus_fast,core_area_um2,108436
+hymettus_fast,die_area_um2,109949
+hymettus_fast,excepted_endpoints,808
+hymettus_fast,exceptions,16
+hymettus_fast,hold_slack_ns,0.014436
+hymettus_fast,max_delays_ns,0.869
+hymettus_fast,period_ns,0.869
+hymettus_fast,setup_slack_ns,0.058915
+hymettus_fast,synth_cells,8134
+hymettus_fast,timed_endpoints,16650
+hymettus_fast,wire_length_um,549343
 hymettus_final,bench_binned_line_latency_cycles,13
 hymettus_final,bench_binned_lines_dropped,0
 hymettus_final,bench_binned_link_stall_cycles,0
@@ -189,6 +220,21 @@ merge_1_1,setup_slack_ns,0.024904
 merge_1_1,synth_cells,24567
 merge_1_1,timed_endpoints,38226
 merge_1_1,wire_length_um,245239
+merge_fast,bench_cycles,15116
+merge_fast,bench_line_latency_cycles,13
+merge_fast,bench_link_stall_cycles,0
+merge_fast,bench_write_beats_per_kcycle,1000
+merge_fast,cell_area_um2,5723.04
+merge_fast,core_area_um2,16813
+merge_fast,die_area_um2,17380.3
+merge_fast,excepted_endpoints,0
+merge_fast,exceptions,4
+merge_fast,hold_slack_ns,0.004623
+merge_fast,period_ns,0.869
+merge_fast,setup_slack_ns,0.018205
+merge_fast,synth_cells,25720
+merge_fast,timed_endpoints,38226
+merge_fast,wire_length_um,245137
 merge_final,bench_binned_line_latency_cycles,13
 merge_final,bench_binned_lines_dropped,0
 merge_final,bench_binned_link_stall_cycles,0
