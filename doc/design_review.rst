@@ -369,3 +369,109 @@ the customer's card's bench at 1.2 (make release12-bench).
        M9 and Pad.
      - sign-off ``routing``, ``drc`` and ``frozen`` layers on 1.2's top; the ten trials in the
        run record *Release 1.2*
+
+
+Release 1.3
+-----------
+
+The fast grade of release 1.3, the standard card closed at 869 ps (*Hymettus-MFA
+specification*, section Fast grade), was checked in the same way against the project at
+release 1.2, with every budget computed again at 869 ps. No serious fault was found. Its cases
+are G1 to G8. Sign-off runs are named by their configuration, and the bench runs of the fast
+grade are those of the standard card at 869 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The first port figures at 869 ps left out the 30 ps of setup uncertainty, giving 489 ps
+       after a link input and 399 ps before an AXI4 output against 459 and 369 ps. They also
+       took 74 ps from every path, while paths on ``cfg_clk`` alone and the AXI4-Lite ports
+       lose 148 ps, with 858 ps left each way instead of 1,006.
+     - moderate
+     - The budgets are derived again by the rule of section Boundary timing, uncertainty
+       included, for the top's edge and the partitions. Flat timing reports ``cfg_clk``-only
+       paths and the AXI4-Lite ports apart.
+     - ``sdc`` and ``slack`` on ``hymettus_fast`` in ``func``; ``make flat-timing`` in the fast
+       tree at SS, whose lines ``FLAT func SS cfg_clk_only``, ``axi4_lite_inputs`` and
+       ``axi4_lite_outputs`` report those paths apart (``flow/lib/flat_timing.tcl``)
+   * - G2
+     - The outlines are frozen and the utilization ceilings stand. The standard card's routed
+       camera has about 21 um2 of cells left under its 50% and the merge about 84 um2 under
+       its 46%. Row counts stored beside the head buffer's lengths (10 bits, 8 entries,
+       4 cameras, so 320 scan flops and about 117 um2) alone would put the merge at 46.3%.
+     - moderate
+     - The ceilings stand. Timing fixes are area-neutral first (a threshold swap, a row count
+       stored in place of the length bits it replaces), each carries an area estimate, and
+       utilization is read at every trial placement.
+     - floorplan check (``scripts/check_floorplan.py``) on each fast level after global
+       placement, in CI for the merge (``make fast-ci``), and on the routed layouts
+   * - G3
+     - A bench item that failed on the fast grade could stand in ``signoff/pending`` with its
+       figure while the release runs give SIGNOFF PASS. A release run allows nothing open, so
+       one such entry blocks the release.
+     - moderate
+     - A bench failure on the fast grade is a defect of the fast grade, fixed in its patches or
+       flow. Until then it is listed with its figure, and the grade is not released.
+     - release runs of ``camera_fast``, ``merge_fast`` and ``hymettus_fast``
+   * - G4
+     - Nothing showed that a patched fast grade keeps the standard card's function cycle for
+       cycle. ``equiv`` and ``rtl`` compare a netlist with its own RTL, and the bench bounds
+       latency and checks content and order. A pick that samples RING_READ one cycle late
+       delays AW and ``desc_tvalid`` by a cycle after a RING_READ write and passes every run.
+     - moderate
+     - The fast grade has no RTL patch. A later one must be shown equal to the standard card's
+       RTL at every port in every cycle, by the equivalence checker where the registers
+       correspond and otherwise by running both RTLs in lockstep, and no register moved by hand
+       is declared as retimed.
+     - make's byte comparison of the fast tree's RTL files with the standard card's
+   * - G5
+     - CI's bench script gave every run ``+period_ns=0.943``, so CI never simulated the fast
+       grade's period.
+     - low
+     - The script takes the period from the design description.
+     - ``tools/sim/bench.sh``, which reads the period from ``designs/hymettus.json`` (0.869 in
+       the fast tree's copy); ``make fast-bench-period``, whose runs print the period they ran at
+   * - G6
+     - ``MAX_OUTSTANDING_BURSTS`` was sized from a round trip of "32 cycles (34 ns)", two units
+       that do not agree (32 cycles are 30.2 ns at 943 ps). Held in time, 34 ns would be
+       39 cycles at 869 ps, and single-beat bursts would reach 32 / 39 = 82% of one write per
+       cycle.
+     - low
+     - The round trip is stated in core cycles only, the unit in which the AXI4 port and the
+       bench's host model count it, and checked at 869 ps (27.8 ns).
+     - the specification's table in section Sizes and depths; ``+test=workload`` at 869 ps in
+       ``make fast-bench-period`` (sign-off's own runs keep 0.943 ns, below)
+   * - G7
+     - Figures given in time shrink at 869 ps: the glitch filter from 3.8 to 3.5 ns, host time
+       to the core from 4.7 to 4.35 ns and the shortest ``core_rst_n`` from 15.1 to 13.9 ns. The
+       integration notes gave the clocks at 943 ps and 1.886 ns only.
+     - low
+     - The integration notes give the fast grade's value beside every time, and the
+       specification states each figure in the unit that fixes it, at both grades.
+     - *Hymettus-MFA integration notes*; the specification's section Fast grade
+   * - G8
+     - Three more configurations, each with its bench, coverage and mutants, could take CI past
+       its 20 minutes.
+     - low
+     - CI adds only the fast merge through global placement, with sign-off's early run and the
+       floorplan check, and the fast grade's bench once its RTL differs from the standard
+       card's. Mutants of the fast grade run in sign-off.
+     - a timed ``.ci/run`` on a fresh clone
+
+The first sign-off bench run of the fast grade found a case that the table does not hold. The
+bench's clock generator computes its half periods from ``core_period`` at time 0, before the
+bench's main block applies ``+period_ns``, so every run keeps the declared 0.943 ns whatever
+period sign-off gives. Sign-off's bench item then fails on the three fast levels (the runs
+applied 0.944 ns for 0.869 ns), while every run passes. The bench is locked for this release
+and no patch of the fast grade may touch it, so the item stands in ``signoff/pending`` and the
+grade is not released (G3). ``make fast-bench-period`` runs the same runs at 0.869 ns on a copy
+whose clock generator reads the argument itself, and its self-test fails on the locked bench.
+The fix belongs in the bench: read ``+period_ns`` in the clock generator, or wait for the main
+block before the first edge.

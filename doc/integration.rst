@@ -4,7 +4,9 @@ Hymettus-MFA integration notes
 Hymettus-MFA is a hard block of the frame-grabber chip, 466.99 x 235.44 um in ASAP7, with
 all wide interfaces on its south edge and control, clocks and test on its north edge. These
 notes give what the chip and the host software must provide around it. Ports, registers and
-formats are in *Hymettus-MFA interface*.
+formats are in *Hymettus-MFA interface*. The standard card also comes in a fast grade, the same
+block closed with ``core_clk`` at 869 ps (section Revisions and hand-off). Where a figure is a
+time, the notes give it for both.
 
 
 Clocks
@@ -12,21 +14,28 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 70
+   :widths: 14 14 14 58
 
    * - Port
      - Period
+     - Fast grade
      - Requirement
    * - ``core_clk``
      - 0.943 ns
+     - 0.869 ns
      - from the chip's clock generator
    * - ``cfg_clk``
      - 1.886 ns
+     - 1.738 ns
      - ``core_clk`` divided by two in the chip's clock generator, on its own port, rising
        edges with rising edges of ``core_clk``
    * - ``ts_clk``
      - 4.000 ns
+     - 4.000 ns
      - asynchronous to both, from the host's time reference
+
+The periods of the second column hold for both cards, and those of the third for the
+standard card's fast grade.
 
 ``cfg_clk`` must reach its port within 20 ps of ``core_clk`` at its port, early or late, at
 every corner. The block's constraints carry that requirement as 20 ps of clock uncertainty
@@ -34,7 +43,7 @@ between ``core_clk`` and ``cfg_clk`` in both directions, and the paths between t
 single-cycle paths on that basis. The AXI4-Lite master must run on the same ``cfg_clk``, in
 the same phase.
 
-In shift mode the tester drives every clock port at 10 ns.
+In shift mode the tester drives every clock port at 10 ns, at either grade.
 
 
 Resets
@@ -55,17 +64,26 @@ with it:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 52
+   :widths: 16 30 12 12 30
 
    * - Pin
      - Minimum low time
+     - At 943 ps
+     - Fast grade
      - Condition
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles (8 ``cfg_clk`` cycles)
+     - 15.1 ns
+     - 13.9 ns
      - ``core_clk`` and ``cfg_clk`` running
    * - ``ts_rst_n``
      - 4 ``ts_clk`` cycles
+     - 16 ns
+     - 16 ns
      - ``ts_clk`` running
+
+The minimum lengths are counts of clock cycles. The fast grade needs the same counts, which
+take less time on ``core_rst_n``.
 
 No port accepts a transfer until the logic behind it has left reset, and the handshakes
 (``linkK_tready``, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
@@ -80,7 +98,7 @@ time counting.
 Pins
 ----
 
-Pins are on M5 and M7, in the same positions in both revisions.
+Pins are on M5 and M7, in the same positions in both revisions and both grades.
 
 South edge, west to east, LSB west within each group:
 
@@ -122,27 +140,41 @@ North edge, west to east, LSB west within each group: ``core_clk``, ``cfg_clk``,
 ``scan_out[41:0]``. That is 215 pins.
 
 The block's timing assumes these budgets outside it, with a ``BUFx4_ASAP7_75t_R`` driving
-each input and 10 fF on each output:
+each input and 10 fF on each output. The delays outside are the same at both grades, and what
+is left inside is the period less 30 ps of uncertainty and the delay outside:
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 16 48
+   :widths: 26 12 26 18 18
 
    * - Ports
      - Clock
      - Delay outside the block
-   * - ``link*`` inputs
+     - Left inside at 943 ps
+     - Left inside, fast grade
+   * - ``link*``
      - ``core_clk``
-     - 380 ps
+     - 380 ps on the inputs and on ``linkK_tready``
+     - 533 ps
+     - 459 ps
    * - ``m_axi_*``, ``desc_*``
      - ``core_clk``
      - 470 ps on outputs and on the ready and response inputs
-   * - ``s_axil_*``
+     - 443 ps
+     - 369 ps
+   * - ``s_axil_*``, ``irq``
      - ``cfg_clk``
      - 850 ps each way
+     - 1,006 ps
+     - 858 ps
 
 ``encoder_a``, ``encoder_b``, ``encoder_index``, ``core_rst_n`` and ``ts_rst_n`` are
 asynchronous. ``irq`` is a level from a flop.
+
+With the glitch filter on (ENC_CTRL[2], set by reset), the block takes an encoder pin's new
+level after four successive equal samples, one per core cycle. A level must therefore hold for
+about four core cycles to count, 3.77 ns at 943 ps and 3.48 ns at the fast grade, and shorter
+pulses are dropped.
 
 
 Power
@@ -193,6 +225,10 @@ still counted as written, so software checks the error bit before trusting the d
 
 Host time
 ~~~~~~~~~
+
+A count of host time reaches the core within five core edges of the ts edge that set it,
+4.72 ns at 943 ps and 4.35 ns at the fast grade. A line's time stamp is therefore at most two
+counts behind the counter at either grade.
 
 Software aligns host time by writing TIME_LOAD_LO and TIME_LOAD_HI and then TIME_CTRL with
 bit 0 set. TIME_CTRL bit 0 reads 1 until the load is done. Lines whose header arrives during
@@ -245,13 +281,26 @@ reset 0) makes the falling edge of ``encoder_index`` the index, and the top's ID
 customer's card before 1.2, the bit reads 0 and ignores writes. The pins, the outline, the
 timing budgets of the ports and every view but the top's are those of release 1.1.
 
+Release 1.3 adds a fast grade of the standard card. Its RTL is the standard card's, so every
+port behaves the same in every cycle and the IDs read as on the standard card
+(0x48594D01 at the top). Only its timing differs. The chip's clock generator must run
+``core_clk`` at 0.869 ns and ``cfg_clk`` at 1.738 ns for it, and the chip takes the fast
+grade's own timing views, which are closed at those periods. The fast grade's pins, pin order
+and outlines are the standard card's, so either grade's views fit the same slot. The fast grade
+is not released yet. Its sign-off is open on one item, the bench's clock period, which the
+locked bench cannot apply, so its hand-off folder holds the best routed views, not released
+ones (README, Status).
+
 Views for each card
 ~~~~~~~~~~~~~~~~~~~
 
 ``make handoff``, which ``make signoff`` runs last, writes one folder a card under the build
-folder: ``handoff/base`` for the standard card (release 1.0) and ``handoff/final`` for the
-customer's card at release 1.2. Each holds a folder for the camera, the merge and the top, with a ``MANIFEST`` of
-every file and its SHA-256.
+folder: ``handoff/base`` for the standard card (release 1.0), ``handoff/final`` for the
+customer's card at release 1.2 and ``handoff/fast`` for the standard card's fast grade
+(release 1.3). Each holds a folder for the camera, the merge and the top, with a ``MANIFEST`` of
+every file and its SHA-256. The fast grade's folder has the same files as the base's, written
+from the fast grade's own routed layouts, with functional constraints at 869 ps and the
+reports of the sign-off runs ``camera_fast``, ``merge_fast`` and ``hymettus_fast``.
 
 .. list-table::
    :header-rows: 1
@@ -296,6 +345,10 @@ Which level's views belong to which card:
      - base camera, ``handoff/base/camera``
      - ``handoff/base/merge``
      - base top, ``handoff/base/hymettus``
+   * - standard, fast grade
+     - fast camera, ``handoff/fast/camera``
+     - fast merge, ``handoff/fast/merge``
+     - fast top, ``handoff/fast/hymettus``
    * - customer's, release 1.2
      - release 1.1's final camera with spares, ``handoff/final/camera``: the same layout,
        netlist and views as at 1.1, signed off again on 1.2's bench
@@ -305,12 +358,14 @@ Which level's views belong to which card:
        the ID on spares, new wires on M1 to M5
 
 The chip places the top (``hymettus``) as one hard block and needs only its folder; the
-partitions' views serve flat timing and debug. The pin files of both cards are the same.
+partitions' views serve flat timing and debug. The pin files of both cards and both grades are
+the same.
 Sign-off's ``frozen`` check compares release 1.2's top with release 1.1's routed top (the same
 cells and fill in the same places, pins, pin order, outline, and V5 to M9 unchanged), release
 1.1's camera and top with release 1.0's routed final layouts (pins, pin order, outline and the
 place of every start cell), and release 1.0 compared the final revision's pins, pin order and
-outline with the base's.
+outline with the base's. At release 1.3 it compares the pins, pin order and outline of every
+fast level with the standard card's routed layout of that level.
 
 Spare cells
 ~~~~~~~~~~~

@@ -1,6 +1,31 @@
 Hymettus-MFA releases
 =====================
 
+Release 1.3, the fast grade (not released)
+------------------------------------------
+
+Release 1.3 is to add the standard card's fast grade: the standard card's RTL, floorplans,
+outlines, pins and pin order, closed with ``core_clk`` at 869 ps (1.15 GHz) and ``cfg_clk`` at
+1,738 ps. Software sees the same registers and IDs as on the standard card. Its views are those
+of ``build/handoff/fast``. It is not released, and the standard card at release 1.0 and the
+customer's card at release 1.2 stay as they are.
+
+* The grade is two patches of the base (``eco/fast``): the periods in the constraints and the
+  design descriptions, and a second setup round at the top's clock stage. No RTL, model or bench
+  file differs from the standard card's.
+* The layouts close at 869 ps in the standard card's outlines and pins, at every level and in
+  flat timing (run record *Release 1.3*).
+* Sign-off's record runs of ``camera_fast``, ``merge_fast`` and ``hymettus_fast`` pass every
+  item but nine. The locked bench runs at 0.943 ns whatever period it is given, because its
+  clock generator reads the period before the bench applies ``+period_ns``. Sign-off's bench
+  clock items fail on the three levels, its power check refuses a workload at 0.944 ns for a
+  0.869 ns mode, and IR drop is not computed. A release run allows none of them.
+* The same bench runs pass at 0.869 ns on a copy whose clock generator reads the period itself
+  (``make fast-bench-period``).
+
+The grade can be released once the bench reads ``+period_ns`` before its first clock edge, by
+a release run of ``make signoff`` on a commit that takes that bench.
+
 Release 1.2
 -----------
 

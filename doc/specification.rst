@@ -19,7 +19,8 @@ binning to the camera. The base goes on the standard card and the final revision
 customer's card. Release 1.0 (commit ``b92b99b``) signs off both. Release 1.1 changes the
 customer's card only, by an ECO on the final revision's routed layouts (section Release 1.1).
 Release 1.2 changes the customer's top again, by metal only on release 1.1's routed top
-(section Release 1.2).
+(section Release 1.2). Release 1.3 adds a fast grade of the standard card, the same RTL closed
+at 1.15 GHz (869 ps) in the same outlines and pins (section Fast grade).
 
 The ports and registers seen at the top, the line format on a link, the descriptor and the
 layout of host memory are specified in *Hymettus-MFA interface*. What the chip must provide
@@ -1054,10 +1055,16 @@ Sizes and depths
        eligibility.
    * - ``MAX_OUTSTANDING_BURSTS``
      - 32
-     - A B round trip of 32 cycles (34 ns) at one single-beat burst per cycle.
+     - Covers a B round trip of 32 core cycles, from a burst's generation to its sampled
+       response, at one single-beat burst per cycle.
    * - ``EPOCH_BITS``
      - 4
      - Sixteen epochs, far more loads or ts resets than happen while one line waits.
+
+The B round trip is counted in core cycles only. The AXI4 port is synchronous to ``core_clk``,
+and the bench's host model returns each response 1 to 3 core cycles after the burst's last W
+beat (0 to 30 in ``+test=host_stall``), so the limit covers the same round trip at every
+period. Bursts of two or more beats are not limited by it below a round trip of 64 cycles.
 
 The credit loop runs through seven registered stages: the pick, the credit register, the
 midpoint flop, the camera's input register, the camera's tag register, the midpoint flop
@@ -1862,6 +1869,276 @@ that let the router use M6 and M7 as well put new wires there, so the change is 
 to M5 only.
 
 The camera keeps its 132 spares unused.
+
+
+Fast grade
+----------
+
+Release 1.3 adds a second speed grade of the standard card, the fast grade. It is the base's
+RTL and function, cycle for cycle, closed with ``core_clk`` at 869 ps (1.15 GHz). Its
+outlines, pins, pin order and floorplans are the standard card's, so the chip can take either
+grade's views in the same slot, and software sees the same registers and IDs. We build it in a
+tree of its own, the base with the patches of ``eco/fast`` applied, and judge it by sign-off as
+``camera_fast``, ``merge_fast`` and ``hymettus_fast``. ``scripts/fast_configs.py`` writes these
+configurations from the standard card's, and the ``[frozen]`` table of each holds the level's
+pins, pin order and outline to the standard card's routed layout. The bench is the standard
+card's, unchanged. Sign-off gives it the design description's period, 0.869 ns, but its clock
+generator takes the period before the bench reads that argument, so its runs keep 0.943 ns and
+sign-off's bench item fails on the fast levels, and with it the power check, which refuses
+the workload's activity at 0.944 ns, and the IR drop that needs that power. These items are
+open, and the grade is not released until the bench honours the period (run record
+*Release 1.3*). The same runs pass at 0.869 ns on a copy whose clock generator reads the
+argument itself (``make fast-bench-period``).
+
+Apart from the clocks, the fast grade is held to the standard card's limits:
+
+* the slow corner (0.63 V, 100 C) with 5% OCV for setup, the slow and fast corners for hold,
+  and 30 ps of setup and 8 ps of hold uncertainty, with 20 ps more between ``core_clk`` and
+  ``cfg_clk``,
+* static IR drop within 0.7% in each partition and 2.3% in the top,
+* at most 28% SLVT cells at every level, LVT unrestricted,
+* signal layers M1 to M6 in the partitions and M1 to M7 in the top, channels of at most 12 um,
+* utilization at most 50% in the camera and 46% in the merge, in the same outlines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - Clock
+     - Standard card
+     - Fast grade
+     - Source
+   * - ``core_clk``
+     - 0.943 ns (1.06 GHz)
+     - 0.869 ns (1.15 GHz)
+     - port
+   * - ``cfg_clk``
+     - 1.886 ns
+     - 1.738 ns
+     - own port, ``core_clk`` divided by two
+   * - ``ts_clk``
+     - 4.000 ns
+     - 4.000 ns
+     - port, asynchronous to both
+   * - every clock in ``shift``
+     - 10 ns
+     - 10 ns
+     - tester
+
+Paths between ``cfg_clk`` and ``core_clk`` stay single-cycle paths, now of 869 ps. The
+constraints bound the asynchronous crossings and inputs to one core period, which is 869 ps
+here.
+
+Port budgets at 869 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The external delays at the top's edge stay in picoseconds, because they stand for the
+neighbours' clock to output and the wires to our pins, which do not shrink with our period.
+As in section Boundary timing, what is left in the top is the period less 30 ps of setup
+uncertainty and the external delay, counted from the mean clock arrival at the registers that
+the ports reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 16 38
+
+   * - Pins
+     - External delay
+     - Left at 943 ps
+     - Left at 869 ps
+   * - ``link*`` inputs
+     - 380 ps
+     - 533 ps
+     - 869 - 30 - 380 = 459 ps from pin to slice flop
+   * - ``link*_tready``
+     - 380 ps
+     - 533 ps
+     - 459 ps for clock to output and wire
+   * - ``m_axi_*``, ``desc_*`` outputs
+     - 470 ps
+     - 443 ps
+     - 869 - 30 - 470 = 369 ps for clock to output and wire
+   * - ``m_axi_*``, ``desc_*`` inputs
+     - 470 ps
+     - 443 ps
+     - 869 - 30 - 470 = 369 ps from pin to slice flop
+   * - ``s_axil_*`` both ways, ``irq``
+     - 850 ps, against ``cfg_clk``
+     - 1,006 ps
+     - 1,738 - 30 - 850 = 858 ps
+   * - ``scan_en``, ``test_mode``
+     - half the core period (471.5 and 434.5 ps)
+     - 441.5 ps
+     - 869 - 30 - 434.5 = 404.5 ps
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - a tenth of the core period (94.3 and 86.9 ps)
+     - 818.7 ps
+     - 869 - 30 - 86.9 = 752.1 ps on the core chains
+
+A path on ``core_clk`` alone, or between ``core_clk`` and ``cfg_clk``, has 74 ps less than at
+943 ps. A path on ``cfg_clk`` alone and every AXI4-Lite port have 148 ps less, because their
+period is two core periods (858 ps left each way, from 1,006). Flat timing therefore reports
+them apart from the core paths, in its lines ``FLAT func SS cfg_clk_only``,
+``axi4_lite_inputs`` and ``axi4_lite_outputs``.
+
+The partitions keep the 50% rule of section Boundary timing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Path
+     - Inside the partition
+     - Outside, in the top
+   * - partition input port to input register
+     - 50%, 434.5 ps
+     - 50%, 434.5 ps
+   * - output register to partition output port
+     - 50%, 434.5 ps
+     - 50%, 434.5 ps
+   * - scan ports in ``func``
+     -
+     - 10%, 86.9 ps
+
+The partition constraints compute both from their period, so they move with it, and the fast
+configurations carry them as 0.4345 ns and 0.0869 ns. At 943 ps they are 471.5 ps and 94.3 ps.
+
+The clock trees are built again for 869 ps by the rule of section Boundary timing. Each
+partition's insertion delay at the slow corner is a budget number taken from its own routed
+tree, with its port registers within 5% of the period of that mean, which is 43.5 ps at
+869 ps (47.2 ps at 943 ps). The top's tree clocks its boundary flops at the partitions'
+arrival as their views give it. At 943 ps these figures are 178 ps in the camera, 194.5 ps in
+the merge and 377.5 ps at the top's boundary flops. The fast grade's own figures are given in
+its run record (*Release 1.3*). Port delays count from the mean arrival, so the insertion
+delay does not come out of the budgets above.
+
+Figures in time
+~~~~~~~~~~~~~~~
+
+Every size or limit that is given in time is held in one unit, the one in which the design and
+the bench fix it. Most are counts of core cycles and shrink in nanoseconds with the period. The
+table gives each at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 28 20 20
+
+   * - Figure
+     - Held in
+     - At 943 ps
+     - At 869 ps
+   * - B round trip that ``MAX_OUTSTANDING_BURSTS`` covers, from a burst's generation to its
+       sampled response
+     - 32 core cycles
+     - 30.2 ns
+     - 27.8 ns
+   * - glitch filter, a level taken after equal samples
+     - 4 core cycles
+     - 3.77 ns
+     - 3.48 ns
+   * - encoder pin edge to the count
+     - about 8 core cycles
+     - 7.5 ns
+     - 7.0 ns
+   * - encoder decoding after the core reset
+     - 7 core cycles
+     - 6.6 ns
+     - 6.1 ns
+   * - host time to the core view, from the ts edge
+     - 5 core edges
+     - 4.72 ns
+     - 4.35 ns
+   * - lag of the core view behind the counter
+     - one ts period and 5 core edges
+     - 8.72 ns, two counts
+     - 8.35 ns, two counts
+   * - ``time_valid`` ahead of a time jump
+     - one ts cycle, 4 ns
+     - 4.24 core cycles
+     - 4.60 core cycles
+   * - minimum ``core_rst_n`` low
+     - 16 core cycles (8 cfg cycles)
+     - 15.1 ns
+     - 13.9 ns
+   * - minimum ``ts_rst_n`` low
+     - 4 ts cycles
+     - 16 ns
+     - 16 ns
+   * - line latency, limit
+     - 16 core cycles
+     - 15.1 ns
+     - 13.9 ns
+   * - line latency, as built
+     - 13 core cycles
+     - 12.3 ns
+     - 11.3 ns
+   * - a 2-beat line at link rate, at most every
+     - 5.12 ns at 12.5 Gb/s
+     - 5.4 core cycles
+     - 5.9 core cycles
+   * - lines that the 20 tags of a camera cover at link rate
+     - 102 ns at 12.5 Gb/s
+     - 108 core cycles
+     - 118 core cycles
+
+The B round trip is counted in core cycles (section Sizes and depths), so the 32 entries of
+the burst queue keep one single-beat burst per cycle at 869 ps as at 943 ps, as long as the
+round trip stays within 32 core cycles, 27.8 ns at the fast grade. An interconnect whose round
+trip is fixed in nanoseconds takes more cycles at the fast grade. A round trip of 30.2 ns
+becomes 35 cycles, and single-beat bursts then reach 32 / 35 = 91% of one write per cycle.
+
+The glitch filter passes an encoder level after 3.48 ns at the fast grade, still far below the
+spacing of a shaft encoder's edges. The core view of host time stays monotonic and at most two
+counts behind the counter. ``time_valid`` now falls 4.60 core cycles before a jump, so the
+core view still stops loading at least three core cycles before a changed bit arrives. The reset
+lengths are set in cycles of their clocks, and the bench holds them that way (16 core cycles
+and 4 ts cycles in ``+test=reset_both``). A low of 16 ns on ``ts_rst_n`` is 18.4 core cycles at
+869 ps.
+
+Links run at 12.5 Gb/s at either grade, so at the fast grade a link fills
+12.5 / (32 x 1.15) = 0.34 of the beats, and the cameras offer 4 x 0.34 x 51.2 = 70 bits per
+cycle against the 128 that can leave, 54% of the write master. The 20 tags of a camera still
+cover the same 102 ns, which is now 118 cycles.
+
+Figures held in ts cycles or in the tester's time do not change: aging at 2^30 ticks (4.3 s),
+the 10 ns shift clock and 10 us to shift a full chain.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+Per cycle nothing changes. Every link takes one beat per cycle, and the write master moves one
+128-bit beat per cycle, 16 B x 1.15 GHz = 18.4 GB/s. The workload's goal stays at least 990 W
+beats per 1,000 cycles with no link stall. Line latency stays at most 16 core cycles, 13.9 ns at
+869 ps, and the pipeline of section Line latency gives 13.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+The fast tree differs from the standard card's in two patches, and in no RTL, model or bench
+file:
+
+* ``eco/fast/clocks.patch`` sets the periods. ``core_clk`` becomes 869 ps in
+  ``constraints/camera_func.sdc``, ``constraints/merge_func.sdc`` and
+  ``constraints/hymettus_func.sdc``, and in ``constraints/hymettus_shift.sdc``, where it bounds
+  the functional crossings. The design descriptions (``designs/*.json``) give 0.869 ns and
+  1.738 ns. ``cfg_clk`` is a generated clock of ``core_clk`` and follows it, and the partitions'
+  port budgets and the crossing bounds are set from the period.
+* ``eco/fast/flow.patch`` adds a second setup repair round at the top's clock stage, followed
+  by a hold round and detailed placement.
+
+A setup repair round that starts with a violation keeps every buffer that the placement's
+repair put in. At 943 ps the top's round at the clock stage starts clean and removes 3,042
+such buffers. At 869 ps it starts on one path in functional mode, from ``scan_in[36]`` to the
+SI pin of ``u_aw_slice.out_data[42]`` (-75.1 ps), a north pin to a flop at the south edge
+whose scan budget outside is 86.9 ps. That round therefore kept the buffers, and global
+routing then failed with 662 gcells over capacity at the channel mouths between the
+partitions. The second round starts clean, removed 2,214 buffers and put in 1,426, and hold is
+then repaired again. Global routing then passed with 48 gcell edges over the adjusted capacity,
+all with free tracks (run record *Release 1.3*).
+
+No RTL change was made. The merge's placement missed by 37.7 ps, on the ``desc_tready`` port's
+paths to the descriptor queue's occupancy count, and the clock stage's repair closed them
+(+21.2 ps). The pick's paths were +17 to +31 ps at placement and closed in the routed merge.
 
 
 Verification

@@ -11,12 +11,16 @@ customer's card, whose camera adds a second window and 2:1 binning. The standard
 customer's card is at release 1.2. Release 1.1 was an ECO on release 1.0's routed final camera and top that
 added the top register ENC_INDEX_COUNT, the top ID 0x48594D02 and spare cells. Release 1.2 is a metal-only
 change of release 1.1's routed top that makes ENC_CTRL[3] (the index on the falling edge) and the ID
-0x48594D03 from 14 of those spares, with no cell added, removed, resized or moved.
+0x48594D03 from 14 of those spares, with no cell added, removed, resized or moved. Release 1.3 is to add
+the standard card's fast grade, the same RTL closed with core_clk at 869 ps (1.15 GHz) in the same outlines
+and pins. Its layouts close at 869 ps, but it is not released: the locked bench cannot run at its period.
 
 ![Top-level layout of the customer's card at release 1.1: four cameras and the merge above the south pins](runs/release_1_1_top.png)
 
 ![Release 1.2's change region: used spares of groups 15 and 16, the gates whose pins moved and the change's nets](runs/release_1_2_region.png)
 ![The same region at release 1.1, with the same cells and nets marked](runs/release_1_2_region_1_1.png)
+
+![The fast grade's routed top at 869 ps (the merge alone: runs/release_1_3_merge.png)](runs/release_1_3_top.png)
 
 The specification is `doc/specification.rst`, the ports and registers `doc/interface.rst`, the integration
 notes with the hand-off `doc/integration.rst`, the review table `doc/design_review.rst` and the release note
@@ -70,6 +74,40 @@ empty HOME in 13 min 45 s; the commits after it change documents and records onl
   spare cells of which 14 are used at 1.2; against the first estimate of about 115,000, which is corrected,
   not met (specification, Levels and sizes).
 
+### Release 1.3, the standard card's fast grade: built and judged, not released
+
+The fast grade is the standard card's RTL, floorplans, outlines and pins with core_clk at 869 ps and cfg_clk
+at 1,738 ps (specification, section Fast grade). Its tree is the base with `eco/fast/clocks.patch` (the
+periods in the constraints and design descriptions) and `eco/fast/flow.patch` (a second setup round at the
+top's clock stage, without which the top's global route overflowed at the channel mouths); no RTL, model or
+bench file differs (`make fast-rtl`). Every level was laid out again from synthesis in an empty build folder
+and judged by sign-off in record runs of `camera_fast`, `merge_fast` and `hymettus_fast` on commit
+`c0645ca` (`runs/release_1_3.rst`). Figures in this section and in the fast grade's table below come
+from those runs and from `make fast-checks`'s checks on the same build.
+
+- **Closed at 869 ps.** Setup at SS and hold at FF: camera +76.6 / +4.6 ps, merge +18.2 / +4.6
+  ps, top +58.9 / +14.4 ps; flat timing across the levels func SS setup +15.1 ps (the merge's pick),
+  func FF hold +5.6 ps. Frozen against the standard card's routed layouts: 0 pins, pin order or outline
+  changes at every level. Utilization 49.4% (camera) and 45.9% (merge), under 50% and 46%. No RTL change was
+  needed: the flow's repairs closed the placed misses (merge -37.7 ps at placement, from `desc_tready`).
+- **Not released: the locked bench cannot run at 869 ps.** Its clock generator computes its half periods
+  from `core_period` at time 0, before the bench's main block applies `+period_ns`, so every sign-off run
+  keeps 0.943 ns (0.944 ns applied). Sign-off's `bench` fails its clock items on all three fast levels while
+  every run passes, and `power` refuses the workload's activity at 0.944 ns for a 0.869 ns mode, so `ir` is
+  not computed. These nine items stand in `signoff/pending`; the fast verdicts are SIGNOFF OPEN, a release
+  run allows nothing open, and `make signoff`'s verdicts fail on them. The bench is locked for this release
+  and no patch of the fast grade may touch it. In its place `make fast-bench-period` runs all 12 runs on a
+  copy of the fast tree whose clock generator reads the period itself (`tests/cases/bench/clock_period.patch`):
+  all pass at 0.869 ns, with 1,000 W beats per 1,000 cycles, no link stall and line latency 13 cycles; its
+  self-test fails on the locked bench. What releases the grade: the bench reads `+period_ns` before its first
+  clock edge, then a release run of `make signoff`.
+- **Power** at TT on the workload, from activity at the bench's 0.944 ns and so not the fast grade's:
+  camera 42.39 mW, merge 35.75 mW, top level 6.95 mW, 212.3 mW for the whole block, beside the standard card's 212.0 mW. Dynamic power
+  scales with frequency, so at 869 ps it is up to 943 / 869 = 1.085 times these figures (an estimate, not a
+  sign-off figure). IR drop at the fast grade is not judged.
+- **Hand-off.** `make fast-handoff` writes `build/handoff/fast` from the fast grade's routed databases, the
+  best ones built, with its three sign-off reports.
+
 ## Targets and measured results
 
 Slow corner SS (0.63 V, 100 C) with 5% OCV, fast corner FF, extracted parasitics, at the sign-off
@@ -114,18 +152,55 @@ memories' Liberty power; the whole block draws 212.0 mW (standard) and 212.2 mW 
 limits' 2 mW per macro. The memory timing rests on the kit's typical view only, so every memory path figure
 is an estimate.
 
+### Fast grade at 869 ps
+
+Record runs of `camera_fast`, `merge_fast` and `hymettus_fast` on commit `c0645ca` (verdict SIGNOFF OPEN at
+each level, open only on the bench's clock period and what follows from it), and the project's checks on the
+same build (`make fast-checks`' checks, `runs/release_1_3.rst`). Same corners, derates and limits as above.
+
+| Target | Limit | camera | merge | top | Source |
+|---|---|---|---|---|---|
+| core_clk setup slack at SS | >= 0 at 869 ps | +76.6 ps | +18.2 ps (the pick's ring room) | +58.9 ps | sign-off `slack` |
+| hold slack at FF | >= 0 | +4.6 ps | +4.6 ps | +14.4 ps | sign-off `slack` |
+| hold slack at SS | >= 0 | +20.4 ps | +18.4 ps | +39.2 ps | sign-off `slack` |
+| scan shift mode (100 MHz), setup | >= 0 | +4.66 ns | +4.59 ns | +615 ps | sign-off `slack` |
+| uncertainty, derates, port budgets | 30/8 ps, 5% (10% SRAM), 380/470/850 ps outside; partitions 434.5 ps | met | met | met | sign-off `sdc` |
+| clock insertion / skew at SS | port registers within 5% (43.5 ps) of the mean | 169.2 / 26.1 ps, port skew 15.8 ps | 194.9 / 21.1 ps, port skew 11.7 ps | 393.0 / 40.7 ps, port skew 24.2 ps (core), 2.4 ps (cfg) | sign-off `clocks` |
+| clock slew at TT | <= 60 ps | 27.2 ps | 26.6 ps | 26.4 ps | sign-off `clocks` |
+| bench runs | all pass at 0.869 ns | 12 pass, at 0.944 ns (open) | 12 pass, at 0.944 ns (open) | 12 pass, at 0.944 ns (open) | sign-off `bench` |
+| bench runs at 0.869 ns, copy whose clock reads the period | all pass | 12 of 12 pass at 0.869 ns, 1,000 W beats per 1,000 cycles, no link stall, latency 13 cycles | | | `make fast-bench-period` |
+| function against the standard card's | same RTL | rtl/ and models/ byte for byte | | | `make fast-rtl` |
+| netlist against the RTL | equal | proved | proved | proved | sign-off `equiv`, `rtl` |
+| pins, pin order, outline against the standard card's routed layout | kept | 0 changes | 0 changes | 0 changes | sign-off `frozen`, floorplan check |
+| utilization (routed, taps in, fill out) | camera 50%, merge 46% | 49.4% (45.8% placed) | 45.9% (43.3% placed) | no target | floorplan check |
+| SLVT share of the routed netlist | <= 28% of cells | 4.2% | 9.9% | 12.3% | `make slvt-check` |
+| static IR drop | 0.7% per partition, 2.3% top | not judged (open) | not judged (open) | not judged (open) | sign-off `ir` |
+| DRC, LVS | none beyond a stock block's | 0, pass | 0, pass | 0, pass | sign-off `drc`, `lvs` |
+| coverage, lines and branches | >= 90% | 99.3% / 98.3% | 100% / 100% | 99.6% / 99.0% | sign-off `coverage` |
+| mutants caught | 85% of 30, 70% of 20 | 100% / 95% | 100% / 90% | 100% / 100% | sign-off `mutants` |
+| flat timing across the levels | >= 0 | func SS setup +15.1 ps (the merge's pick), func FF hold +5.6 ps, shift FF hold +9.3 ps; cfg_clk-only paths +466.9 ps, AXI4-Lite inputs +466.9 ps and outputs +583.2 ps at func SS | | | `make flat-timing` |
+| scan chains | shift simulation | 3,671 bits | 9,474 bits | 38,907 bits through the partitions | scan check |
+| standard cells, synthesized / placed | | 8,914 / 11,994 | 25,720 / 31,906 | 8,134 / 25,189; design 105,071 placed | `make cell-counts` |
+
+Power at TT on the workload, from activity at the bench's 0.944 ns (sign-off's `power` refuses it for a 0.869 ns
+mode, so these are not the fast grade's figures): camera 42.39 mW, merge 35.75 mW, top level 6.95 mW, 212.3 mW
+for the whole block, beside the standard card's 212.0 mW. Dynamic power scales with frequency, so at 869 ps the
+block draws up to 943 / 869 = 1.085 times that, about 230 mW (an estimate).
+
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It places every level, proves the
 camera's placed netlist equal to its RTL, runs the bench with coverage and mutants at every level and on the
 final revision's camera, the bench and coverage of the customer's card at 1.2 on the top, judges each level's
 constraints and taps with the sign-off command's early run, and runs the project's floorplan, scan, reset,
-SLVT and IR-source checks.
+SLVT and IR-source checks. Beside the base's placement it lays out the fast grade's merge through placement
+at 869 ps, with the early run and the floorplan check there, after comparing the fast configurations with
+their generator and the fast tree's RTL with the standard card's.
 
 | Target | What it does |
 |---|---|
 | `make placed` | synthesis, floorplan, scan flop swap, placement and chain stitching of every level |
-| `make signoff` | both cards from a clean checkout: `signoff lock`, the standard card, release 1.0's final revision and release 1.1 to GDS and views, the customer's card's top at 1.2 by the metal-only change, the sign-off command at camera, merge and top of both cards, the project's own checks on both, `make handoff` and the pictures; `SIGNOFF_FLAGS=--release` makes them release runs (168 min with `-j3` on 15 cores) |
+| `make signoff` | both cards and the fast grade from a clean checkout: `signoff lock`, the standard card, release 1.0's final revision and release 1.1 to GDS and views, the customer's card's top at 1.2 by the metal-only change, the fast grade's three levels, the sign-off command at camera, merge and top of both cards and of the fast grade, the project's own checks on all three, `make handoff` and the pictures; `SIGNOFF_FLAGS=--release` makes them release runs (168 min with `-j3` on 15 cores at 1.2, before the fast grade joined); its verdicts fail while the fast grade's items are open |
 | `make views` | the base's views of every level: GDS, LEF, Liberty per corner, netlist, SPEF |
 | `make handoff` | one hand-off folder per card under `build/handoff/` (needs the sign-off reports; see the integration notes) |
 | `make handoff-sdc` | each level's SDC of each mode written by the timer on the routed netlist, read back and compared port by port |
@@ -143,6 +218,13 @@ SLVT and IR-source checks.
 | `make release12-views` | the customer's card at 1.2 in its tree under `build/release_1_2`: release 1.1's camera and merge, the top's metal-only change, views |
 | `make release12-signoff`, `make release12-checks` | release 1.2's sign-off runs (camera_1_1, merge_1_1, hymettus_1_2) and the project's checks on it, with `metal-eco-selftest` |
 | `make release12-bench` | release 1.2's bench and coverage on the top (in `make ci`) |
+| `make fast-views` | the fast grade in its tree under `build/fast`: every level from synthesis at 869 ps in the standard card's floorplans, GDS and views |
+| `make fast-signoff`, `make fast-checks` | the fast grade's sign-off runs (camera_fast, merge_fast, hymettus_fast) and the project's checks on it, with `fast-rtl`, `fast-bench-period` and the self-tests |
+| `make fast-handoff` | the fast grade's hand-off folder, `build/handoff/fast` |
+| `make fast-configs` | the committed fast configurations against what `scripts/fast_configs.py` writes |
+| `make fast-rtl` | the fast tree's RTL and models against the standard card's, byte for byte |
+| `make fast-bench-period` | every bench run at the fast period on a copy whose clock generator reads the period (stands in for the open bench item) |
+| `make fast-ci` | the fast merge through placement with the early run and floorplan check (in `make ci`) |
 
 The project needs the sign-off command `signoff`, the team's synthesis tool, router, simulator and equivalence
 checker (named with their versions and steps in `tools/README.rst`), OpenROAD for the layout pictures, OpenSTA
@@ -164,5 +246,6 @@ measure.
 | `eco/final/` | the final revision as patches to the base: the camera's flow settings, the RTL, the bench |
 | `eco/release_1_1/` | release 1.1 of the customer's card as patches after `eco/final`: the top's RTL, the bench |
 | `eco/release_1_2/` | release 1.2 of the customer's card as patches after `eco/release_1_1`: the top's RTL, the bench |
+| `eco/fast/` | the standard card's fast grade as patches to the base: the clock periods, the top's second setup round |
 | `tools/` | everything that names the team's tools |
 | `runs/` | run table, run records, layout pictures, sign-off figures |
