@@ -99,8 +99,9 @@ fast-pictures: fast-views
 	$(FAST_MAKE) $(BUILD)/hymettus/eco.png $(BUILD)/merge/final.png
 
 # CI lays the fast merge out through global placement, then runs sign-off's early run and the floorplan check on it.
+# The check measures the merge's outline against the camera's placed one, so the camera is placed first.
 fast-ci: fast-tree fast-configs
 	$(MAKE) fast-rtl
-	$(FAST_MAKE) -j1 merge-place
+	$(FAST_MAKE) -j1 camera-place merge-place
 	cd $(FAST)/tree && signoff run signoff/merge_fast.toml --early build/merge/place.def
 	$(FAST_MAKE) floorplan-check-merge REVISION=fast
