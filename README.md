@@ -105,8 +105,9 @@ from those runs and from `make fast-checks`'s checks on the same build.
   camera 42.39 mW, merge 35.75 mW, top level 6.95 mW, 212.3 mW for the whole block, beside the standard card's 212.0 mW. Dynamic power
   scales with frequency, so at 869 ps it is up to 943 / 869 = 1.085 times these figures (an estimate, not a
   sign-off figure). IR drop at the fast grade is not judged.
-- **Hand-off.** `make fast-handoff` writes `build/handoff/fast` from the fast grade's routed databases, the
-  best ones built, with its three sign-off reports.
+- **Hand-off.** `make fast-handoff` wrote `build/handoff/fast` from the fast grade's routed databases, the
+  best ones built, with its three sign-off reports: 38 files with the manifest, the same set as the standard
+  card's folder, and the hand-off SDC read back within 0.1 ps in all 12 cases (HANDOFF SDC PASS).
 
 ## Targets and measured results
 
