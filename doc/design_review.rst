@@ -411,7 +411,8 @@ grade are those of the standard card at 869 ps.
        stored in place of the length bits it replaces), each carries an area estimate, and
        utilization is read at every trial placement.
      - floorplan check (``scripts/check_floorplan.py``) on each fast level after global
-       placement, in CI for the merge (``make fast-ci``), and on the routed layouts
+       placement, in CI for the merge (``make fast-ci``), and on the routed layouts: camera
+       45.8% placed and 49.4% routed, merge 43.3% and 45.9% (run record *Release 1.3*)
    * - G3
      - A bench item that failed on the fast grade could stand in ``signoff/pending`` with its
        figure while the release runs give SIGNOFF PASS. A release run allows nothing open, so
@@ -430,7 +431,8 @@ grade are those of the standard card at 869 ps.
        RTL at every port in every cycle, by the equivalence checker where the registers
        correspond and otherwise by running both RTLs in lockstep, and no register moved by hand
        is declared as retimed.
-     - make's byte comparison of the fast tree's RTL files with the standard card's
+     - ``make fast-rtl``, the byte comparison of the fast tree's RTL and models with the
+       standard card's (and its self-test on a changed pick)
    * - G5
      - CI's bench script gave every run ``+period_ns=0.943``, so CI never simulated the fast
        grade's period.

@@ -281,7 +281,7 @@ reset 0) makes the falling edge of ``encoder_index`` the index, and the top's ID
 customer's card before 1.2, the bit reads 0 and ignores writes. The pins, the outline, the
 timing budgets of the ports and every view but the top's are those of release 1.1.
 
-Release 1.3 adds a fast grade of the standard card. Its RTL is the standard card's, so every
+Release 1.3 is to add a fast grade of the standard card. Its RTL is the standard card's, so every
 port behaves the same in every cycle and the IDs read as on the standard card
 (0x48594D01 at the top). Only its timing differs. The chip's clock generator must run
 ``core_clk`` at 0.869 ns and ``cfg_clk`` at 1.738 ns for it, and the chip takes the fast

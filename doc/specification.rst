@@ -19,8 +19,8 @@ binning to the camera. The base goes on the standard card and the final revision
 customer's card. Release 1.0 (commit ``b92b99b``) signs off both. Release 1.1 changes the
 customer's card only, by an ECO on the final revision's routed layouts (section Release 1.1).
 Release 1.2 changes the customer's top again, by metal only on release 1.1's routed top
-(section Release 1.2). Release 1.3 adds a fast grade of the standard card, the same RTL closed
-at 1.15 GHz (869 ps) in the same outlines and pins (section Fast grade).
+(section Release 1.2). Release 1.3 is to add a fast grade of the standard card, the same RTL
+closed at 1.15 GHz (869 ps) in the same outlines and pins, not yet released (section Fast grade).
 
 The ports and registers seen at the top, the line format on a link, the descriptor and the
 layout of host memory are specified in *Hymettus-MFA interface*. What the chip must provide
@@ -1874,7 +1874,7 @@ The camera keeps its 132 spares unused.
 Fast grade
 ----------
 
-Release 1.3 adds a second speed grade of the standard card, the fast grade. It is the base's
+Release 1.3 is to add a second speed grade of the standard card, the fast grade. It is the base's
 RTL and function, cycle for cycle, closed with ``core_clk`` at 869 ps (1.15 GHz). Its
 outlines, pins, pin order and floorplans are the standard card's, so the chip can take either
 grade's views in the same slot, and software sees the same registers and IDs. We build it in a

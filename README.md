@@ -26,7 +26,7 @@ The specification is `doc/specification.rst`, the ports and registers `doc/inter
 notes with the hand-off `doc/integration.rst`, the review table `doc/design_review.rst` and the release note
 `doc/release.rst`. Run records are in `runs/`.
 
-## Status: release 1.2
+## Status: release 1.2; the fast grade (release 1.3) is not released
 
 **Release 1.2 is commit `3a31583`.** One `make -j3 signoff SIGNOFF_FLAGS=--release` on a fresh clone of that
 commit, beside the locked limits and with an empty build folder, compared the project's copies of the locked
@@ -36,9 +36,11 @@ release 1.1 from their sources, made the customer's card's top at 1.2 by the met
 merge and top, and release 1.2's camera, merge and top. Every project check passed on both cards, and the
 run wrote both hand-off folders and the pictures. It ended with exit 0 after 167 min 55 s on 15 cores, from
 08:12 to 11:00 on 2026-12-27 (`runs/release_1_2.rst`, release note `doc/release.rst`). Figures below come
-from that run unless their source says otherwise. The commits after it change documents, records and CI's
-job order only. CI passed on a fresh clone of `db08eac` (the release commit with the CI job order) with an
-empty HOME in 13 min 45 s; the commits after it change documents and records only.
+from that run unless their source says otherwise. The commits after it add the fast grade (its tree, patches,
+configurations, locked limits and records), flat timing's cfg_clk-only and AXI4-Lite reports, the bench
+script's period and the fast grade's rows in `signoff/pending`; none of them changes a layout or a sign-off
+input of the standard card or the customer's card, and the new pending rows name fast levels only. They
+have not been through a release run. CI figures are in the last section.
 
 - **Standard card, release 1.0: signed off.** Its RTL, constraints and layout flow are release 1.0's (commit
   `b92b99b`; the top's view script now takes its stage by name, with the same result), and its release runs
@@ -57,7 +59,11 @@ empty HOME in 13 min 45 s; the commits after it change documents and records onl
 - **Release 1.1** (commit `675c9d7`) is still built, as the start of 1.2's top, and its top's sign-off run
   has left `make signoff`; its camera and merge are signed off again in the 1.2 tree. **Release 1.0's final
   revision** is still built as the start of 1.1; `make final-signoff` runs its sign-off, and commit `b92b99b`
-  signs it off. To rebuild either release as it was signed off, clone its commit and run `make -j3 signoff`.
+  signs it off.
+- **Rebuilding a release as it was signed off:** clone its commit and run `make -j3 signoff
+  SIGNOFF_FLAGS=--release` beside the locked limits: release 1.0 is `b92b99b`, release 1.1 `675c9d7` and release
+  1.2 `3a31583`. On this commit `make signoff` builds all three products but its verdicts fail while the fast
+  grade's items are open.
 - **Open** in `signoff/pending`: four mutants survive while the bars pass (camera 93, merge 15, 92, 103),
   each judged in the specification's verification section. The 1.2 top has no survivor.
 - **Not compared in the revision trees:** runs in the trees under the build folder report `lock` as not
