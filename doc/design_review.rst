@@ -465,7 +465,7 @@ grade are those of the standard card at 869 ps.
      - CI adds only the fast merge through global placement, with sign-off's early run and the
        floorplan check, and the fast grade's bench once its RTL differs from the standard
        card's. Mutants of the fast grade run in sign-off.
-     - a timed ``.ci/run`` on a fresh clone
+     - a timed ``.ci/run`` on a fresh clone (9 min 51 s on ``be9b972``, with the fast merge)
 
 The first sign-off bench run of the fast grade found a case that the table does not hold. The
 bench's clock generator computes its half periods from ``core_period`` at time 0, before the

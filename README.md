@@ -202,7 +202,8 @@ final revision's camera, the bench and coverage of the customer's card at 1.2 on
 constraints and taps with the sign-off command's early run, and runs the project's floorplan, scan, reset,
 SLVT and IR-source checks. Beside the base's placement it lays out the fast grade's merge through placement
 at 869 ps, with the early run and the floorplan check there, after comparing the fast configurations with
-their generator and the fast tree's RTL with the standard card's.
+their generator and the fast tree's RTL with the standard card's. `.ci/run` passed on a fresh clone of
+`be9b972` with an empty HOME in 9 min 51 s on 15 cores (exit 0); the commits after it change documents only.
 
 | Target | What it does |
 |---|---|
