@@ -77,8 +77,9 @@ fast-bench-period-selftest:
 	@$(call check_selftest,fast bench: the locked clock generator,1,$(call fast_bench_check,$(FAST_BENCH)/locked,test=latency),FAST BENCH FAIL)
 
 # Within make signoff the fast grade's runs follow those of both cards (one whole run at a time), with the run
-# table carried into its tree and back.
-fast-signoff: fast-views fast-configs $(if $(filter signoff,$(MAKECMDGOALS)),base-signoff release12-signoff)
+# table carried into its tree and back. Their [frozen] tables read the standard card's routed layouts.
+fast-signoff: fast-views fast-configs $(BUILD)/camera/final.def $(BUILD)/merge/final.def $(BUILD)/hymettus/eco.def \
+	$(if $(filter signoff,$(MAKECMDGOALS)),base-signoff release12-signoff)
 	cp runs/signoff.csv $(FAST)/tree/runs/signoff.csv
 	-cd $(FAST)/tree && signoff run signoff/camera_fast.toml $(SIGNOFF_FLAGS)
 	-cd $(FAST)/tree && signoff run signoff/merge_fast.toml $(SIGNOFF_FLAGS)
