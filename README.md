@@ -65,7 +65,8 @@ have not been through a release run. CI figures are in the last section.
   1.2 `3a31583`. On this commit `make signoff` builds all three products but its verdicts fail while the fast
   grade's items are open.
 - **Open** in `signoff/pending`: four mutants survive while the bars pass (camera 93, merge 15, 92, 103),
-  each judged in the specification's verification section. The 1.2 top has no survivor.
+  each judged in the specification's verification section. The 1.2 top has no survivor. The fast grade's
+  nine items (bench period, power and IR at each fast level) are open there too; see its section below.
 - **Not compared in the revision trees:** runs in the trees under the build folder report `lock` as not
   applicable; `make signoff` runs `signoff lock` from the project's root first, and no patch touches the
   locked files.
