@@ -376,9 +376,10 @@ Release 1.3
 
 The fast grade of release 1.3, the standard card closed at 869 ps (*Hymettus-MFA
 specification*, section Fast grade), was checked in the same way against the project at
-release 1.2, with every budget computed again at 869 ps. No serious fault was found. Its cases
-are G1 to G8. Sign-off runs are named by their configuration, and the bench runs of the fast
-grade are those of the standard card at 869 ps.
+release 1.2, with every budget computed again at 869 ps. That check found no serious fault, and
+its cases are G1 to G8. The first sign-off bench run of the fast grade found one more, which
+blocks the release (below the table). Sign-off runs are named by their configuration, and the
+bench runs of the fast grade are the standard card's runs, given a period of 869 ps.
 
 .. list-table::
    :header-rows: 1
