@@ -281,5 +281,21 @@ SLVT 4.2%, 9.9% and 12.3%, the top's 430 IR feed points, flat timing (above) and
 ``fast-configs-selftest``, ``fast-rtl-selftest``, ``fast-bench-period`` (12 of 12 runs at
 0.869 ns) and its self-test passed.
 
+From a clean checkout
+---------------------
+
+A fresh clone of ``1fde21c`` with an empty build folder ran ``make -j3 fast-checks``, which
+built the standard card's routed layouts (the fast grade's ``[frozen]`` starts) and the fast
+grade's, ran the three sign-off runs with ``--record`` and every check and self-test above:
+exit 0 after 58 min 9 s on 15 cores. The three verdicts were SIGNOFF OPEN on the same items,
+the fast rows that it wrote into ``runs/signoff.csv`` equal the committed ones, and the routed
+DEFs and synthesized netlists of both the standard card's levels and the fast grade's levels
+have the same SHA-256 as those of the working build from which the record runs above were made.
+Then ``make -j3 fast-handoff`` and ``make fast-pictures`` in the same clone wrote
+``build/handoff/fast`` (38 files with the manifest, HANDOFF SDC PASS in 12 cases) in 10 min,
+its netlists and GDS equal to the working build's, and pictures equal to the committed ones'
+sources.
+
 Not run in this work: a release run of ``make signoff`` with the fast grade, which cannot pass
-while the bench item is open.
+while the bench item is open, and so no release run of the standard card and release 1.2 on
+this commit either.

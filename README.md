@@ -90,7 +90,10 @@ top's clock stage, without which the top's global route overflowed at the channe
 bench file differs (`make fast-rtl`). Every level was laid out again from synthesis in an empty build folder
 and judged by sign-off in record runs of `camera_fast`, `merge_fast` and `hymettus_fast` on commit
 `c0645ca` (`runs/release_1_3.rst`). Figures in this section and in the fast grade's table below come
-from those runs and from `make fast-checks`'s checks on the same build.
+from those runs and from `make fast-checks`'s checks on the same build. A fresh clone of `1fde21c` with an
+empty build folder then ran `make -j3 fast-checks` (the standard card's and the fast grade's layouts, the three
+record runs, every check and self-test) with exit 0 in 58 min 9 s, and `make fast-handoff`: the same verdicts,
+the same `runs/signoff.csv` rows, and routed DEFs, netlists and GDS equal to those of the build above.
 
 - **Closed at 869 ps.** Setup at SS and hold at FF: camera +76.6 / +4.6 ps, merge +18.2 / +4.6
   ps, top +58.9 / +14.4 ps; flat timing across the levels func SS setup +15.1 ps (the merge's pick),
