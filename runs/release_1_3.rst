@@ -293,8 +293,8 @@ DEFs and synthesized netlists of both the standard card's levels and the fast gr
 have the same SHA-256 as those of the working build from which the record runs above were made.
 Then ``make -j3 fast-handoff`` and ``make fast-pictures`` in the same clone wrote
 ``build/handoff/fast`` (38 files with the manifest, HANDOFF SDC PASS in 12 cases) in 10 min,
-its netlists and GDS equal to the working build's, and pictures equal to the committed ones'
-sources.
+its netlists and GDS equal to the working build's, and its routed pictures equal to the working
+build's, from which the committed ones were scaled.
 
 Not run in this work: a release run of ``make signoff`` with the fast grade, which cannot pass
 while the bench item is open, and so no release run of the standard card and release 1.2 on
