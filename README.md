@@ -207,7 +207,8 @@ constraints and taps with the sign-off command's early run, and runs the project
 SLVT and IR-source checks. Beside the base's placement it lays out the fast grade's merge through placement
 at 869 ps, with the early run and the floorplan check there, after comparing the fast configurations with
 their generator and the fast tree's RTL with the standard card's. `.ci/run` passed on a fresh clone of
-`be9b972` with an empty HOME in 9 min 51 s on 15 cores (exit 0); the commits after it change documents only.
+`9ffa163` with an empty HOME in 8 min 47 s on 15 cores (exit 0), and before that on `be9b972` in 9 min 51 s;
+the commits after `9ffa163` change documents only.
 
 | Target | What it does |
 |---|---|
