@@ -25,7 +25,7 @@ budget::
     834.5 ^ u_descriptor.queued[8]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R)
     -37.7   slack (VIOLATED)
 
-The pick's paths, the plan's known risk, were +17 to +31 ps at placement. The placement's
+The pick's paths, the known risk at this period, were +17 to +31 ps at placement. The placement's
 estimate has no timing repair behind it, and the clock stage's repair closed the port paths
 without a change of RTL (+21.2 ps). The camera placed at +43.0 ps. Both partitions routed with
 no DRC marker, and sign-off's ``slack`` and ``electrical`` passed on them: camera +76.6 ps
