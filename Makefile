@@ -270,12 +270,28 @@ bump-sources: $(BUILD)/hymettus/eco.def
 FINAL := $(BUILD)/final
 FINAL_MAKE = $(MAKE) -C $(FINAL)/tree
 
+# TREES OF THE REVISIONS
+# A revision's tree holds the committed files with its patches applied in the order given, beside its own build
+# folder: $(1) the revision's folder, $(2) the patches.
+define revision_tree
+	rm -rf $(1)/tree
+	mkdir -p $(1)/tree $(1)/build
+	git ls-files -z | tar --null -T - -c | tar -x -C $(1)/tree
+	for patch in $(2); do patch -s -p1 -d $(1)/tree < $$patch || exit 1; done
+	ln -s ../build $(1)/tree/build
+endef
+
+# Sign-off runs in a revision's tree, one after the other, each going on after a failed one, with the run table
+# carried into the tree and back: $(1) the tree, $(2) the configurations.
+define newline
+
+
+endef
+tree_signoff = cp runs/signoff.csv $(1)/runs/signoff.csv$(foreach config,$(2),$(newline)-cd $(1) && \
+	signoff run signoff/$(config).toml $(SIGNOFF_FLAGS))$(newline)cp $(1)/runs/signoff.csv runs/signoff.csv
+
 final-tree:
-	rm -rf $(FINAL)/tree
-	mkdir -p $(FINAL)/tree $(FINAL)/build
-	git ls-files -z | tar --null -T - -c | tar -x -C $(FINAL)/tree
-	for patch in $(sort $(wildcard eco/final/*.patch)); do patch -s -p1 -d $(FINAL)/tree < $$patch || exit 1; done
-	ln -s ../build $(FINAL)/tree/build
+	$(call revision_tree,$(FINAL),$(sort $(wildcard eco/final/*.patch)))
 
 final-merge: $(addprefix $(BUILD)/merge/,final.def final.gds final.v final.sdc final.spef merge.lef $(CORNERS:%=merge_%.lib))
 	rm -rf $(FINAL)/build/merge

@@ -12,11 +12,7 @@ FAST_CONFIGS := camera_fast merge_fast hymettus_fast
 	fast-bench-period fast-bench-period-selftest
 
 fast-tree:
-	rm -rf $(FAST)/tree
-	mkdir -p $(FAST)/tree $(FAST)/build
-	git ls-files -z | tar --null -T - -c | tar -x -C $(FAST)/tree
-	for patch in $(sort $(wildcard eco/fast/*.patch)); do patch -s -p1 -d $(FAST)/tree < $$patch || exit 1; done
-	ln -s ../build $(FAST)/tree/build
+	$(call revision_tree,$(FAST),$(sort $(wildcard eco/fast/*.patch)))
 
 # Every level to GDS and its views, the partitions first, as in the base.
 fast-views: fast-tree
@@ -80,11 +76,7 @@ fast-bench-period-selftest:
 # table carried into its tree and back. Their [frozen] tables read the standard card's routed layouts.
 fast-signoff: fast-views fast-configs $(BUILD)/camera/final.def $(BUILD)/merge/final.def $(BUILD)/hymettus/eco.def \
 	$(if $(filter signoff,$(MAKECMDGOALS)),base-signoff release12-signoff)
-	cp runs/signoff.csv $(FAST)/tree/runs/signoff.csv
-	-cd $(FAST)/tree && signoff run signoff/camera_fast.toml $(SIGNOFF_FLAGS)
-	-cd $(FAST)/tree && signoff run signoff/merge_fast.toml $(SIGNOFF_FLAGS)
-	-cd $(FAST)/tree && signoff run signoff/hymettus_fast.toml $(SIGNOFF_FLAGS)
-	cp $(FAST)/tree/runs/signoff.csv runs/signoff.csv
+	$(call tree_signoff,$(FAST)/tree,$(FAST_CONFIGS))
 
 fast-checks: fast-signoff
 	$(FAST_MAKE) -k checks flat-timing cell-counts CHECK_AT=routed REVISION=fast

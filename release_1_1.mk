@@ -16,12 +16,7 @@ ECO_LIBERTY := $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach vt,LVT RVT SLVT
 	release-configs release-pictures
 
 release-tree:
-	rm -rf $(RELEASE)/tree
-	mkdir -p $(RELEASE)/tree $(RELEASE)/build
-	git ls-files -z | tar --null -T - -c | tar -x -C $(RELEASE)/tree
-	for patch in $(sort $(wildcard eco/final/*.patch)) $(sort $(wildcard eco/release_1_1/*.patch)); do \
-	  patch -s -p1 -d $(RELEASE)/tree < $$patch || exit 1; done
-	ln -s ../build $(RELEASE)/tree/build
+	$(call revision_tree,$(RELEASE),$(sort $(wildcard eco/final/*.patch)) $(sort $(wildcard eco/release_1_1/*.patch)))
 
 # Release 1.0's routed final camera and top, with the final revision's synthesized top, and the base's merge.
 release-start: release-tree final-views
@@ -43,11 +38,7 @@ release-views: release-start
 # Sign-off of release 1.1 follows the base's runs, as the final revision's did, with the run table carried through.
 release-signoff: release-views $(if $(filter signoff,$(MAKECMDGOALS)),base-signoff)
 	$(RELEASE_MAKE) release-configs
-	cp runs/signoff.csv $(RELEASE)/tree/runs/signoff.csv
-	-cd $(RELEASE)/tree && signoff run signoff/camera_1_1.toml $(SIGNOFF_FLAGS)
-	-cd $(RELEASE)/tree && signoff run signoff/merge_1_1.toml $(SIGNOFF_FLAGS)
-	-cd $(RELEASE)/tree && signoff run signoff/hymettus_1_1.toml $(SIGNOFF_FLAGS)
-	cp $(RELEASE)/tree/runs/signoff.csv runs/signoff.csv
+	$(call tree_signoff,$(RELEASE)/tree,$(RELEASE_CONFIGS))
 
 release-checks: release-signoff
 	$(RELEASE_MAKE) -k checks flat-timing cell-counts CHECK_AT=routed REVISION=release_1_1

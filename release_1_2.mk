@@ -15,12 +15,8 @@ PARTITION_FILES := synth.v final.def final.gds final.v final.sdc final.spef
 	release12-bench release12-pictures metal-eco-selftest
 
 release12-tree:
-	rm -rf $(RELEASE12)/tree
-	mkdir -p $(RELEASE12)/tree $(RELEASE12)/build
-	git ls-files -z | tar --null -T - -c | tar -x -C $(RELEASE12)/tree
-	for patch in $(sort $(wildcard eco/final/*.patch)) $(sort $(wildcard eco/release_1_1/*.patch)) \
-	  $(sort $(wildcard eco/release_1_2/*.patch)); do patch -s -p1 -d $(RELEASE12)/tree < $$patch || exit 1; done
-	ln -s ../build $(RELEASE12)/tree/build
+	$(call revision_tree,$(RELEASE12),$(sort $(wildcard eco/final/*.patch)) $(sort $(wildcard eco/release_1_1/*.patch)) \
+	  $(sort $(wildcard eco/release_1_2/*.patch)))
 
 # Release 1.1's camera and merge as they are, and its routed top with the netlist written from it.
 release12-start: release12-tree release-views
@@ -42,11 +38,7 @@ release12-views: release12-start
 # 1.1's committed configurations are first compared with what their generator writes from 1.1's build.
 release12-signoff: release12-views $(if $(filter signoff,$(MAKECMDGOALS)),base-signoff)
 	$(RELEASE_MAKE) release-configs
-	cp runs/signoff.csv $(RELEASE12)/tree/runs/signoff.csv
-	-cd $(RELEASE12)/tree && signoff run signoff/camera_1_1.toml $(SIGNOFF_FLAGS)
-	-cd $(RELEASE12)/tree && signoff run signoff/merge_1_1.toml $(SIGNOFF_FLAGS)
-	-cd $(RELEASE12)/tree && signoff run signoff/hymettus_1_2.toml $(SIGNOFF_FLAGS)
-	cp $(RELEASE12)/tree/runs/signoff.csv runs/signoff.csv
+	$(call tree_signoff,$(RELEASE12)/tree,$(RELEASE12_CONFIGS))
 
 release12-checks: release12-signoff
 	$(RELEASE12_MAKE) -k checks flat-timing cell-counts metal-eco-selftest CHECK_AT=routed REVISION=release_1_2
