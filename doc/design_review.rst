@@ -466,7 +466,7 @@ bench runs of the fast grade are the standard card's runs, given a period of 869
      - CI adds only the fast merge through global placement, with sign-off's early run and the
        floorplan check, and the fast grade's bench once its RTL differs from the standard
        card's. Mutants of the fast grade run in sign-off.
-     - a timed ``.ci/run`` on a fresh clone (8 min 47 s on ``9ffa163``, with the fast merge)
+     - a timed ``.ci/run`` on a fresh clone (9 min 2 s on ``952622e``, with the fast merge)
 
 The first sign-off bench run of the fast grade found a case that the table does not hold. The
 bench's clock generator computes its half periods from ``core_period`` at time 0, before the

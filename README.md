@@ -207,8 +207,9 @@ constraints and taps with the sign-off command's early run, and runs the project
 SLVT and IR-source checks. Beside the base's placement it lays out the fast grade's merge through placement
 at 869 ps, with the early run and the floorplan check there, after comparing the fast configurations with
 their generator and the fast tree's RTL with the standard card's. `.ci/run` passed on a fresh clone of
-`9ffa163` with an empty HOME in 8 min 47 s on 15 cores (exit 0), and before that on `be9b972` in 9 min 51 s;
-the commits after `9ffa163` change documents only.
+`952622e` with an empty HOME in 9 min 2 s on 15 cores (exit 0), and before that on `9ffa163` in 8 min 47 s;
+`952622e` shares the configuration generators' text edits in `scripts/revision_config.py` and the revision
+trees' and their sign-off runs' recipes in the Makefile, with the same generated files and commands.
 
 | Target | What it does |
 |---|---|
