@@ -69,7 +69,7 @@ diff -ruN a/tb/hymettus_tb_pkg.sv b/tb/hymettus_tb_pkg.sv
 -  localparam logic [31:0] TOP_ID_VALUE = 32'h48594D01;
 +  localparam logic [31:0] TOP_ID_VALUE = 32'h48594D02;
    localparam logic [31:0] CAMERA_ID_VALUE = 32'h43414D02;
-   localparam logic [31:0] MERGE_ID_VALUE = 32'h4D524701;
+   localparam logic [31:0] MERGE_ID_VALUE = 32'h4D524702;
  
 diff -ruN a/tb/hymettus_tb_tests.svh b/tb/hymettus_tb_tests.svh
 --- a/tb/hymettus_tb_tests.svh	2026-12-26 18:14:21.171133861 +0000

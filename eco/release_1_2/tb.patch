@@ -74,7 +74,7 @@ diff -ruN a/tb/hymettus_tb_pkg.sv b/tb/hymettus_tb_pkg.sv
 -  localparam logic [31:0] TOP_ID_VALUE = 32'h48594D02;
 +  localparam logic [31:0] TOP_ID_VALUE = 32'h48594D03;
    localparam logic [31:0] CAMERA_ID_VALUE = 32'h43414D02;
-   localparam logic [31:0] MERGE_ID_VALUE = 32'h4D524701;
+   localparam logic [31:0] MERGE_ID_VALUE = 32'h4D524702;
  
 diff -ruN a/tb/hymettus_tb_tests.svh b/tb/hymettus_tb_tests.svh
 --- a/tb/hymettus_tb_tests.svh	2026-12-27 04:28:56.745596751 +0000

@@ -114,16 +114,13 @@ module merge
   logic [8:0]           descriptors_queued;
   logic                 line_free;
 
-  logic                 schedule_valid;
-  logic [1:0]           schedule_camera;
-  logic [9:0]           schedule_rows;
-  logic                 schedule_pop;
-  logic                 line_valid;
-  logic [1:0]           line_camera;
+  logic                 turn_valid;
+  logic [1:0]           turn_camera;
+  logic                 turn_short;
   logic [23:0]          line_offset;
   logic [3:0]           line_last_bytes;
   logic [9:0]           line_rows;
-  logic                 line_pop;
+  logic                 burst_taken;
 
   logic [1:0]           rows_released;
   logic                 steer_valid;
@@ -134,19 +131,25 @@ module merge
 
   logic                 burst_push;
   logic [1:0]           burst_camera;
-  logic [7:0]           burst_beats;
+  logic [3:0]           burst_beats;
   logic                 burst_line_end;
+  logic                 burst_long;
   logic [3:0]           burst_last_bytes;
-  logic [23:0]          burst_end_offset;
   logic                 burst_space;
-  logic [78:0]          address_payload;
-  logic [78:0]          address_out;
+  logic [74:0]          address_payload;
+  logic [74:0]          address_out;
+  logic [3:0]           address_length;
   logic [1:0]           address_count;
   logic                 address_accepted;
 
+  logic                 grant_burst_valid;
+  logic [1:0]           grant_burst_camera;
+  logic [3:0]           grant_burst_beats;
+  logic                 grant_burst_pop;
   logic                 data_burst_valid;
-  logic [7:0]           data_burst_beats;
+  logic [3:0]           data_burst_beats;
   logic                 data_burst_line_end;
+  logic                 data_burst_long;
   logic [3:0]           data_burst_last_bytes;
   logic                 data_burst_pop;
   logic                 data_push;
@@ -271,26 +274,24 @@ module merge
     .push_last_bytes (pick_descriptor[DESC_LENGTH_LSB +: 4]),
     .push_rows       (pick_rows),
     .free            (line_free),
-    .schedule_valid  (schedule_valid),
-    .schedule_camera (schedule_camera),
-    .schedule_rows   (schedule_rows),
-    .schedule_pop    (schedule_pop),
-    .burst_valid     (line_valid),
-    .burst_camera    (line_camera),
-    .burst_offset    (line_offset),
-    .burst_last_bytes (line_last_bytes),
-    .burst_rows      (line_rows),
-    .burst_pop       (line_pop)
+    .turn_valid      (turn_valid),
+    .turn_camera     (turn_camera),
+    .turn_short      (turn_short),
+    .line_offset     (line_offset),
+    .line_last_bytes (line_last_bytes),
+    .line_rows       (line_rows),
+    .burst_taken     (burst_taken),
+    .line_end        (burst_line_end)
   );
 
   // ROW FETCH AND STAGING
   merge_row_scheduler u_scheduler (
     .clk           (core_clk),
     .rst_n         (reset_n),
-    .line_valid    (schedule_valid),
-    .line_camera   (schedule_camera),
-    .line_rows     (schedule_rows),
-    .line_pop      (schedule_pop),
+    .burst_valid   (grant_burst_valid),
+    .burst_camera  (grant_burst_camera),
+    .burst_beats   (grant_burst_beats),
+    .burst_pop     (grant_burst_pop),
     .rows_released (rows_released),
     .row_grant     (row_grant),
     .steer_valid   (steer_valid),
@@ -315,29 +316,31 @@ module merge
   merge_burst_generator u_generator (
     .clk              (core_clk),
     .rst_n            (reset_n),
-    .line_valid       (line_valid),
-    .line_camera      (line_camera),
+    .turn_valid       (turn_valid),
+    .turn_camera      (turn_camera),
+    .turn_short       (turn_short),
     .line_offset      (line_offset),
     .line_last_bytes  (line_last_bytes),
     .line_rows        (line_rows),
-    .line_pop         (line_pop),
+    .burst_taken      (burst_taken),
     .ring_base        (ring_base),
     .ring_size        (ring_size),
     .cache            (cache),
     .protection       (protection),
     .queue_space      (burst_space),
     .address_space    (address_count != 2'd2),
+    .long_done        (data_burst_pop && data_burst_long),
     .burst_push       (burst_push),
     .burst_camera     (burst_camera),
     .burst_beats      (burst_beats),
     .burst_line_end   (burst_line_end),
+    .burst_long       (burst_long),
     .burst_last_bytes (burst_last_bytes),
-    .burst_end_offset (burst_end_offset),
     .address_payload  (address_payload)
   );
 
   merge_output_buffer #(
-    .WIDTH (79),
+    .WIDTH (75),
     .DEPTH (2)
   ) u_address (
     .clk       (core_clk),
@@ -352,7 +355,9 @@ module merge
     .count     (address_count)
   );
 
-  assign {m_axi_awaddr, m_axi_awlen, m_axi_awcache, m_axi_awprot} = address_out;
+  // Bursts hold at most 16 beats.
+  assign {m_axi_awaddr, address_length, m_axi_awcache, m_axi_awprot} = address_out;
+  assign m_axi_awlen = {4'b0000, address_length};
   assign m_axi_awid = 4'd0;
   assign m_axi_awsize = 3'd4;
   assign m_axi_awburst = 2'b01;
@@ -369,12 +374,18 @@ module merge
     .push_camera     (burst_camera),
     .push_beats      (burst_beats),
     .push_line_end   (burst_line_end),
+    .push_long       (burst_long),
     .push_last_bytes (burst_last_bytes),
-    .push_end_offset (burst_end_offset),
+    .ring_size       (ring_size),
     .space           (burst_space),
+    .grant_valid     (grant_burst_valid),
+    .grant_camera    (grant_burst_camera),
+    .grant_beats     (grant_burst_beats),
+    .grant_pop       (grant_burst_pop),
     .data_valid      (data_burst_valid),
     .data_beats      (data_burst_beats),
     .data_line_end   (data_burst_line_end),
+    .data_long       (data_burst_long),
     .data_last_bytes (data_burst_last_bytes),
     .data_pop        (data_burst_pop),
     .bvalid          (m_axi_bvalid),

@@ -1,13 +1,13 @@
-// Row grants, one per cycle, for the oldest picked line with rows left.
+// Row grants, one per cycle, for the oldest burst with rows left.
 module merge_row_scheduler
   import hymettus_pkg::*;
 (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       line_valid,
-  input  logic [1:0] line_camera,
-  input  logic [9:0] line_rows,
-  output logic       line_pop,
+  input  logic       burst_valid,
+  input  logic [1:0] burst_camera,
+  input  logic [3:0] burst_beats,      // awlen[3:0]
+  output logic       burst_pop,
   input  logic [1:0] rows_released,    // staging rows read out this cycle
   output logic [3:0] row_grant,        // port registers
   output logic       steer_valid,      // row of this camera is in the input register
@@ -16,7 +16,7 @@ module merge_row_scheduler
 
   logic       grant;
   logic       grant_last;
-  logic [9:0] granted;
+  logic [3:0] granted;
   logic [9:0] free_rows;
   logic       grant_valid_q;
   logic [1:0] grant_camera_q;
@@ -25,9 +25,9 @@ module merge_row_scheduler
 
   // GRANT
   // Staging is reserved per row at the grant, so rows in flight are already counted.
-  assign grant = line_valid && (free_rows != '0);
-  assign grant_last = grant && (granted + 10'd1 == line_rows);
-  assign line_pop = grant_last;
+  assign grant = burst_valid && (free_rows != '0);
+  assign grant_last = grant && (granted == burst_beats);
+  assign burst_pop = grant_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -40,11 +40,11 @@ module merge_row_scheduler
       if (grant_last) begin
         granted <= '0;
       end else if (grant) begin
-        granted <= granted + 10'd1;
+        granted <= granted + 4'd1;
       end
       free_rows <= free_rows - 10'(grant) + 10'(rows_released);
       grant_valid_q <= grant;
-      grant_camera_q <= line_camera;
+      grant_camera_q <= burst_camera;
       for (int camera = 0; camera < 4; camera++) begin
         row_grant[camera] <= grant_valid_q && (grant_camera_q == 2'(camera));
       end

@@ -6,7 +6,7 @@ module merge_write_data (
   input  logic [127:0] row_data,
   output logic         row_pop,
   input  logic         burst_valid,
-  input  logic [7:0]   burst_beats,        // awlen
+  input  logic [3:0]   burst_beats,        // awlen[3:0]
   input  logic         burst_line_end,
   input  logic [3:0]   burst_last_bytes,
   output logic         burst_pop,
@@ -15,7 +15,7 @@ module merge_write_data (
   output logic [144:0] data_payload        // wdata, wstrb, wlast
 );
 
-  logic [7:0]  beat;
+  logic [3:0]  beat;
   logic        last;
   logic [15:0] strobe;
 
@@ -38,7 +38,7 @@ module merge_write_data (
     if (!rst_n) begin
       beat <= '0;
     end else if (data_push) begin
-      beat <= last ? '0 : beat + 8'd1;
+      beat <= last ? '0 : beat + 4'd1;
     end
   end
 
