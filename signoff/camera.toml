@@ -25,7 +25,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
 
 # PORT BUDGETS
-# Every partition port is a flop at both ends; the top's side takes 60% of the period.
+# Every partition port is a flop at both ends; the top's side takes 50% of the period.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -51,5 +51,5 @@ load_ff = 10
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["link_tkeep", "reg_wdata", "test_mode"]
+names = ["link_tkeep", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]", "test_mode"]
 reason = "tkeep is carried on the link but the line length comes from the header; camera registers are at most 14 bits wide, so reg_wdata[31:14] is never stored; test_mode has no use inside the camera, whose clock gates take scan_en"
