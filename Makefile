@@ -29,7 +29,8 @@ hymettus_clock_script := flow/hymettus/clock.tcl
 	$(addsuffix -floorplan,$(LEVELS)) $(addsuffix -place,$(LEVELS)) $(addsuffix -clock,$(LEVELS)) \
 	$(addsuffix -route,$(LEVELS)) $(addsuffix -gds,$(LEVELS)) $(addsuffix -handoff,$(LEVELS)) \
 	$(addsuffix -early,$(LEVELS)) $(addsuffix -views,$(LEVELS)) hymettus-eco bump-sources pin-files cell-counts \
-	final-tree final-camera final-merge final-views final-signoff final-bench \
+	final-tree final-camera final-merge final-views final-signoff final-checks final-handoff final-pictures final-bench \
+	final-bench-top \
 	base-signoff base-checks handoff base-handoff final-handoff lock
 
 all: placed
@@ -38,15 +39,15 @@ views: $(addsuffix -views,$(LEVELS)) $(addsuffix -gds,$(LEVELS)) $(addsuffix -ha
 early: $(addsuffix -early,$(LEVELS))
 
 # Checks of every landing: the flow through placement at every level with the equivalence of the camera's placed
-# netlist, the bench with its coverage and mutants at every level and on the final revision's camera, and release
-# 1.2's bench with its coverage on the top (the top's design lists the partitions' views, so placement comes first),
-# each level's constraints and taps, and the project's own floorplan, scan and reset checks. The fast grade's merge
-# is laid out through placement beside the base's levels, with its early run and floorplan check. Four bench runs go
-# side by side; the short one starts first, so that it does not wait behind a run with mutants.
+# netlist, the bench with its coverage and mutants at every level and on the final revision's camera, and the final
+# revision's bench with its coverage on the top (the top's design lists the partitions' views, so placement comes
+# first), each level's constraints and taps, and the project's own floorplan, scan and reset checks. The fast grade's
+# merge is laid out through placement beside the base's levels, with its early run and floorplan check. Four bench
+# runs go side by side; the short one starts first, so that it does not wait behind a run with mutants.
 ci:
 	$(MAKE) -j2 ci-placed fast-ci
 	$(MAKE) equivalence-camera
-	$(MAKE) -j4 release12-bench $(addprefix ci-bench-,$(LEVELS)) final-bench
+	$(MAKE) -j4 final-bench-top $(addprefix ci-bench-,$(LEVELS)) final-bench
 	$(MAKE) -k early
 	$(MAKE) -k floorplan-check scan-check xcheck slvt-check ir-source-check
 
@@ -54,22 +55,21 @@ ci:
 ci-placed:
 	$(MAKE) -j1 placed
 
-# Both cards from a clean checkout: the standard card (the base, release 1.0) and the customer's card at release
-# 1.2 (release 1.1's routed top changed by metal only, release_1_2.mk, on release 1.1's camera and merge). Every level
-# to GDS and its views, the sign-off command at each level, one whole run at a time, the project's own checks, and
-# each card's hand-off folder. The project's copies of the locked limits are compared first. Release 1.0's final
-# revision and release 1.1 are still built, as the starts of the ECOs; make final-signoff judges the first, and
-# release 1.1's commit signs off the second. Under -j they are built while the base's runs go on; release 1.2's runs
-# wait for the base's. Each run goes on after a failed one, so that one pass shows every level; the verdicts of all
-# six then decide.
+# Both cards and the fast grade from a clean checkout: the standard card (the base), the customer's card (the final
+# revision) and the standard card at 869 ps. Every level to GDS and its views, the sign-off command at each level,
+# one whole run at a time, the project's own checks, and each card's hand-off folder. The project's copies of the
+# locked limits are compared first. Under -j the final revision and the fast grade are built while the base's runs
+# go on, and their runs wait for the base's. Each run goes on after a failed one, so that one pass shows every level;
+# the verdicts of all nine then decide. Release 1.1's ECO (release_1_1.mk, flow/eco) and release 1.2's metal-only
+# change (release_1_2.mk, flow/metal) are not built here: they run at commits 675c9d7 and 3a31583.
 SIGNOFF_FLAGS ?= --record
 VERDICT_FLAGS = $(if $(filter --release,$(SIGNOFF_FLAGS)),--release)
 
-signoff: lock base-checks release12-checks fast-checks
+signoff: lock base-checks final-checks fast-checks
 	$(MAKE) handoff
-	$(MAKE) release-pictures release12-pictures fast-pictures
+	$(MAKE) final-pictures fast-pictures
 	python3 scripts/signoff_verdicts.py $(VERDICT_FLAGS) $(foreach level,$(LEVELS),$(BUILD)/signoff/$(level)/report.json) \
-	  $(foreach config,$(RELEASE12_CONFIGS),$(RELEASE12)/build/signoff/$(config)/report.json) \
+	  $(foreach config,$(FINAL_CONFIGS),$(FINAL)/build/signoff/$(config)/report.json) \
 	  $(foreach config,$(FAST_CONFIGS),$(FAST)/build/signoff/$(config)/report.json)
 
 lock:
@@ -86,12 +86,12 @@ base-checks: base-signoff
 
 # HAND-OFF
 # One folder a card under $(BUILD)/handoff, with a manifest: see scripts/handoff.py. base is the standard card and
-# final the customer's card at release 1.1. The merge's views are the base's in both, with the sign-off report of
-# each tree, and the pin-order file is one file. The SDC of each level and mode is the one that the timer writes on
+# final the customer's card. The merge's views are the base's in both, with the sign-off report of each tree, and
+# the pin-order file is one file. The SDC of each level and mode is the one that the timer writes on
 # the routed netlist (handoff_sdc.mk). The sign-off reports must be there: make signoff runs this target last.
 HANDOFF_LEVELS = camera:$(camera_routed):camera$(1) merge:$(merge_routed):merge$(1) hymettus:$(hymettus_routed):hymettus$(1)
 
-handoff: base-handoff release12-handoff fast-handoff
+handoff: base-handoff final-handoff fast-handoff
 
 base-handoff: views
 	$(MAKE) handoff-sdc
@@ -231,6 +231,24 @@ $(BUILD)/hymettus/eco.odb $(BUILD)/hymettus/eco.def &: $(BUILD)/hymettus/eco.sum
 	$(call route,hymettus,flow/hymettus/eco.tcl,$(BUILD)/hymettus/eco.log)
 hymettus-eco: $(BUILD)/hymettus/eco.odb
 
+# SPARE CELLS
+# A stage after the routed one, for the customer's card (FINAL_VARIABLES): groups of spare cells in free sites of the
+# routed camera and top, and only their tie nets routed anew. The base has none.
+camera_spare_start := final
+camera_spare_groups := 11
+hymettus_spare_start := eco
+hymettus_spare_groups := 20
+SPARE_FLOW := flow/eco/spares.tcl flow/eco/functional.tcl flow/lib/eco.tcl
+define spare_stage
+INPUTS_$(1)/spares := $(BUILD)/$(1)/$$($(1)_spare_start).odb $(SPARE_FLOW) $(FLOW_LIBRARY) flow/$(1)/setup.tcl \
+	constraints/$(1)_func.sdc $$($(1)_floorplan_inputs)
+$(BUILD)/$(1)/spares.sum: $$(INPUTS_$(1)/spares)
+$(BUILD)/$(1)/spares.odb $(BUILD)/$(1)/spares.def &: $(BUILD)/$(1)/spares.sum
+	SPARE_START=$$($(1)_spare_start) SPARE_GROUPS=$$($(1)_spare_groups) \
+	$$(call route,$(1),flow/eco/spares.tcl,$(BUILD)/$(1)/spares.log)
+endef
+$(foreach level,camera hymettus,$(eval $(call spare_stage,$(level))))
+
 # TIMING VIEWS OF THE TOP
 # LEF and Liberty of the routed top for the chip, one corner a session as for the partitions.
 INPUTS_hymettus/views = $(BUILD)/hymettus/$(hymettus_routed).odb constraints/hymettus_func.sdc $(FLOW_LIBRARY) \
@@ -262,13 +280,20 @@ bump-sources: $(BUILD)/hymettus/eco.def
 	python3 scripts/bump_sources.py $< --write signoff/hymettus.toml
 
 # FINAL REVISION
-# The final revision is the base with the patches of eco/final applied in name order (the camera's flow settings,
-# the RTL's, then the bench's),
-# in a tree of its own under $(FINAL). Its camera and top are built again there in the frozen outlines and pins. The
-# merge is the base's: its build folder is copied with its stamps, so the tree never rebuilds it, and final-views
-# fails if any of its netlists, layouts or views differ from the base's.
+# The final revision is the customer's card: the base with the patches of eco/final applied in name order (the
+# camera's flow settings, the RTL's, then the bench's), then the RTL and bench patches of releases 1.1 and 1.2 (the
+# top's ENC_INDEX_COUNT, ENC_CTRL[3] and ID), in a tree of its own under $(FINAL). Its camera and top are built again
+# there in the frozen outlines and pins, and each takes spare cells on its routed layout, so that later changes can be
+# made in metal; their routed stage there is spares. The merge is the base's: its build folder is copied with its
+# stamps, so the tree never rebuilds it, and final-views fails if any of its netlists, layouts or views differ from
+# the base's.
 FINAL := $(BUILD)/final
-FINAL_MAKE = $(MAKE) -C $(FINAL)/tree
+FINAL_PATCHES := $(sort $(wildcard eco/final/*.patch)) $(foreach release,1_1 1_2,eco/release_$(release)/rtl.patch \
+	eco/release_$(release)/tb.patch)
+FINAL_VARIABLES := camera_routed=spares hymettus_routed=spares camera_view_stage=spares \
+	camera_view_script=flow/eco/views.tcl camera_view_inputs=flow/eco/views.tcl
+FINAL_MAKE = $(MAKE) -C $(FINAL)/tree $(FINAL_VARIABLES)
+FINAL_CONFIGS := camera_final merge_final hymettus_final
 
 # TREES OF THE REVISIONS
 # A revision's tree holds the committed files with its patches applied in the order given, beside its own build
@@ -291,7 +316,7 @@ tree_signoff = cp runs/signoff.csv $(1)/runs/signoff.csv$(foreach config,$(2),$(
 	signoff run signoff/$(config).toml $(SIGNOFF_FLAGS))$(newline)cp $(1)/runs/signoff.csv runs/signoff.csv
 
 final-tree:
-	$(call revision_tree,$(FINAL),$(sort $(wildcard eco/final/*.patch)))
+	$(call revision_tree,$(FINAL),$(FINAL_PATCHES))
 
 final-merge: $(addprefix $(BUILD)/merge/,final.def final.gds final.v final.sdc final.spef merge.lef $(CORNERS:%=merge_%.lib))
 	rm -rf $(FINAL)/build/merge
@@ -312,26 +337,31 @@ final-views: final-camera final-merge
 # top's sign-off finds it out of date in the final tree. The final tree therefore judges the same merge database again
 # (merge_final) with the final revision's bench; it has no [frozen] table, since its layout is the base's file.
 final-signoff: final-views $(if $(filter signoff,$(MAKECMDGOALS)),base-signoff)
-	cp runs/signoff.csv $(FINAL)/tree/runs/signoff.csv
-	cd $(FINAL)/tree && signoff run signoff/camera_final.toml --record
-	cd $(FINAL)/tree && signoff run signoff/merge_final.toml --record
-	cd $(FINAL)/tree && signoff run signoff/hymettus_final.toml --record
-	cp $(FINAL)/tree/runs/signoff.csv runs/signoff.csv
+	$(call tree_signoff,$(FINAL)/tree,$(FINAL_CONFIGS))
+
+final-checks: final-signoff
 	$(FINAL_MAKE) -k checks flat-timing cell-counts CHECK_AT=routed REVISION=final
 
 final-handoff: final-views
 	$(FINAL_MAKE) handoff-sdc
 	python3 scripts/handoff.py --build $(FINAL)/build --tree $(FINAL)/tree --out $(BUILD)/handoff/final \
-	  $(call HANDOFF_LEVELS,_final)
+	  camera:spares:camera_final merge:final:merge_final hymettus:spares:hymettus_final
 
+# Routed pictures of the customer's card's top and camera, spares marked by name in neither.
+final-pictures: final-views
+	$(FINAL_MAKE) $(BUILD)/hymettus/spares.png $(BUILD)/camera/spares.png
+
+# CI runs the final revision's camera bench with its mutants, and its top's bench with coverage only; the top's
+# mutants run in its sign-off run, to keep CI short.
 final-bench: final-tree
 	$(FINAL_MAKE) ci-bench-camera_final
+
+final-bench-top: final-tree
+	$(FINAL_MAKE) ci-bench-hymettus_final CI_BENCH_CHECKS=lock,design,bench,coverage
 
 clean-stamps:
 	rm -f $(foreach level,$(LEVELS),$(BUILD)/$(level)/*.sum)
 
 include tools/equivalence.mk
 include handoff_sdc.mk
-include release_1_1.mk
-include release_1_2.mk
 include fast.mk

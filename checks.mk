@@ -67,6 +67,13 @@ ir-source-check:
 # list of used spares, the cell counts of a small build with such lists, and release 1.1's committed configurations
 # against the removed-cells list that they were written from and against one with a name more.
 SELFTEST = $(BUILD)/checks/selftest
+# Release 1.1's configurations, as its generator writes them from the lists of its ECO.
+RELEASE_CONFIGS := camera_1_1 merge_1_1 hymettus_1_1
+release_configs_compare = written=$$(mktemp -d) && trap 'rm -rf "$$written"' EXIT && \
+	python3 scripts/release_configs.py --removed $(1) --registers $(2) --out "$$written" && status=0 && \
+	for config in $(RELEASE_CONFIGS); do diff -u signoff/$$config.toml "$$written/$$config.toml" || status=1; done && \
+	if [ $$status -eq 0 ]; then echo "RELEASE CONFIGS PASS: $(RELEASE_CONFIGS:%=signoff/%.toml) as written from $(1)"; \
+	else echo "RELEASE CONFIGS FAIL: the generator writes other configurations from $(1) than the committed ones"; exit 1; fi
 SCAN_CASES := tests/cases/checks/scan
 COUNT_CASES := tests/cases/checks/cell_counts
 CONFIG_CASES := tests/cases/checks/release_configs

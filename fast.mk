@@ -51,7 +51,7 @@ fast-rtl-selftest:
 	@$(call check_selftest,fast RTL: a changed pick,1,$(call fast_rtl_compare,$(SELFTEST)/fast_rtl),FAST RTL FAIL)
 
 # BENCH AT THE FAST PERIOD
-# Stands in for sign-off's bench clock items, which the locked bench cannot meet (signoff/pending): in a scratch copy
+# Stands in for sign-off's bench clock items, which the bench cannot meet (signoff/pending): in a scratch copy
 # of the fast tree, tests/cases/bench/clock_period.patch makes the clock generator read +period_ns itself and print
 # the period that it runs at, and every run of the design description must pass at the design's first period.
 FAST_BENCH := $(FAST)/bench
@@ -67,15 +67,15 @@ fast-bench-period:
 	@patch -s -p1 -d $(FAST_BENCH)/period < tests/cases/bench/clock_period.patch
 	@$(call fast_bench_check,$(FAST_BENCH)/period)
 
-# Seen failing once: the locked bench as it is, on one run.
+# Seen failing once: the bench as it is, on one run.
 fast-bench-period-selftest:
 	@$(call fast_bench_copy,$(FAST_BENCH)/locked)
-	@$(call check_selftest,fast bench: the locked clock generator,1,$(call fast_bench_check,$(FAST_BENCH)/locked,test=latency),FAST BENCH FAIL)
+	@$(call check_selftest,fast bench: the clock generator as it is,1,$(call fast_bench_check,$(FAST_BENCH)/locked,test=latency),FAST BENCH FAIL)
 
 # Within make signoff the fast grade's runs follow those of both cards (one whole run at a time), with the run
 # table carried into its tree and back. Their [frozen] tables read the standard card's routed layouts.
 fast-signoff: fast-views fast-configs $(BUILD)/camera/final.def $(BUILD)/merge/final.def $(BUILD)/hymettus/eco.def \
-	$(if $(filter signoff,$(MAKECMDGOALS)),base-signoff release12-signoff)
+	$(if $(filter signoff,$(MAKECMDGOALS)),base-signoff final-signoff)
 	$(call tree_signoff,$(FAST)/tree,$(FAST_CONFIGS))
 
 fast-checks: fast-signoff

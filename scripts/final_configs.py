@@ -3,10 +3,11 @@
 
     final_configs.py        writes signoff/camera_final.toml, merge_final.toml and hymettus_final.toml
 
-The final revision is signed off in its own tree (the base with the patches of eco/final applied), where build/ holds
-the final camera and top and a copy of the base's merge. Each configuration is the base's with the same locked limits,
-the final partitions' sign-off reports for the top, and a [frozen] table against the base's routed layout of the
-level, which lies two folders up from the tree. The merge's layout is the base's; it is judged again in the final tree
+The final revision is signed off in its own tree (the base with the patches of eco/final and of releases 1.1 and 1.2
+applied), where build/ holds the final camera and top, each with its spare cells at the stage spares, and a copy of the
+base's merge. Each configuration is the base's with the same locked limits, the routed layout at the stage spares, the
+final partitions' sign-off reports for the top, and a [frozen] table against the base's routed layout of the level,
+which lies two folders up from the tree. The merge's layout is the base's; it is judged again in the final tree
 because its bench is the whole block's, with the final camera's RTL.
 """
 import os
@@ -16,6 +17,12 @@ from revision_config import SIGNOFF, read_base, replace_line, with_table
 
 # The merge's layout in the final tree is the base's own file (final-views compares it byte for byte), which the
 # frozen check refuses as its own start, so its configuration has no [frozen] table.
+# The routed layout that sign-off reads: the base's routed stage, and the stage with spare cells.
+ROUTED = {
+    "camera": ("build/camera/final.def", "build/camera/spares.def"),
+    "merge": None,
+    "hymettus": ("build/hymettus/eco.def", "build/hymettus/spares.def"),
+}
 FROZEN = {
     "camera": "../../camera/final.def",
     "merge": None,
@@ -25,6 +32,9 @@ FROZEN = {
 
 def final_config(level):
     text = read_base(level)
+    if ROUTED[level]:
+        base, spares = ROUTED[level]
+        text = replace_line(text, f'def = "{base}"', f'def = "{spares}"', level)
     if level == "hymettus":
         for partition in ("camera", "merge"):
             text = replace_line(text, f'report = "build/signoff/{partition}/report.json"',

@@ -10,6 +10,15 @@ open_stage place {SS FF}
 build_clock_tree core_clk BUFx12_ASAP7_75t_L {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} 25 $hold_margin \
   {balance_clock_to cfg_clk core_clk BUFx4_ASAP7_75t_L}
 
+# SECOND SETUP ROUND
+# A setup round that starts with a miss keeps every buffer of the placement's repairs, and the 3,000 buffers that a
+# clean round takes out then crowd the channel mouths, so that global routing overflows there. The tree's round can
+# start on one miss at a port or a scan input; this round starts clean and takes them out. Hold is repaired again.
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
 report_stage clock
 record_clock_figures core_clk $build_dir/clock.summary
 save_stage clock

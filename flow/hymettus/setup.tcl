@@ -9,7 +9,7 @@ set core_area {1.08 1.08 465.912 234.36}
 set south_band 20.0             ;# link and host pin slices
 set channel 10.0
 set end_margin 10.0
-set pin_escape 8.0              ;# thin strip above each partition
+set pin_escape 12.0             ;# thin strip above the partition row
 
 # PLACEMENT
 set place_density 0.55
