@@ -171,6 +171,10 @@ is left inside is the period less 30 ps of uncertainty and the delay outside:
 ``encoder_a``, ``encoder_b``, ``encoder_index``, ``core_rst_n`` and ``ts_rst_n`` are
 asynchronous. ``irq`` is a level from a flop.
 
+Single-beat bursts keep one write per cycle while each B arrives at the pins within 14 core
+cycles of its burst's last W beat. A longer latency limits them to 32 bursts per round trip of
+18 core cycles plus that latency.
+
 With the glitch filter on (ENC_CTRL[2], set by reset), the block takes an encoder pin's new
 level after four successive equal samples, one per core cycle. A level must therefore hold for
 about four core cycles to count, 3.77 ns at 943 ps and 3.48 ns at the fast grade, and shorter
@@ -213,7 +217,7 @@ To set up or change camera K's ring, software:
 Reading lines
 ~~~~~~~~~~~~~
 
-A descriptor leaves before its line's data is written. Software therefore waits until
+A descriptor can leave before its line's data is written. Software therefore waits until
 RING_DONE of the line's camera has passed the line, by the rule in *Hymettus-MFA
 interface*, section Bursts, before it reads the line. LINES_WRITTEN counts the same
 completions. After reading, software writes RING_READ to the line's end, moving it forward
@@ -232,8 +236,9 @@ counts behind the counter at either grade.
 
 Software aligns host time by writing TIME_LOAD_LO and TIME_LOAD_HI and then TIME_CTRL with
 bit 0 set. TIME_CTRL bit 0 reads 1 until the load is done. Lines whose header arrives during
-a load carry the time-invalid status bit. The epoch in EPOCH and in each descriptor counts
-up once per load or ts reset, so software can tell lines from before and after a jump.
+a load carry the time-invalid status bit. EPOCH counts up once per load or ts reset. A
+descriptor carries no epoch. Status bit 0 marks a line whose header arrived while
+``time_valid`` was 0, and bit 7 a line picked after the epoch changed.
 
 Window settings
 ~~~~~~~~~~~~~~~

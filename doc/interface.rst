@@ -279,7 +279,7 @@ Encoder, interrupt and test (north)
      - both 0 in function, both 1 in shift
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 38
+     - 42
      - chains as in *Hymettus-MFA specification*, section Modes and scan
 
 
@@ -405,9 +405,11 @@ camera's CTRL.enable is 0 is skipped to the next ``tuser`` beat without any coun
 header still ends an open line, which then counts as short. Stray beats are not counted while
 CTRL.enable is 0. A line that passes counts in LINES_STORED when its last row is written.
 
-The free rows that decide a no-space drop include every row granted by the merge up to the
-cycle in which the header was at the camera's link port, and every row given back by a line
-dropped in an earlier beat or in the header's own beat.
+Each camera has 16 tag entries, and the merge holds 8 more tags of each camera, so up to 24
+admitted lines of a camera wait while it is not picked. The free rows that decide a no-space
+drop include every row granted by the merge up to the cycle in which the header was at the
+camera's link port, and every row given back by a line dropped in an earlier beat or in the
+header's own beat.
 
 A line needs ceil(2 x stored pixels / 16) rows of the camera's 1,024. Dropped lines do not
 reach the merge and keep no buffer space.
@@ -439,7 +441,26 @@ Lines therefore leave in age order, one per cycle, also from one camera. For exa
 one-row lines at times 10, 20, 30 and 40 queued on camera 0 and one at 100 on camera 1, the
 picks are 10, 20, 30, 40 and 100 in five consecutive cycles.
 
-Descriptors leave, and lines are written, in pick order.
+Descriptors leave in pick order.
+
+Write order
+~~~~~~~~~~~
+
+The lines of one camera are written in pick order. Lines of different cameras are written so
+that short lines keep flowing while a long line is written:
+
+* A line of at most 16 rows is short, unless an earlier line of its camera is long and has
+  rows that are not yet in a burst. Every other line is long.
+* Short lines form their bursts in pick order, ahead of every long line.
+* Long lines form their bursts in pick order, one line after the other, in the cycles in
+  which no short line waits. A burst of a long line is formed only while fewer than three
+  bursts of long lines have W beats still to send.
+
+On W, a short line picked while a long line is written therefore waits behind at most three
+16-beat bursts of the long line and the short lines picked before it. For example, while
+camera 1's line of 512 rows is written, one-row lines picked from cameras 0, 2 and 3 are
+written between the bursts of camera 1's line, and camera 1's line takes the W cycles that
+they leave.
 
 
 Host memory
@@ -465,16 +486,16 @@ The merge writes a line only where the ring has room for all of it, which is
 Bursts
 ~~~~~~
 
-A line is written in INCR bursts of 16-byte beats. A burst ends at the line's end, at a
-4 KB boundary or at the ring end, which is a 4 KB boundary too. A burst holds one line only,
-so a line takes one to three bursts. At most 32 bursts are outstanding, counted from the
-merge forming the burst to its B, so never more than 32 between AW and B at the pins. W
-beats follow the order of their bursts and may reach the pins before their burst's AW. Each
-burst gets one B.
+A line is written in INCR bursts of 16-byte beats. A burst ends at the line's end or at a
+256-byte boundary of the address, so it holds at most 16 beats (``awlen`` at most 15). Each
+4 KB boundary and the ring end are such boundaries. A burst holds one line only. At most 32
+bursts are outstanding, counted from the merge forming the burst to its B, so never more than
+32 between AW and B at the pins. W beats follow the order of their bursts and may reach the
+pins before their burst's AW. Each burst gets one B.
 
 When the B of a line's last burst arrives, RING_DONE of the line's camera moves to the end of
-the line, (o + ceil(n / 16)) mod RING_SIZE, and LINES_WRITTEN counts up. Lines complete in
-descriptor order.
+the line, (o + ceil(n / 16)) mod RING_SIZE, and LINES_WRITTEN counts up. The lines of one
+camera complete in descriptor order.
 
 Software reads a line only after RING_DONE has passed it. Measured in rows from RING_READ,
 the line's data is in host memory when::
@@ -487,8 +508,8 @@ moves forward, and never past RING_DONE.
 Descriptor
 ~~~~~~~~~~
 
-One descriptor leaves on ``desc_tdata`` for each line picked, in pick order, before the
-line's data is written.
+One descriptor leaves on ``desc_tdata`` for each line picked, in pick order. The line's data
+can be written before or after its descriptor leaves.
 
 .. list-table::
    :header-rows: 1
@@ -637,7 +658,33 @@ change in one sample the count holds and ENC_STATUS[1] is set. With the glitch f
 input level is taken after four successive equal samples. An index is a rising edge of
 ``encoder_index``, and with ENC_CTRL[0] = 1 it clears the count. Decoding starts seven core
 cycles after the core reset ends, so an input that is already high gives no step, index or
-error. A write with [8] = 1 also writes ENC_CTRL's other bits.
+error. Counted in core cycles from the rise of ``core_rst_n``, an input that changes within
+the cycles below takes the new level as its starting level and gives no step, index or error,
+and a later change is decoded. As at every asynchronous input, each bound can move by one
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Glitch filter
+     - Input
+     - Starting level
+     - Decoded
+   * - on (reset value)
+     - rising
+     - cycles 0 to 3
+     - from cycle 4
+   * - on (reset value)
+     - falling
+     - cycles 0 to 4
+     - from cycle 5
+   * - off
+     - either
+     - cycles 0 to 6
+     - from cycle 7
+
+A write with [8] = 1 also writes ENC_CTRL's other bits.
 
 On the customer's card from release 1.1, every index loads ENC_INDEX_COUNT, whether or not
 ENC_CTRL[0] clears the count on it. The register takes the value that the count would hold
@@ -826,7 +873,7 @@ The merge's byte address is 0x5000 + 4 x word. Camera K's ring registers are at 
    * - 0x020
      - ID
      - RO
-     - 0x4D524701
+     - 0x4D524702
      -
    * - 0x040 + 0x10K
      - RING_BASE_LO
@@ -951,6 +998,10 @@ cycle, or when the order is free.
        judged with the new setting gives no index, and the next falling edge gives the first
        one. Judged with the old setting, the rising edge gives an index and the next falling
        edge another.
+   * - ENC_CTRL[1] or ENC_CTRL[2] written as an encoder input changes
+     - The bits load like ENC_CTRL[3]. A step takes its direction from ENC_CTRL[1] in the core
+       cycle after its filtered level changes. A change of ENC_CTRL[2] can take an edge that is
+       being filtered earlier or later, never twice.
    * - TIME_CTRL[0] = 1 written while a load is pending
      - Ignored. The pending load keeps its value.
    * - TIME_LOAD_LO or TIME_LOAD_HI written while a load is pending

@@ -56,8 +56,8 @@ Levels and sizes
      - ``merge``
      - ``u_merge``
      - 19,000
-     - 24,567
-     - 31,052
+     - 24,809
+     - 31,287
      - 6
      - ``merge``
    * - top
@@ -65,19 +65,17 @@ Levels and sizes
      -
      - 12,000
      - 8,150
-     - 24,588
+     - 23,433
      - 0
      - ``hymettus``
 
 Cells are standard cells. Synthesized counts come from the synthesis netlist, placed
 counts from the routed layout that sign-off reads, without fill, decap and tap cells, by
 ``make cell-counts``. The first estimate was 4 x 21,000 + 19,000 + 12,000 = 115,000 cells
-and 4 x 8 + 6 = 38 macros. As built (release 1.0 run, commit ``b92b99b``), the base has
-4 x 12,021 + 31,052 + 24,588 = 103,724 placed cells (69,057 synthesized) and the final
-revision 4 x 13,490 + 31,052 + 23,206 = 108,218. The table gives the base. At release 1.1
-(run record *Release 1.1*) the customer's top has 8,284 synthesized and 23,570 placed cells
-besides 240 spare cells, and its camera 132 spare cells, so the customer's card has
-4 x 13,490 + 31,052 + 23,570 = 108,582 placed cells besides 768 spares (section Release 1.1).
+and 4 x 8 + 6 = 38 macros. As built (run record *Release 1.4*), the standard card has
+4 x 12,021 + 31,287 + 23,433 = 102,804 placed cells (69,299 synthesized). The customer's card
+has 4 x 13,490 + 31,287 + 24,639 = 109,886 placed cells (71,693 synthesized) besides 768 spare
+cells, 132 in each camera and 240 in the top. The table gives the standard card.
 The design is sized by its function, with the tag queue at its largest accepted depth of 16,
 so the estimate is corrected to these counts rather
 than met: the cameras came out smaller than estimated and the merge and the top larger.
@@ -268,6 +266,9 @@ Reset of one domain alone
 * A time load whose request reaches the ts domain while it is in reset is acknowledged
   without a load, so the pending bit clears and the counter starts from 0.
 
+A fall of the core view of ``time_valid`` that comes after a core reset has ended counts, also
+when its ts reset began during the core reset, so EPOCH can then read 1.
+
 
 Modes and scan
 --------------
@@ -335,8 +336,8 @@ the final revision fits the frozen pins. A base chain therefore holds at most
 first figures, confirmed after the first synthesis and frozen with the pins.
 
 The first synthesis set the counts. A camera has 3,439 flops (1,920 of them the tag queue at
-16 entries), so six chains hold about 575 each. The merge has 9,078 flops, more than the
-7,272 that eight chains allow, so it has twelve chains of about 757. The top's own flops are
+16 entries), so six chains hold about 575 each. The merge's first synthesis had 9,078 flops,
+more than the 7,272 that eight chains allow, so it has twelve chains. The top's own flops are
 3,071 in all, split over four core chains, one cfg chain and one ts chain. Shifting a full chain takes
 1,000 x 10 ns = 10 us.
 
@@ -500,8 +501,10 @@ tag B + 7 cycles after the header. Three cases change this:
 * A last row whose write is blocked by a read on the same bank pair is written one cycle
   later, and the tag follows one cycle later (8 cycles).
 * When the line's windows end before its last beat and every row of the line is already
-  written, the tag is pushed when the last beat reaches the packer (6 cycles). The tag is not pushed
-  before the last beat has been checked, because a short or long line is still dropped.
+  written, the tag is pushed when the last beat reaches the packer (6 cycles). The tag is not
+  pushed before the last beat has been checked, because a short or long line is still
+  dropped. A partial last row is written with the last beat, so only a line whose stored
+  bytes fill whole rows takes 6 cycles.
 * Without a credit, a pushed tag waits in the queue, and the first credit sends it in the
   next cycle.
 
@@ -546,14 +549,15 @@ least two cycles apart, so the next one already sees the reservation.
 
 A header followed directly by another header, or a line whose first payload beat ends it, is
 a short line that is dropped in its own admission cycle and reserves nothing. A header beat
-that carries ``tlast`` opens no line, and the parser returns to IDLE. Its admission still
-runs, so a window or space drop is counted first, and otherwise it counts as short and
-reserves nothing. When an admitted line is dropped as short or long, the parser gives its
-rows and its tag entry back in the cycle in which it sees the drop. A drop marker travels
-down the pipeline, and the packer returns its row pointer to the line's first row when the
-marker arrives. Rows of that line still in the write buffer are written anyway. They land in
-the dropped line's own rows, ahead of any write of the next line, and nothing reads them
-because the line never pushed a tag.
+that passes the header checks and carries ``tlast`` opens no line. Its admission still runs.
+A window or space drop is counted and the parser skips to the next ``tuser`` beat, and
+otherwise the line counts as short, reserves nothing and the parser returns to IDLE. When an
+admitted line is dropped as short or long, the parser gives its rows and its tag entry back
+in the cycle in which it sees the drop. A drop marker travels down the pipeline, and the
+packer returns its row pointer to the line's first row when the marker arrives. Rows of that
+line still in the write buffer are written anyway. They land in the dropped line's own rows,
+ahead of any write of the next line, and nothing reads them because the line never pushed a
+tag.
 
 Unpacking and packing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -736,15 +740,17 @@ Units
    * - ``merge_descriptor_queue``
      - 256 entries in memory, bypass, registered stream output
    * - ``merge_line_queue``
-     - 16 picked lines, read by the row scheduler and the burst side
+     - 16 picked lines in free entries, and the turns of short and long lines
+   * - ``merge_turn_queue``
+     - line queue entries in the order in which their lines take turns
    * - ``merge_row_scheduler``
      - row grants, staging credits, grant schedule delay line
    * - ``merge_staging``
      - 512-row staging memory and the eight-row prefetch window
    * - ``merge_burst_generator``
-     - bursts split at 4 KB boundaries and the ring end
+     - bursts split at 256-byte boundaries, pacing of long lines
    * - ``merge_burst_queue``
-     - outstanding bursts, W beat counts, responses, RING_DONE
+     - outstanding bursts, row grants, W beat counts, responses, RING_DONE
    * - ``merge_write_data``
      - W beats, ``wlast`` and the last-beat strobe
    * - ``merge_output_buffer``
@@ -802,10 +808,10 @@ Row scheduler and staging
 
 The scheduler counts free staging rows, 512 after reset. A grant takes one row and a staging
 read gives one back, so staging is reserved per row at grant time, not per line. It grants
-one row per cycle to the oldest line in the line queue that has rows left, whenever the count
-is not 0. The next line's grants follow in the next cycle, because the line queue is read
-through its pointer and needs no reload cycle, so short lines from different cameras arrive
-back to back. The grant decision is registered in the grant register, which drives the port
+one row per cycle to the oldest burst in the burst queue that has rows left, whenever the
+count is not 0, so staging holds the rows in W order. The next burst's grants follow in the
+next cycle, because the burst queue is read through its own grant pointer and needs no reload
+cycle, so short lines from different cameras arrive back to back. The grant decision is registered in the grant register, which drives the port
 register ``camK_row_grant`` one cycle later. The row reaches the row input register exactly
 ``ROW_LATENCY`` cycles after the grant register, so the 4:1 row multiplexer and the staging
 write are steered by the grant register delayed by seven stages. An assertion checks that the
@@ -825,19 +831,46 @@ other five absorb write collisions and ready stalls.
 AXI4 write master
 ~~~~~~~~~~~~~~~~~
 
-Bursts are cut at every 256-row boundary of the ring offset, which is a 4 KB boundary of the
-address because rings are 4 KB aligned. The ring end is such a boundary too, so a burst that
-reaches it is followed by one at offset 0. The first burst of a line is generated straight
-from the line queue entry, so a line of one burst takes one cycle. The address is
-RING_BASE[63:12] + o[23:8] in bits 63:12, o[7:0] in bits 11:4 and 0 in bits 3:0, for a burst
-that starts at ring offset o. ``awcache`` and ``awprot`` are taken from AXI_ATTR when the
-burst is generated and travel with it.
+Bursts are cut at every 16-row boundary of the ring offset, which is a 256-byte boundary of
+the address because rings are 4 KB aligned. Every 4 KB boundary and the ring end are such
+boundaries, so a burst that reaches the ring end is followed by one at offset 0. The first
+burst of a line is generated straight from its line queue entry, so a line of one burst takes
+one cycle. The address is RING_BASE[63:12] + o[23:8] in bits 63:12, o[7:0] in bits 11:4 and 0
+in bits 3:0, for a burst that starts at ring offset o. ``awcache`` and ``awprot`` are taken
+from AXI_ATTR when the burst is generated and travel with it. ``awlen`` is at most 15, so its
+upper four bits are 0 at the port.
+
+Write order
+~~~~~~~~~~~
+
+Lines are written in turns, by the rules of *Hymettus-MFA interface*, section Write order.
+A picked line takes the lowest free entry of the line queue, and two turn queues hold the
+entries of the waiting lines in pick order, one for short lines and one for long lines. A line
+goes to the short queue when it has at most 16 rows and its camera has no long line waiting,
+so every line in the short queue is the oldest waiting line of its camera, and each camera's
+lines stay in order. The generator takes the short queue's head whenever it is not empty, else
+the long queue's. A long line keeps its place and remaining rows in the generator while short
+lines take their turns, and frees its entry with its last burst.
+
+Bursts of long lines are paced: one is formed only while fewer than three of them have W beats
+to send. From a burst's forming to its first W beat at the port takes about 13 cycles (grant,
+``ROW_LATENCY``, staging write and read, W register), which the two bursts behind the one on W
+cover, so a long line alone keeps W busy. A short line then waits on W behind at most 48 beats
+of a long line. At the link rate of 12.5 Gb/s a camera sends a one-row line every 5.4 cycles,
+so about 9 such lines arrive meanwhile, well within its 16 tags and eight head entries.
+
+The turns are needed because a line of 512 rows written in one piece holds W for 512 cycles,
+in which a camera of one-row lines at link rate sends about 95 lines, far more than the 24 it
+holds with the line queue full.
 
 The burst queue has 32 entries and holds each burst from its generation to its write
 response, so the limit of 32 outstanding bursts is counted from generation rather than from
-the AW handshake. An entry holds the camera, ``awlen``, a last-of-line flag, the line length
-modulo 16 and the ring offset after the burst. W beats follow the bursts in generation order
-and may reach the port before their AW. ``wstrb`` is all ones but on the last beat of a line
+the AW handshake. An entry holds the camera, ``awlen``, a last-of-line flag, a long-line flag
+and the line length modulo 16. It has three read pointers: the row scheduler's, the W side's
+and the responses'. A camera's bursts lie back to back in its ring and complete in order, so
+the response side keeps each camera's ring offset after its last response and advances it by
+each response's beats, wrapping at RING_SIZE. W beats follow the bursts in generation
+order and may reach the port before their AW. ``wstrb`` is all ones but on the last beat of a line
 whose length is not a multiple of 16, where it covers the first (length mod 16) bytes.
 
 ``bready`` is set in the first cycle after the partition's reset register releases, and it
@@ -1028,7 +1061,7 @@ Sizes and depths
      - Value
      - Derivation
    * - ``TAG_ENTRIES``
-     - 12
+     - 16
      - Sets how many short lines a camera holds while the merge cannot pick it. Allowed 8 to
        16, tuned after the first synthesis. Each entry is 120 flops.
    * - ``CAMERA_ROW_LATENCY``
@@ -1051,12 +1084,12 @@ Sizes and depths
      - The depth of two macros side by side.
    * - line queue
      - 16
-     - Picked lines waiting for their grants and bursts. Its free flag is part of the
-       eligibility.
+     - Picked lines waiting for their bursts. Its free flag is part of the eligibility.
    * - ``MAX_OUTSTANDING_BURSTS``
      - 32
-     - Covers a B round trip of 32 core cycles, from a burst's generation to its sampled
-       response, at one single-beat burst per cycle.
+     - Covers a B round trip of 32 core cycles at one single-beat burst per cycle, from a
+       burst's generation until its response frees the entry: 18 cycles of pipeline, top
+       slices included, and up to 14 from the last W beat to B at the pins.
    * - ``EPOCH_BITS``
      - 4
      - Sixteen epochs, far more loads or ts resets than happen while one line waits.
@@ -1069,9 +1102,8 @@ period. Bursts of two or more beats are not limited by it below a round trip of 
 The credit loop runs through seven registered stages: the pick, the credit register, the
 midpoint flop, the camera's input register, the camera's tag register, the midpoint flop
 and the head buffer. A camera whose tags are queued sees its first replacement tag seven
-cycles after a pick. Eight entries cover that loop even at one pick per cycle, and the merge
-picks one camera at most every second cycle, so a head with tags behind it does not run empty
-and its camera is not skipped while another camera is picked.
+cycles after a pick. Eight entries cover that loop at one pick per cycle, so a head with tags
+behind it does not run empty and its camera is not skipped while another camera is picked.
 
 The row loop has seven stages after the scheduler's grant register: the grant port
 register, the midpoint flop, the camera's input register, the macro read, the camera's
@@ -1088,10 +1120,10 @@ so the line being read is gone before the next fills the buffer. Staging holds o
 line, and because it is reserved per row, lines from different cameras share it.
 
 At link rate a camera receives a 2-beat line (1 pixel) at most every 2 / 0.37 = 5.4 cycles.
-``TAG_ENTRIES`` + ``HEAD_DEPTH`` = 20 tags then cover about 108 cycles in which the merge
+``TAG_ENTRIES`` + ``HEAD_DEPTH`` = 24 tags then cover about 130 cycles in which the merge
 does not pick that camera, for example while its ring is full or the descriptor queue is
-full, before the camera drops lines for want of a tag entry. The tag queue's 1,440 flops are
-about 40% of the camera's flops. That cost is why the depth is tuned after the first
+full, before the camera drops lines for want of a tag entry. The tag queue's 1,920 flops are
+about 56% of the camera's flops. That cost is why the depth is tuned after the first
 synthesis.
 
 
@@ -2027,8 +2059,8 @@ table gives each at both grades.
      - Held in
      - At 943 ps
      - At 869 ps
-   * - B round trip that ``MAX_OUTSTANDING_BURSTS`` covers, from a burst's generation to its
-       sampled response
+   * - B round trip that ``MAX_OUTSTANDING_BURSTS`` covers, from a burst's generation until
+       its response frees the entry
      - 32 core cycles
      - 30.2 ns
      - 27.8 ns
@@ -2076,10 +2108,10 @@ table gives each at both grades.
      - 5.12 ns at 12.5 Gb/s
      - 5.4 core cycles
      - 5.9 core cycles
-   * - lines that the 20 tags of a camera cover at link rate
-     - 102 ns at 12.5 Gb/s
-     - 108 core cycles
-     - 118 core cycles
+   * - lines that the 24 tags of a camera cover at link rate
+     - 123 ns at 12.5 Gb/s
+     - 130 core cycles
+     - 141 core cycles
 
 The B round trip is counted in core cycles (section Sizes and depths), so the 32 entries of
 the burst queue keep one single-beat burst per cycle at 869 ps as at 943 ps, as long as the
@@ -2097,8 +2129,8 @@ and 4 ts cycles in ``+test=reset_both``). A low of 16 ns on ``ts_rst_n`` is 18.4
 
 Links run at 12.5 Gb/s at either grade, so at the fast grade a link fills
 12.5 / (32 x 1.15) = 0.34 of the beats, and the cameras offer 4 x 0.34 x 51.2 = 70 bits per
-cycle against the 128 that can leave, 54% of the write master. The 20 tags of a camera still
-cover the same 102 ns, which is now 118 cycles.
+cycle against the 128 that can leave, 54% of the write master. The 24 tags of a camera still
+cover the same 123 ns, which is now 141 cycles.
 
 Figures held in ts cycles or in the tester's time do not change: aging at 2^30 ticks (4.3 s),
 the 10 ns shift clock and 10 us to shift a full chain.
@@ -2202,7 +2234,10 @@ the bit a cycle late, no read-back or a reset value of 1 fails at least one of t
    * - ``+test=mixed_lengths``
      - long lines on camera 0 and short lines on cameras 1 to 3, every line delivered in age
        order, then short lines on camera 0 right behind a 4,096-pixel line, so that row
-       writes meet row reads on one bank pair
+       writes meet row reads on one bank pair, then every link at 12.5 Gb/s (7 beats in 19
+       cycles) with 4,096-pixel lines on link 1 and 1-pixel lines on the others for 20,000
+       cycles, and 16-pixel lines for 10,000, with the host always ready: every line written
+       and DROP_NO_SPACE 0 on every camera
    * - ``+test=time_wrap``
      - host time loaded near the 2^32 wrap, an aged head, a stale epoch, four stale heads
        taken lowest camera first
