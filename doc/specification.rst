@@ -2229,12 +2229,14 @@ the bit a cycle late, no read-back or a reset value of 1 fails at least one of t
      - random ready patterns on AW, W and the descriptor stream, delayed B responses, the
        exact STATUS counts with descriptors and B responses held back
    * - ``+test=ring_wrap``
-     - ring wrap, the 4 KB split, RING_DONE and flow control by RING_READ, and a ring filled
-       to its last row with two lines waiting, of which one row freed lets only the first go
+     - ring wrap, the split at 256-byte boundaries, RING_DONE and flow control by RING_READ,
+       and a ring filled to its last row with two lines waiting, of which one row freed lets
+       only the first go
    * - ``+test=mixed_lengths``
      - long lines on camera 0 and short lines on cameras 1 to 3, every line delivered in age
-       order, then short lines on camera 0 right behind a 4,096-pixel line, so that row
-       writes meet row reads on one bank pair, then every link at 12.5 Gb/s (7 beats in 19
+       order, then short lines on each camera in turn right behind a 4,096-pixel line of the
+       same camera, so that row writes meet row reads on one bank pair and the short lines
+       wait for their camera's long line, then every link at 12.5 Gb/s (7 beats in 19
        cycles) with 4,096-pixel lines on link 1 and 1-pixel lines on the others for 20,000
        cycles, and 16-pixel lines for 10,000, with the host always ready: every line written
        and DROP_NO_SPACE 0 on every camera
