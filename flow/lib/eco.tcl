@@ -11,6 +11,8 @@ proc timing_eco_round {stage setup_margin hold_margin} {
   set before [block_state $block]
 
   global_route -start_incremental
+  # Routed wires give some nets slews over the limit that the global-route estimates passed.
+  repair_design -slew_margin $::slew_margin -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
 
