@@ -9,3 +9,16 @@
  
  # PLACEMENT
  set place_density 0.55
+--- a/flow/lib/eco.tcl
++++ b/flow/lib/eco.tcl
+@@ -11,8 +11,8 @@
+   set before [block_state $block]
+ 
+   global_route -start_incremental
+-  # Routed wires give some nets slews over the limit that the global-route estimates passed.
+-  repair_design -slew_margin $::slew_margin -cap_margin 10
++  # At 869 ps the slew repair's wire buffers on the camera-to-merge rows cost more setup than the round wins back, so
++  # the fast grade's round repairs timing only.
+   repair_timing -setup -setup_margin $setup_margin
+   repair_timing -hold -hold_margin $hold_margin
+ 
