@@ -11,8 +11,12 @@ proc timing_eco_round {stage setup_margin hold_margin} {
   set before [block_state $block]
 
   global_route -start_incremental
-  # Routed wires give some nets slews over the limit that the global-route estimates passed.
+  # Routed wires give some nets slews over the limit that the global-route estimates passed. The test pins are freed
+  # from their case analysis for this repair, as at placement, so that the scan enable tree's slews count too.
+  set test_pins [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_pins
   repair_design -slew_margin $::slew_margin -cap_margin 10
+  set_case_analysis 0 $test_pins
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
 
