@@ -472,9 +472,69 @@ The first sign-off bench run of the fast grade found a case that the table does 
 bench's clock generator computes its half periods from ``core_period`` at time 0, before the
 bench's main block applies ``+period_ns``, so every run keeps the declared 0.943 ns whatever
 period sign-off gives. Sign-off's bench item then fails on the three fast levels (the runs
-applied 0.944 ns for 0.869 ns), while every run passes. The bench is locked for this release
-and no patch of the fast grade may touch it, so the item stands in ``signoff/pending`` and the
-grade is not released (G3). ``make fast-bench-period`` runs the same runs at 0.869 ns on a copy
-whose clock generator reads the argument itself, and its self-test fails on the locked bench.
-The fix belongs in the bench: read ``+period_ns`` in the clock generator, or wait for the main
-block before the first edge.
+applied 0.944 ns for 0.869 ns), while every run passes, so the item stands in
+``signoff/pending`` and the grade is not released (G3). ``make fast-bench-period`` runs the
+same runs at 0.869 ns on a copy whose clock generator reads the argument itself, and its
+self-test fails on the bench as it is. The fix belongs in the bench: read ``+period_ns`` in the
+clock generator, or wait for the main block before the first edge.
+
+
+Release 1.4
+-----------
+
+Release 1.4 repairs the merge's write order on both cards and the fast grade. Its cases came
+from a run at link rate and from reading the flow and the sign-off configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - With link 1 sending 4,096-pixel lines and links 0, 2 and 3 one-pixel lines, all at
+       12.5 Gb/s and the host always ready, 1,037 of 11,064 lines were dropped for space while
+       W was busy in 62.8% of the cycles (16-pixel lines: 27 of 1,848). Lines were written in
+       pick order, so a line of 512 rows held W for 512 cycles and the 16-entry line queue
+       filled behind it and stopped every pick.
+     - serious
+     - Short lines form their bursts ahead of long lines, bursts end at 256-byte boundaries,
+       and at most three bursts of long lines are formed ahead of W (*Hymettus-MFA
+       interface*, section Write order).
+     - ``+test=mixed_lengths``, whose second part drives the case with one-pixel and then
+       16-pixel lines and checks DROP_NO_SPACE = 0 and every line written: 0 lost of 11,064
+       and of 1,848
+   * - H2
+     - The unread-input waivers of the camera and the merge named whole buses
+       (``reg_wdata``, ``camK_tag_data``) where their reasons cover bits 31:14 and 63:48, so
+       the structure check could not see a lost connection on any other bit of them.
+     - moderate
+     - Each waiver names the unread bits only, in the base configurations and so in every
+       configuration generated from them.
+     - sign-off ``structure`` at every level of both cards and the fast grade
+   * - H3
+     - The partitions' ECO scripts called the ECO round with two arguments of three and saved
+       a stage that no flow reads. No target ran them.
+     - low
+     - Removed: the partitions close without an ECO round. The top's ECO round is the only one.
+     - ``make -n signoff`` names no partition ECO script
+   * - H4
+     - The top's global routing at the channel mouths on the partition row's north edge is
+       marginal. The customer's top overflowed there with an 8 um strip above the row, and the
+       fast grade's with 12 um.
+     - moderate
+     - A strip of 12 um on both cards and 8 um on the fast grade, each the width with which
+       its top routes. A placement rule for the mouths is left for the next floorplan change.
+     - global routing of each top (run record *Release 1.4*)
+   * - H5
+     - Flat timing of the customer's card misses hold at FF by 9.3 ps on link 3's inputs to
+       camera 3's link slice, where the top's sign-off reads +16.1 ps: the flat run takes the
+       port budgets' reference from the mean clock arrival of every register, the partitions'
+       included (207.2 ps), and sign-off from the top's own registers (235.9 ps).
+     - moderate
+     - Open: either the flat run takes the top's reference register, or the top keeps the
+       difference as hold margin on its port paths.
+     - ``make flat-timing`` in the final revision's tree (``FLAT func FF``, ``FLAT shift FF``)

@@ -283,8 +283,15 @@ on both cards.
 Release 1.2 changes the customer's card again, by metal only. ENC_CTRL[3] (INDEX_FALLING,
 reset 0) makes the falling edge of ``encoder_index`` the index, and the top's ID reads
 0x48594D03. Software that finds 0x48594D03 may set the bit. On the standard card, and on the
-customer's card before 1.2, the bit reads 0 and ignores writes. The pins, the outline, the
-timing budgets of the ports and every view but the top's are those of release 1.1.
+customer's card before 1.2, the bit reads 0 and ignores writes.
+
+Release 1.4 changes the merge on both cards and the fast grade: short lines are written between
+the bursts of a long line (*Hymettus-MFA interface*, section Write order), a burst holds at most
+16 beats and ends at a 256-byte boundary, and the lines of different cameras no longer complete
+in descriptor order, only those of one camera. The merge's ID reads 0x4D524702. The tops' IDs
+stay 0x48594D01 on the standard card and 0x48594D03 on the customer's card, whose top is laid
+out again from its RTL with the same function as at 1.2. The pins, the outline and the timing
+budgets of the ports stay; every view is new.
 
 Release 1.3 is to add a fast grade of the standard card. Its RTL is the standard card's, so every
 port behaves the same in every cycle and the IDs read as on the standard card
@@ -293,16 +300,15 @@ port behaves the same in every cycle and the IDs read as on the standard card
 grade's own timing views, which are closed at those periods. The fast grade's pins, pin order
 and outlines are the standard card's, so either grade's views fit the same slot. The fast grade
 is not released yet. Its sign-off is open on one item, the bench's clock period, which the
-locked bench cannot apply, so its hand-off folder holds the best routed views, not released
-ones (README, Status).
+bench does not apply, so its hand-off folder holds the best routed views, not released ones
+(README, Status).
 
 Views for each card
 ~~~~~~~~~~~~~~~~~~~
 
 ``make handoff``, which ``make signoff`` runs last, writes one folder a card under the build
-folder: ``handoff/base`` for the standard card (release 1.0), ``handoff/final`` for the
-customer's card at release 1.2 and ``handoff/fast`` for the standard card's fast grade
-(release 1.3). Each holds a folder for the camera, the merge and the top, with a ``MANIFEST`` of
+folder: ``handoff/base`` for the standard card, ``handoff/final`` for the customer's card
+and ``handoff/fast`` for the standard card's fast grade, each at release 1.4. Each holds a folder for the camera, the merge and the top, with a ``MANIFEST`` of
 every file and its SHA-256. The fast grade's folder has the same files as the base's, written
 from the fast grade's own routed layouts, with functional constraints at 869 ps and the
 reports of the sign-off runs ``camera_fast``, ``merge_fast`` and ``hymettus_fast``.
@@ -354,40 +360,29 @@ Which level's views belong to which card:
      - fast camera, ``handoff/fast/camera``
      - fast merge, ``handoff/fast/merge``
      - fast top, ``handoff/fast/hymettus``
-   * - customer's, release 1.2
-     - release 1.1's final camera with spares, ``handoff/final/camera``: the same layout,
-       netlist and views as at 1.1, signed off again on 1.2's bench
+   * - customer's
+     - final camera with spares, ``handoff/final/camera``
      - the base's merge in ``handoff/final/merge``: the same files with the same checksums,
-       except the sign-off report, which is release 1.2's run of the same database
-     - release 1.2's top, ``handoff/final/hymettus``: release 1.1's cells with ENC_CTRL[3] and
-       the ID on spares, new wires on M1 to M5
+       except the sign-off report, which is the customer's card's run of the same database
+     - the customer's top with spares, ``handoff/final/hymettus``, laid out from the RTL of
+       release 1.2
 
 The chip places the top (``hymettus``) as one hard block and needs only its folder; the
 partitions' views serve flat timing and debug. The pin files of both cards and both grades are
 the same.
-Sign-off's ``frozen`` check compares release 1.2's top with release 1.1's routed top (the same
-cells and fill in the same places, pins, pin order, outline, and V5 to M9 unchanged), release
-1.1's camera and top with release 1.0's routed final layouts (pins, pin order, outline and the
-place of every start cell), and release 1.0 compared the final revision's pins, pin order and
-outline with the base's. At release 1.3 it compares the pins, pin order and outline of every
-fast level with the standard card's routed layout of that level.
+Sign-off's ``frozen`` check compares the pins, pin order and outline of the customer's camera
+and top and of every fast level with the standard card's routed layout of that level.
 
 Spare cells
 ~~~~~~~~~~~
 
-On the customer's card at release 1.1 the top holds 20 spare groups and the camera 11, each of
-12 cells named ``spare_GG_*`` (*Hymettus-MFA specification*, section Release 1.1). Their
-inputs are tied low, their outputs open and the spare flops are off the scan chains and the
-clock tree, so they add no timing arc and no scan cycle. A later metal-only change of the
-block uses them with new wires and vias only.
-
-Release 1.2 uses 14 of the top's spare cells: all 11 logic cells of group 16 (the flop of
-ENC_CTRL[3] on a branch of ``cfg_clk``, its write enable and reset, the edge select and the
-read-back) and 3 of group 15 (the ID's new bit). The flop ``spare_16_flop_0`` is clocked and
-stays off the scan chains, so a scan test neither loads nor observes ENC_CTRL[3]. Left for
-later changes in the top: 18 untouched groups, and of all groups 37 INVx2, 19 BUFx2, 37
-NAND2x1, 19 NOR2x1, 19 AOI22x1, 19 OAI22x1, 19 XOR2x1, 18 AO22x1 and 19 SDFHx1. The camera's
-132 spares are all left.
+On the customer's card the top holds 20 spare groups and the camera 11, each of 12 cells
+named ``spare_GG_*`` (*Hymettus-MFA specification*, section Release 1.1), placed in free sites
+after routing. Their inputs are tied low, their outputs open and the spare flops are off the
+scan chains and the clock tree, so they add no timing arc and no scan cycle. A later metal-only
+change of the block uses them with new wires and vias only. All 240 of the top's and the
+camera's 132 are left: of each type the top has 40 INVx2, 20 BUFx2, 40 NAND2x1, 20 NOR2x1,
+20 AOI22x1, 20 OAI22x1, 20 XOR2x1, 20 AO22x1 and 20 SDFHx1.
 
 Window and binning registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,29 @@
 Hymettus-MFA releases
 =====================
 
+Release 1.4, the merge's write order (not released)
+---------------------------------------------------
+
+Release 1.4 changes the merge on the standard card, the customer's card and the fast grade, so
+that cameras of short lines at link rate keep their lines while another camera's long line is
+written. The standard card's camera, the customer's camera and both tops keep their function.
+
+* Short lines (at most 16 rows) are written between the bursts of long lines, and long lines one
+  after another in pick order, each camera's lines in pick order (*Hymettus-MFA interface*,
+  section Write order). The lines of different cameras no longer complete in descriptor order.
+* A burst holds at most 16 beats and ends at a 256-byte boundary (``awlen`` at most 15).
+* The merge's ID reads 0x4D524702.
+* The customer's card is laid out from the RTL of release 1.2, with spare cells in its camera
+  and top as at release 1.1, so the ECO of release 1.1 and the metal-only change of release 1.2
+  are no longer its layout's steps. They run at commits ``675c9d7`` and ``3a31583``.
+
+Record sign-off runs (run record *Release 1.4*): SIGNOFF PASS at the standard card's camera, merge and top and
+at the customer's card's camera_final, merge_final and hymettus_final. The customer's card's flat timing misses
+hold at FF by 9.3 ps on link 3's inputs to camera 3's link slice, a path that sign-off times at +16.1 ps with the
+port budget counted from the top's own reference register; that difference is not resolved. The fast grade's
+layouts were built again on the new merge but not judged by sign-off, and its nine items of release 1.3 stay
+open. No release run was made, so release 1.4 is not released.
+
 Release 1.3, the fast grade (not released)
 ------------------------------------------
 
@@ -11,12 +34,12 @@ of ``build/handoff/fast``. It is not released, and the standard card at release 
 customer's card at release 1.2 stay as they are.
 
 * The grade is two patches of the base (``eco/fast``): the periods in the constraints and the
-  design descriptions, and a second setup round at the top's clock stage. No RTL, model or bench
-  file differs from the standard card's.
+  design descriptions, and the strip above the top's partition row (8 um, where both cards take
+  12 um since release 1.4). No RTL, model or bench file differs from the standard card's.
 * The layouts close at 869 ps in the standard card's outlines and pins, at every level and in
   flat timing (run record *Release 1.3*).
 * Sign-off's record runs of ``camera_fast``, ``merge_fast`` and ``hymettus_fast`` pass every
-  item but nine. The locked bench runs at 0.943 ns whatever period it is given, because its
+  item but nine. The bench runs at 0.943 ns whatever period it is given, because its
   clock generator reads the period before the bench applies ``+period_ns``. Sign-off's bench
   clock items fail on the three levels, its power check refuses a workload at 0.944 ns for a
   0.869 ns mode, and IR drop is not computed. A release run allows none of them.

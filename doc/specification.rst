@@ -65,7 +65,7 @@ Levels and sizes
      -
      - 12,000
      - 8,150
-     - 23,433
+     - 23,654
      - 0
      - ``hymettus``
 
@@ -73,8 +73,8 @@ Cells are standard cells. Synthesized counts come from the synthesis netlist, pl
 counts from the routed layout that sign-off reads, without fill, decap and tap cells, by
 ``make cell-counts``. The first estimate was 4 x 21,000 + 19,000 + 12,000 = 115,000 cells
 and 4 x 8 + 6 = 38 macros. As built (run record *Release 1.4*), the standard card has
-4 x 12,021 + 31,287 + 23,433 = 102,804 placed cells (69,299 synthesized). The customer's card
-has 4 x 13,490 + 31,287 + 24,639 = 109,886 placed cells (71,693 synthesized) besides 768 spare
+4 x 12,021 + 31,287 + 23,654 = 103,025 placed cells (69,299 synthesized). The customer's card
+has 4 x 13,490 + 31,287 + 24,909 = 110,156 placed cells (71,693 synthesized) besides 768 spare
 cells, 132 in each camera and 240 in the top. The table gives the standard card.
 The design is sized by its function, with the tag queue at its largest accepted depth of 16,
 so the estimate is corrected to these counts rather

@@ -733,3 +733,171 @@ over the core less the macros, fill left out.
      - 6.6%
      - 12-27, c0645ca
      - ``release_1_3.rst``; SIGNOFF OPEN: bench, power, ir, levels
+   * - merge (1.4)
+     - trial 1, per-camera queues, turns burst by burst
+     - routed
+     - +28.3
+     - 0
+     - 
+     - 0
+     - 
+     - 
+     - 48.9%
+     - 12-28, before 74b4a37
+     - ``release_1_4.rst``; workload 956 W beats per 1,000 cycles
+   * - merge (1.4)
+     - trial 3, paced long lines, per-camera queues of 4
+     - routed
+     - +28.9
+     - 0
+     - 
+     - 0
+     - 
+     - 
+     - 45.1%
+     - 12-28, before 74b4a37
+     - ``release_1_4.rst``; order and capacity misses in mixed_lengths
+   * - merge (1.4)
+     - trial 4, shared queue, two turn queues
+     - routed
+     - +21.3
+     - 0
+     - 
+     - 0
+     - 
+     - 5,856.6
+     - 46.5%
+     - 12-28, before 74b4a37
+     - ``release_1_4.rst``; over the 46% target
+   * - merge (1.4)
+     - trial 5, no end offsets in the burst queue (kept)
+     - routed
+     - +23.8 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,553.4
+     - 44.1%
+     - 12-28, 1c625ad
+     - ``release_1_4.rst``; record run SIGNOFF PASS
+   * - camera (1.4)
+     - record run, release 1.0's layout built again
+     - routed
+     - +85.0 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 2,127
+     - 49.5%
+     - 12-28, 1c625ad
+     - ``release_1_4.rst``; record run SIGNOFF PASS
+   * - hymettus (final, 1.4)
+     - strip 8 um above the row
+     - global route
+     - 
+     - 
+     - 
+     - GRT-0116, 444 regions
+     - 
+     - 
+     - 
+     - 12-28, before 3ff52c2
+     - ``release_1_4.rst``
+   * - hymettus (final, 1.4)
+     - strip 12 um
+     - routed
+     - +82.6
+     - 0
+     - 
+     - 24 edges over, free tracks
+     - 
+     - 
+     - 
+     - 12-28, 3ff52c2
+     - ``release_1_4.rst``
+   * - hymettus (fast, 1.4)
+     - strip 12 um
+     - global route
+     - 
+     - 
+     - 
+     - GRT-0116, 1,236 regions
+     - 
+     - 
+     - 
+     - 12-28, 3ff52c2
+     - ``release_1_4.rst``; the fast grade keeps 8 um
+   * - hymettus (1.4)
+     - record run 1, ECO round without slew repair
+     - ECO round
+     - +90.6
+     - 0
+     - +17.2
+     - 
+     - 
+     - 
+     - 
+     - 12-28, 1c625ad
+     - ``release_1_4.rst``; FAIL: electrical (34 slews), crossings
+   * - hymettus (1.4)
+     - record run 2, slews and scan enable repaired in the ECO round
+     - ECO round
+     - +96.2 (sign-off)
+     - 0
+     - +16.9 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 
+     - 
+     - 12-28, 69ddcf7
+     - ``release_1_4.rst``; record run SIGNOFF PASS
+   * - camera (final, 1.4)
+     - record run, final camera with spares
+     - spares
+     - +63.9 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 2,300
+     - 53.5%
+     - 12-28, 69ddcf7
+     - ``release_1_4.rst``; record run SIGNOFF PASS
+   * - merge (final, 1.4)
+     - record run, the standard card's database
+     - routed
+     - +23.8 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,553
+     - 44.1%
+     - 12-28, 69ddcf7
+     - ``release_1_4.rst``; record run SIGNOFF PASS
+   * - hymettus (final, 1.4)
+     - record run, from the RTL with spares
+     - spares
+     - +83.3 (sign-off)
+     - 0
+     - +16.1 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 
+     - 
+     - 12-28, 69ddcf7
+     - ``release_1_4.rst``; record run SIGNOFF PASS; flat FF hold -9.3
+   * - hymettus (fast, 1.4)
+     - strip 8 um, ECO round without slew repair
+     - ECO round
+     - +35.2
+     - 0
+     - +14.4 (SS)
+     - 317 edges over, free tracks
+     - 
+     - 
+     - 
+     - 12-28, 69ddcf7
+     - ``release_1_4.rst``; not judged by sign-off

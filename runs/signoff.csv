@@ -1,5 +1,5 @@
 name,figure,value
-camera,bench_cycles,15116
+camera,bench_cycles,15118
 camera,bench_line_latency_cycles,13
 camera,bench_link_stall_cycles,0
 camera,bench_write_beats_per_kcycle,1000
@@ -10,7 +10,7 @@ camera,excepted_endpoints,0
 camera,exceptions,4
 camera,hold_slack_ns,0.006868
 camera,period_ns,0.943
-camera,power_mw,42.3623
+camera,power_mw,42.3631
 camera,setup_slack_ns,0.084989
 camera,synth_cells,9085
 camera,timed_endpoints,15250
@@ -56,43 +56,43 @@ camera_fast,wire_length_um,118601
 camera_final,bench_binned_line_latency_cycles,13
 camera_final,bench_binned_lines_dropped,0
 camera_final,bench_binned_link_stall_cycles,0
-camera_final,bench_binned_write_beats_per_kcycle,831
-camera_final,bench_cycles,15116
+camera_final,bench_binned_write_beats_per_kcycle,832
+camera_final,bench_cycles,15118
 camera_final,bench_line_latency_cycles,13
 camera_final,bench_link_stall_cycles,0
 camera_final,bench_window_line_latency_cycles,13
 camera_final,bench_window_link_stall_cycles,0
 camera_final,bench_window_write_beats_per_kcycle,1000
 camera_final,bench_write_beats_per_kcycle,1000
-camera_final,cell_area_um2,2230.42
+camera_final,cell_area_um2,2246.46
 camera_final,core_area_um2,9915.33
 camera_final,die_area_um2,10378.2
 camera_final,excepted_endpoints,0
 camera_final,exceptions,4
-camera_final,hold_slack_ns,0.0046
+camera_final,hold_slack_ns,0.004598
 camera_final,period_ns,0.943
-camera_final,power_mw,42.4456
+camera_final,power_mw,42.4465
 camera_final,setup_slack_ns,0.063936
 camera_final,synth_cells,9640
 camera_final,timed_endpoints,15528
-camera_final,wire_length_um,120424
-hymettus,bench_cycles,15116
+camera_final,wire_length_um,120483
+hymettus,bench_cycles,15118
 hymettus,bench_line_latency_cycles,13
 hymettus,bench_link_stall_cycles,0
 hymettus,bench_write_beats_per_kcycle,1000
-hymettus,cell_area_um2,2939.49
+hymettus,cell_area_um2,2850.1
 hymettus,core_area_um2,108436
 hymettus,die_area_um2,109949
 hymettus,excepted_endpoints,808
 hymettus,exceptions,16
-hymettus,hold_slack_ns,0.016938
+hymettus,hold_slack_ns,0.016862
 hymettus,max_delays_ns,0.943
 hymettus,period_ns,0.943
-hymettus,power_mw,211.954
-hymettus,setup_slack_ns,0.052527
+hymettus,power_mw,212.192
+hymettus,setup_slack_ns,0.096183
 hymettus,synth_cells,8150
 hymettus,timed_endpoints,16650
-hymettus,wire_length_um,549576
+hymettus,wire_length_um,525098
 hymettus_1_1,bench_binned_line_latency_cycles,13
 hymettus_1_1,bench_binned_lines_dropped,0
 hymettus_1_1,bench_binned_link_stall_cycles,0
@@ -160,43 +160,43 @@ hymettus_fast,wire_length_um,549343
 hymettus_final,bench_binned_line_latency_cycles,13
 hymettus_final,bench_binned_lines_dropped,0
 hymettus_final,bench_binned_link_stall_cycles,0
-hymettus_final,bench_binned_write_beats_per_kcycle,831
-hymettus_final,bench_cycles,15116
+hymettus_final,bench_binned_write_beats_per_kcycle,832
+hymettus_final,bench_cycles,15118
 hymettus_final,bench_line_latency_cycles,13
 hymettus_final,bench_link_stall_cycles,0
 hymettus_final,bench_window_line_latency_cycles,13
 hymettus_final,bench_window_link_stall_cycles,0
 hymettus_final,bench_window_write_beats_per_kcycle,1000
 hymettus_final,bench_write_beats_per_kcycle,1000
-hymettus_final,cell_area_um2,2797.55
+hymettus_final,cell_area_um2,2955.72
 hymettus_final,core_area_um2,108436
 hymettus_final,die_area_um2,109949
 hymettus_final,excepted_endpoints,808
 hymettus_final,exceptions,16
-hymettus_final,hold_slack_ns,0.017031
+hymettus_final,hold_slack_ns,0.016097
 hymettus_final,max_delays_ns,0.943
 hymettus_final,period_ns,0.943
-hymettus_final,power_mw,212.158
-hymettus_final,setup_slack_ns,0.084507
-hymettus_final,synth_cells,8150
-hymettus_final,timed_endpoints,16650
-hymettus_final,wire_length_um,546175
-merge,bench_cycles,15116
+hymettus_final,power_mw,212.611
+hymettus_final,setup_slack_ns,0.083337
+hymettus_final,synth_cells,8324
+hymettus_final,timed_endpoints,16782
+hymettus_final,wire_length_um,529586
+merge,bench_cycles,15118
 merge,bench_line_latency_cycles,13
 merge,bench_link_stall_cycles,0
 merge,bench_write_beats_per_kcycle,1000
-merge,cell_area_um2,5657.21
+merge,cell_area_um2,5498.82
 merge,core_area_um2,16813
 merge,die_area_um2,17380.3
 merge,excepted_endpoints,0
 merge,exceptions,4
-merge,hold_slack_ns,0.006386
+merge,hold_slack_ns,0.006341
 merge,period_ns,0.943
-merge,power_mw,35.791
-merge,setup_slack_ns,0.024904
-merge,synth_cells,24567
-merge,timed_endpoints,38226
-merge,wire_length_um,245239
+merge,power_mw,36.1582
+merge,setup_slack_ns,0.023799
+merge,synth_cells,24809
+merge,timed_endpoints,35942
+merge,wire_length_um,241000
 merge_1_1,bench_binned_line_latency_cycles,13
 merge_1_1,bench_binned_lines_dropped,0
 merge_1_1,bench_binned_link_stall_cycles,0
@@ -238,23 +238,23 @@ merge_fast,wire_length_um,245137
 merge_final,bench_binned_line_latency_cycles,13
 merge_final,bench_binned_lines_dropped,0
 merge_final,bench_binned_link_stall_cycles,0
-merge_final,bench_binned_write_beats_per_kcycle,831
-merge_final,bench_cycles,15116
+merge_final,bench_binned_write_beats_per_kcycle,832
+merge_final,bench_cycles,15118
 merge_final,bench_line_latency_cycles,13
 merge_final,bench_link_stall_cycles,0
 merge_final,bench_window_line_latency_cycles,13
 merge_final,bench_window_link_stall_cycles,0
 merge_final,bench_window_write_beats_per_kcycle,1000
 merge_final,bench_write_beats_per_kcycle,1000
-merge_final,cell_area_um2,5657.21
+merge_final,cell_area_um2,5498.82
 merge_final,core_area_um2,16813
 merge_final,die_area_um2,17380.3
 merge_final,excepted_endpoints,0
 merge_final,exceptions,4
-merge_final,hold_slack_ns,0.006386
+merge_final,hold_slack_ns,0.006341
 merge_final,period_ns,0.943
-merge_final,power_mw,35.791
-merge_final,setup_slack_ns,0.024904
-merge_final,synth_cells,24567
-merge_final,timed_endpoints,38226
-merge_final,wire_length_um,245239
+merge_final,power_mw,36.1582
+merge_final,setup_slack_ns,0.023799
+merge_final,synth_cells,24809
+merge_final,timed_endpoints,35942
+merge_final,wire_length_um,241000
