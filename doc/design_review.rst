@@ -13,10 +13,10 @@ argument, sign-off checks by their names. The final revision's two runs ride in 
 entries ``+test=time_wrap:final_windows`` and ``+test=reset_both:final_window_write`` of its
 bench, which pass on its RTL with coverage and mutants of its camera (make final-bench).
 Release 1.1's two runs ride in ``+test=axi_errors:encoder_index`` and
-``+test=reset_core:encoder_index_reset`` of the customer's card's bench at 1.1 (make
-release-bench). Release 1.2's three runs ride in ``+test=mixed_lengths:encoder_falling``,
-``+test=host_stall:encoder_falling_write`` and ``+test=reset_ts:encoder_falling_reset`` of
-the customer's card's bench at 1.2 (make release12-bench).
+``+test=reset_core:encoder_index_reset``, and release 1.2's three in
+``+test=mixed_lengths:encoder_falling``, ``+test=host_stall:encoder_falling_write`` and
+``+test=reset_ts:encoder_falling_reset``, of the customer's card's bench, which the final
+revision's tree now holds (make final-bench-top).
 
 .. list-table::
    :header-rows: 1

@@ -410,8 +410,10 @@ Known limits
 * Static IR drop is computed at the typical corner on the workload, with 2 mW for each
   active macro, and with the current fed at the bump pads assumed above. The chip's own
   drop comes on top of the block's 3%.
-* The block's cell count (103,724 placed standard cells in the base and 108,218 in the final
-  revision, ``make cell-counts`` in the release 1.0 run) is below the first estimate of about
-  115,000, which was corrected, not met.
-* Four mutants of the sign-off bench survive (camera 93, merge 15, 92 and 103); the
-  specification's verification section judges each.
+* The block's cell count (103,025 placed standard cells on the standard card and 110,156 on
+  the customer's card besides 768 spares, ``make cell-counts`` on the build of the release 1.4
+  record runs) is below the first estimate of about 115,000, which was corrected, not met.
+* Mutants of the sign-off bench survive while the bars pass (camera 93, merge 20, 26, 92, 103
+  and 108, top 30), each with its reason in ``signoff/pending``.
+* Flat timing of the customer's card misses hold at FF by 9.3 ps on link 3's inputs, where the
+  top's sign-off reads +16.1 ps (README, Status).

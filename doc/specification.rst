@@ -2287,8 +2287,8 @@ above, channel widths, SLVT share, skew and insertion delay at each level, flat 
 the levels, scan shift through every chain, a four-state check that no control output is
 unknown after reset, and identical pin positions between the two revisions.
 
-Four mutants of the sign-off run survive the bench while its bars pass. They are listed in
-``signoff/pending``.
+Mutants of the sign-off runs that survive the bench while its bars pass are listed in
+``signoff/pending``. The merge's numbers are those of the customer's card's run.
 
 .. list-table::
    :header-rows: 1
@@ -2302,13 +2302,23 @@ Four mutants of the sign-off run survive the bench while its bars pass. They are
      - Not equivalent. Only 2^28 short lines reach that bit, since software can only clear a
        counter. At two cycles a line, that takes 5.4 x 10^8 cycles, far beyond a bench that runs
        in under 40 s, so no run can catch it.
-   * - merge 92, 103
+   * - merge 92, 108
      - ``~rst_n`` stuck at 0 in the clock-gate enable of one head-buffer entry, so reset no
        longer clears the entry
      - Equivalent at the ports. An entry is read only while its valid bit is set, the valid
        bits are reset on their own, and a valid bit is set only by the load that writes the
        entry, so the stale content is never read.
-   * - merge 15
+   * - merge 20, 26, 103
+     - the reset value or the reset write of a turn queue's entries changed
+     - Equivalent at the ports. An entry is read only between its push and its pop, and the
+       push writes it.
+   * - merge 16 (standard card's run)
      - bit 9 of the head-time difference stuck at 1 in ``diff < 32'h8000_0000``
-     - Equivalent. A 32-bit value is below 2^31 exactly when its bit 31 is 0, so the compare
-       reads only the sign bit and no other bit of the difference.
+     - Equivalent, and proved so in the customer's card's run. A 32-bit value is below 2^31
+       exactly when its bit 31 is 0, so the compare reads no other bit of the difference.
+   * - top 30
+     - the row scheduler's grant stuck at 1 in its count of free staging rows
+     - Not equivalent. At most 32 bursts of at most 16 beats are outstanding, so staging never
+       fills by itself, and the count that the mutant runs down stalls a grant only in the
+       cycle in which it wraps through 0, once in 1,024 cycles, which the W-rate bar of 990
+       beats per 1,000 cycles does not resolve.
