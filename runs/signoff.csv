@@ -38,7 +38,7 @@ camera_1_1,setup_slack_ns,0.063936
 camera_1_1,synth_cells,9640
 camera_1_1,timed_endpoints,15528
 camera_1_1,wire_length_um,120483
-camera_fast,bench_cycles,15116
+camera_fast,bench_cycles,15118
 camera_fast,bench_line_latency_cycles,13
 camera_fast,bench_link_stall_cycles,0
 camera_fast,bench_write_beats_per_kcycle,1000
@@ -220,21 +220,21 @@ merge_1_1,setup_slack_ns,0.024904
 merge_1_1,synth_cells,24567
 merge_1_1,timed_endpoints,38226
 merge_1_1,wire_length_um,245239
-merge_fast,bench_cycles,15116
+merge_fast,bench_cycles,15118
 merge_fast,bench_line_latency_cycles,13
 merge_fast,bench_link_stall_cycles,0
 merge_fast,bench_write_beats_per_kcycle,1000
-merge_fast,cell_area_um2,5723.04
+merge_fast,cell_area_um2,5573.69
 merge_fast,core_area_um2,16813
 merge_fast,die_area_um2,17380.3
 merge_fast,excepted_endpoints,0
 merge_fast,exceptions,4
-merge_fast,hold_slack_ns,0.004623
+merge_fast,hold_slack_ns,0.00426
 merge_fast,period_ns,0.869
-merge_fast,setup_slack_ns,0.018205
-merge_fast,synth_cells,25720
-merge_fast,timed_endpoints,38226
-merge_fast,wire_length_um,245137
+merge_fast,setup_slack_ns,0.023497
+merge_fast,synth_cells,25931
+merge_fast,timed_endpoints,35942
+merge_fast,wire_length_um,244254
 merge_final,bench_binned_line_latency_cycles,13
 merge_final,bench_binned_lines_dropped,0
 merge_final,bench_binned_link_stall_cycles,0

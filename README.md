@@ -47,12 +47,13 @@ out the same byte for byte. No release run of this state was made.
   (132) and top (240). The merge is the standard card's database. Release 1.1's ECO (`release_1_1.mk`,
   `flow/eco`) and release 1.2's metal-only change (`release_1_2.mk`, `flow/metal`) stay in the tree outside
   the build and CI; they run at commits `675c9d7` and `3a31583`.
-- **Fast grade: laid out again, not judged again.** Every level is laid out again at 869 ps on the new merge in
-  the fast tree (router's figures in the run record: the top +35.2 ps setup and +14.4 ps hold after its ECO
-  round). No sign-off run of the fast grade was made at release 1.4, so its sign-off figures below are release
-  1.3's (record runs on `c0645ca`, before the repair), and its nine open items stand as they were (bench clock
-  period, power and IR at each level; `signoff/pending`): the bench's clock generator still reads its period
-  before `+period_ns` is applied.
+- **Fast grade: laid out again, judged in part.** Every level is laid out again at 869 ps on the new merge in
+  the fast tree (the top +35.2 ps setup and +14.4 ps hold at the router after its ECO round). Record runs on
+  `53fab84`: camera_fast SIGNOFF OPEN (25 passed; setup +76.6 ps, hold FF +4.6 ps) and merge_fast SIGNOFF
+  OPEN (25 passed; setup +23.5 ps, hold FF +4.3 ps, mutants 90% / 85%), open only on bench, power and IR as at
+  release 1.3. hymettus_fast's run had not ended at this commit, so the fast table below keeps release 1.3's
+  figures (record runs on `c0645ca`, before the repair). The nine open items stand (`signoff/pending`): the
+  bench's clock generator still reads its period before `+period_ns` is applied.
 - **Not released.** No release run was made of release 1.4: `make signoff`'s verdicts fail while the fast
   grade's items are open, and a release run of the two cards alone was not made. Releases 1.0 (`b92b99b`), 1.1
   (`675c9d7`) and 1.2 (`3a31583`) are rebuilt as signed off by cloning their commit and running `make -j3
