@@ -141,22 +141,22 @@ hymettus_1_2,setup_slack_ns,0.038445
 hymettus_1_2,synth_cells,8324
 hymettus_1_2,timed_endpoints,16780
 hymettus_1_2,wire_length_um,548202
-hymettus_fast,bench_cycles,15116
+hymettus_fast,bench_cycles,15118
 hymettus_fast,bench_line_latency_cycles,13
 hymettus_fast,bench_link_stall_cycles,0
 hymettus_fast,bench_write_beats_per_kcycle,1000
-hymettus_fast,cell_area_um2,2969.22
+hymettus_fast,cell_area_um2,2948.29
 hymettus_fast,core_area_um2,108436
 hymettus_fast,die_area_um2,109949
 hymettus_fast,excepted_endpoints,808
 hymettus_fast,exceptions,16
-hymettus_fast,hold_slack_ns,0.014436
+hymettus_fast,hold_slack_ns,0.014053
 hymettus_fast,max_delays_ns,0.869
 hymettus_fast,period_ns,0.869
-hymettus_fast,setup_slack_ns,0.058915
+hymettus_fast,setup_slack_ns,0.053274
 hymettus_fast,synth_cells,8134
 hymettus_fast,timed_endpoints,16650
-hymettus_fast,wire_length_um,549343
+hymettus_fast,wire_length_um,540742
 hymettus_final,bench_binned_line_latency_cycles,13
 hymettus_final,bench_binned_lines_dropped,0
 hymettus_final,bench_binned_link_stall_cycles,0

@@ -51,8 +51,9 @@ out the same byte for byte. No release run of this state was made.
   the fast tree (the top +35.2 ps setup and +14.4 ps hold at the router after its ECO round). Record runs on
   `53fab84`: camera_fast SIGNOFF OPEN (25 passed; setup +76.6 ps, hold FF +4.6 ps) and merge_fast SIGNOFF
   OPEN (25 passed; setup +23.5 ps, hold FF +4.3 ps, mutants 90% / 85%), open only on bench, power and IR as at
-  release 1.3. hymettus_fast's run had not ended at this commit, so the fast table below keeps release 1.3's
-  figures (record runs on `c0645ca`, before the repair). The nine open items stand (`signoff/pending`): the
+  release 1.3, and hymettus_fast SIGNOFF OPEN (25 passed; setup +53.3 ps, hold FF +14.1 ps; open on bench,
+  power, IR and levels). The fast table below keeps release 1.3's figures (record runs on `c0645ca`, before
+  the repair). The nine open items stand (`signoff/pending`): the
   bench's clock generator still reads its period before `+period_ns` is applied.
 - **Not released.** No release run was made of release 1.4: `make signoff`'s verdicts fail while the fast
   grade's items are open, and a release run of the two cards alone was not made. Releases 1.0 (`b92b99b`), 1.1
