@@ -424,8 +424,8 @@ head is eligible when all of these hold:
 * the merge's CTRL.enable is 1 and the camera's RING_SIZE is not 0,
 * the camera's ring has room for the whole line, (RING_READ - RING_WRITE - 1) mod RING_SIZE
   >= ceil(n / 16) rows,
-* the descriptor queue (256 entries) and the queue of picked lines (16 entries) have a free
-  entry,
+* the descriptor queue (256 entries) and the camera's queue of picked lines (8 entries) have
+  a free entry,
 * the head was in the head buffer in the previous cycle. Only a tag that arrives into an
   empty buffer, or into a one-entry buffer whose head is picked in that cycle, becomes the
   head at once and waits one cycle. A camera can be picked in consecutive cycles.
@@ -437,7 +437,9 @@ Otherwise the head that goes before every other eligible head wins. For cameras 
 i goes before head j unless (time_j - time_i) mod 2^32 >= 2^31, so equal times go to the
 lower camera.
 
-Lines therefore leave in age order, one per cycle, also from one camera. For example, with
+Lines therefore leave in age order, one per cycle, also from one camera. A camera whose
+queue of picked lines is full, because its lines wait behind its own long line, is passed
+over, and younger lines of other cameras leave meanwhile. For example, with
 one-row lines at times 10, 20, 30 and 40 queued on camera 0 and one at 100 on camera 1, the
 picks are 10, 20, 30, 40 and 100 in five consecutive cycles.
 
@@ -446,21 +448,26 @@ Descriptors leave in pick order.
 Write order
 ~~~~~~~~~~~
 
-The lines of one camera are written in pick order. Lines of different cameras are written so
-that short lines keep flowing while a long line is written:
+The lines of one camera are written in pick order. Lines of different cameras take turns,
+so that short lines keep flowing while long lines are written and no camera's line waits for
+the end of a longer line of another camera:
 
-* A line of at most 16 rows is short, unless an earlier line of its camera is long and has
-  rows that are not yet in a burst. Every other line is long.
-* Short lines form their bursts in pick order, ahead of every long line.
-* Long lines form their bursts in pick order, one line after the other, in the cycles in
-  which no short line waits. A burst of a long line is formed only while fewer than three
-  bursts of long lines have W beats still to send.
+* A line of at most 16 rows is short. Every other line is long.
+* A camera's line waits until the earlier lines of its camera have formed their bursts.
+* Short lines form their bursts ahead of every long line, the cameras taking turns burst by
+  burst.
+* Long lines form their bursts in the cycles in which no short line waits. A long line of at
+  most 64 rows goes ahead of longer ones, and one of at most 256 rows ahead of those. Among
+  long lines of one such size, the line under way is written to its end, and the next one
+  starts with the camera after the last one. A burst of a long line is formed only while
+  fewer than three bursts of long lines have W beats still to send.
 
-On W, a short line picked while a long line is written therefore waits behind at most three
-16-beat bursts of the long line and the short lines picked before it. For example, while
-camera 1's line of 512 rows is written, one-row lines picked from cameras 0, 2 and 3 are
-written between the bursts of camera 1's line, and camera 1's line takes the W cycles that
-they leave.
+On W, a short line whose camera has no earlier line waiting therefore waits behind at most
+three 16-beat bursts of long lines, and up to four beats more at the port, besides the short
+lines of other cameras formed before it. For example, while camera 3's line of 512 rows is
+written, one-row lines from cameras 0 to 2 are written between its bursts, and a 17-row line
+of camera 0 is written at camera 3's next burst boundary, so camera 0's later one-row lines
+wait for 17 rows, not 512.
 
 
 Host memory

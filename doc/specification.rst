@@ -740,15 +740,13 @@ Units
    * - ``merge_descriptor_queue``
      - 256 entries in memory, bypass, registered stream output
    * - ``merge_line_queue``
-     - 16 picked lines in free entries, and the turns of short and long lines
-   * - ``merge_turn_queue``
-     - line queue entries in the order in which their lines take turns
+     - eight picked lines per camera in pick order, with their size class
    * - ``merge_row_scheduler``
      - row grants, staging credits, grant schedule delay line
    * - ``merge_staging``
      - 512-row staging memory and the eight-row prefetch window
    * - ``merge_burst_generator``
-     - bursts split at 256-byte boundaries, pacing of long lines
+     - camera turns, bursts split at 256-byte boundaries, pacing of long lines
    * - ``merge_burst_queue``
      - outstanding bursts, row grants, W beat counts, responses, RING_DONE
    * - ``merge_write_data``
@@ -799,8 +797,9 @@ waiting head from ranking as the newest. The epoch has four bits, so a head that
 through exactly 16 loads or ts resets is not seen as stale by its epoch, and the time compare
 still ages it.
 
-The descriptor queue and the line queue compute their free flags one cycle ahead and keep
-one entry in hand, so a pick never finds them full. A change of RING_READ reaches the room
+The descriptor queue and each camera's line queue compute their free flags one cycle ahead
+and keep one entry in hand, so a pick never finds them full. The line queue's flag is one per
+camera, so a camera whose lines wait behind its own long line stops only its own picks. A change of RING_READ reaches the room
 check one cycle after the register takes it.
 
 Row scheduler and staging
@@ -833,9 +832,11 @@ AXI4 write master
 
 Bursts are cut at every 16-row boundary of the ring offset, which is a 256-byte boundary of
 the address because rings are 4 KB aligned. Every 4 KB boundary and the ring end are such
-boundaries, so a burst that reaches the ring end is followed by one at offset 0. The first
-burst of a line is generated straight from its line queue entry, so a line of one burst takes
-one cycle. The address is RING_BASE[63:12] + o[23:8] in bits 63:12, o[7:0] in bits 11:4 and 0
+boundaries, so a burst that reaches the ring end is followed by one at offset 0. The
+generator keeps each camera's ring offset, because a camera's lines lie back to back in its
+ring, so a line queue entry holds only the rows, the length modulo 16 and the size class, and
+a line of one burst takes one cycle. A ring change clears the camera's offset, as it clears
+RING_WRITE. The address is RING_BASE[63:12] + o[23:8] in bits 63:12, o[7:0] in bits 11:4 and 0
 in bits 3:0, for a burst that starts at ring offset o. ``awcache`` and ``awprot`` are taken
 from AXI_ATTR when the burst is generated and travel with it. ``awlen`` is at most 15, so its
 upper four bits are 0 at the port.
@@ -844,24 +845,38 @@ Write order
 ~~~~~~~~~~~
 
 Lines are written in turns, by the rules of *Hymettus-MFA interface*, section Write order.
-A picked line takes the lowest free entry of the line queue, and two turn queues hold the
-entries of the waiting lines in pick order, one for short lines and one for long lines. A line
-goes to the short queue when it has at most 16 rows and its camera has no long line waiting,
-so every line in the short queue is the oldest waiting line of its camera, and each camera's
-lines stay in order. The generator takes the short queue's head whenever it is not empty, else
-the long queue's. A long line keeps its place and remaining rows in the generator while short
-lines take their turns, and frees its entry with its last burst.
+Each camera has its own line queue of ``LINE_DEPTH`` = 8 entries, in pick order, so a camera's
+lines stay in order and the head of each queue is that camera's next line. The entry records
+whether the line has at most 16, 64 or 256 rows. The generator looks at the four heads every
+cycle:
+
+* A short head (at most 16 rows) goes first. Short heads take turns burst by burst, starting
+  after the camera of the last short burst.
+* Otherwise, a long head of the smallest size class present goes: at most 64 rows, then at
+  most 256, then longer. Within that class the line under way keeps going to its end, and a
+  new line starts after the camera of the last long burst.
+
+A line keeps its remaining rows in the generator while others take their turns, and frees its
+entry with its last burst. Writing a line of one class to its end matters when every camera
+has long lines: cameras that shared W burst by burst would each hold a half-written line in
+their line buffer, drop lines at the header for space, and leave W idle whenever two of them
+had no whole line buffered. The classes keep a camera's line of 17 to 64 rows from waiting for another camera's
+4,096-pixel line, behind which its own short lines would fill its tags.
 
 Bursts of long lines are paced: one is formed only while fewer than three of them have W beats
 to send. From a burst's forming to its first W beat at the port takes about 13 cycles (grant,
 ``ROW_LATENCY``, staging write and read, W register), which the two bursts behind the one on W
-cover, so a long line alone keeps W busy. A short line then waits on W behind at most 48 beats
-of a long line. At the link rate of 12.5 Gb/s a camera sends a one-row line every 5.4 cycles,
-so about 9 such lines arrive meanwhile, well within its 16 tags and eight head entries.
+cover, so a long line alone keeps W busy. A burst counts as sent once its last beat enters the
+merge's two-entry W buffer, and the top's W slice holds two more beats. A short line then
+waits behind at most 48 beats of long lines in the merge and at most 52 at the port. At the
+link rate of 12.5 Gb/s a camera sends a one-row line every 5.4 cycles, so about 10 such lines
+arrive meanwhile, well within its 16 tags and eight head entries.
 
 The turns are needed because a line of 512 rows written in one piece holds W for 512 cycles,
-in which a camera of one-row lines at link rate sends about 95 lines, far more than the 24 it
-holds with the line queue full.
+in which a camera of one-row lines at link rate sends about 95 lines, far more than the 32 it
+holds in its tags, head entries and line queue. A camera's own short lines behind its own
+long line do wait for it; the camera then holds 24 tags and eight line queue entries, and
+drops later lines for space.
 
 The burst queue has 32 entries and holds each burst from its generation to its write
 response, so the limit of 32 outstanding bursts is counted from generation rather than from
@@ -1082,9 +1097,10 @@ Sizes and depths
    * - ``DESCRIPTOR_ENTRIES``
      - 256
      - The depth of two macros side by side.
-   * - line queue
-     - 16
-     - Picked lines waiting for their bursts. Its free flag is part of the eligibility.
+   * - ``LINE_DEPTH``
+     - 8 per camera
+     - Picked lines waiting for their bursts. Each camera's free flag is part of its
+       eligibility. With its 24 tags, a camera holds 32 lines behind its own long line.
    * - ``MAX_OUTSTANDING_BURSTS``
      - 32
      - Covers a B round trip of 32 core cycles at one single-beat burst per cycle, from a
@@ -2239,7 +2255,12 @@ the bit a cycle late, no read-back or a reset value of 1 fails at least one of t
        wait for their camera's long line, then every link at 12.5 Gb/s (7 beats in 19
        cycles) with 4,096-pixel lines on link 1 and 1-pixel lines on the others for 20,000
        cycles, and 16-pixel lines for 10,000, with the host always ready: every line written
-       and DROP_NO_SPACE 0 on every camera
+       and DROP_NO_SPACE 0 on every camera. Two more phases at link rate run for 20,000
+       cycles each. In the first, link 3 sends 4,096-pixel lines and link 0 a 136-pixel line
+       (17 rows) after every 100 one-pixel lines, and every camera must keep every line. In the
+       second, link 2 sends 4,096-pixel lines and link 1 a 4,096-pixel line after every 1,500
+       one-pixel lines. Cameras 0 and 3 must keep every line, and on cameras 1 and 2 every
+       line sent is either written or counted in DROP_NO_SPACE
    * - ``+test=time_wrap``
      - host time loaded near the 2^32 wrap, an aged head, a stale epoch, four stale heads
        taken lowest camera first

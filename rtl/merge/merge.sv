@@ -70,7 +70,7 @@ module merge
   input  logic                          desc_tready
 );
 
-  localparam int LINE_ENTRIES = 16;
+  localparam int LINE_DEPTH = 8;
 
   logic                 reset_n;
   logic [31:0]          host_time_q;
@@ -112,15 +112,15 @@ module merge
   logic [9:0]           pick_rows;
   logic                 descriptor_free;
   logic [8:0]           descriptors_queued;
-  logic                 line_free;
+  logic [3:0]           line_free;
 
-  logic                 turn_valid;
-  logic [1:0]           turn_camera;
-  logic                 turn_short;
-  logic [23:0]          line_offset;
-  logic [3:0]           line_last_bytes;
-  logic [9:0]           line_rows;
-  logic                 burst_taken;
+  logic [3:0]           line_valid;
+  logic [3:0]           line_short;
+  logic [3:0]           line_within_64;
+  logic [3:0]           line_within_256;
+  logic [3:0][3:0]      line_last_bytes;
+  logic [3:0][9:0]      line_rows;
+  logic [3:0]           line_pop;
 
   logic [1:0]           rows_released;
   logic                 steer_valid;
@@ -263,25 +263,23 @@ module merge
 
   // PICKED LINES
   merge_line_queue #(
-    .ENTRIES (LINE_ENTRIES)
+    .DEPTH (LINE_DEPTH)
   ) u_line (
     .clk             (core_clk),
     .rst_n           (reset_n),
     .scan_en         (scan_en),
     .push            (pick_valid),
     .push_camera     (pick_camera),
-    .push_offset     (pick_descriptor[DESC_OFFSET_LSB +: 24]),
     .push_last_bytes (pick_descriptor[DESC_LENGTH_LSB +: 4]),
     .push_rows       (pick_rows),
     .free            (line_free),
-    .turn_valid      (turn_valid),
-    .turn_camera     (turn_camera),
-    .turn_short      (turn_short),
-    .line_offset     (line_offset),
+    .line_valid      (line_valid),
+    .line_short      (line_short),
+    .line_within_64  (line_within_64),
+    .line_within_256 (line_within_256),
     .line_last_bytes (line_last_bytes),
     .line_rows       (line_rows),
-    .burst_taken     (burst_taken),
-    .line_end        (burst_line_end)
+    .line_pop        (line_pop)
   );
 
   // ROW FETCH AND STAGING
@@ -316,15 +314,16 @@ module merge
   merge_burst_generator u_generator (
     .clk              (core_clk),
     .rst_n            (reset_n),
-    .turn_valid       (turn_valid),
-    .turn_camera      (turn_camera),
-    .turn_short       (turn_short),
-    .line_offset      (line_offset),
+    .line_valid       (line_valid),
+    .line_short       (line_short),
+    .line_within_64   (line_within_64),
+    .line_within_256  (line_within_256),
     .line_last_bytes  (line_last_bytes),
     .line_rows        (line_rows),
-    .burst_taken      (burst_taken),
+    .line_pop         (line_pop),
     .ring_base        (ring_base),
     .ring_size        (ring_size),
+    .ring_clear       (ring_clear),
     .cache            (cache),
     .protection       (protection),
     .queue_space      (burst_space),

@@ -18,7 +18,7 @@ module merge_pick
   input  logic [EPOCH_BITS-1:0]            time_epoch,
   input  logic                             enable,
   input  logic                             descriptor_free,
-  input  logic                             line_free,
+  input  logic [3:0]                       line_free,
   input  logic [3:0][23:0]                 ring_read,
   input  logic [3:0][23:0]                 ring_size,
   input  logic [3:0]                       ring_clear,
@@ -172,8 +172,8 @@ module merge_pick
   end
 
   // PICK
-  assign eligible = head_valid & head_settled & room
-                  & {4{enable && descriptor_free && line_free}};
+  assign eligible = head_valid & head_settled & room & line_free
+                  & {4{enable && descriptor_free}};
   assign aged = aged_time | stale;
   assign aged_eligible = eligible & aged;
 

@@ -34,7 +34,7 @@ module merge_registers (
   localparam logic [9:0] ADDRESS_AXI_ATTR = 10'h004;
   localparam logic [9:0] ADDRESS_ERROR_INFO = 10'h005;
   localparam logic [9:0] ADDRESS_ID = 10'h020;
-  localparam logic [31:0] IDENTITY = 32'h4D52_4702;
+  localparam logic [31:0] IDENTITY = 32'h4D52_4703;
 
   logic        valid_q;
   logic        write_q;
