@@ -56,6 +56,24 @@ place_frozen_pins flow/hymettus/pins.txt
 # TAPS
 place_taps
 
+# The channels between the partitions take no cells besides their end caps. The clock stage's repairs put up to 750
+# buffers into one channel, whose wires then crowded the channel mouths until global routing overflowed.
+set edges [lsort -real -index 0 [lmap left $row_x1 right $row_x2 { list $left $right }]]
+set cap [expr {[[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]}]
+foreach west [lrange $edges 0 end-1] east [lrange $edges 1 end] {
+  set low [expr {round([lindex $east 0] * $unit)}]
+  set high [expr {round([lindex $west 1] * $unit)}]
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < round([lindex $west 1] * $unit) || [$box xMax] > round([lindex $east 0] * $unit)} continue
+    set low [expr {min($low, [$box xMin])}]
+    set high [expr {max($high, [$box xMax])}]
+  }
+  if {$high - $low <= 2 * $cap} { error "no rows found in the channel east of x = [lindex $west 1] um" }
+  odb::dbBlockage_create [ord::get_db_block] [expr {$low + $cap}] [expr {round($y1 * $unit)}] \
+    [expr {$high - $cap}] [expr {round($y2 * $unit)}]
+}
+
 # POWER
 # M1 and M2 rails for the top's own cells and M7 to M9 straps. The partitions are joined from M7 down to their M6
 # supply pins. Cut pitches on V6 and V8 keep pdngen's via arrays within the deck's spacing. M7 runs at the partitions'
