@@ -8,7 +8,7 @@ CORNERS := SS TT FF
 
 PACKAGE := rtl/hymettus_pkg.sv
 COMMON := $(sort $(wildcard rtl/common/*.sv))
-FLOW_LIBRARY := $(filter-out flow/lib/picture.tcl flow/lib/flat_timing.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+FLOW_LIBRARY := $(filter-out flow/lib/picture.tcl flow/lib/flat_timing.tcl flow/lib/flat_reference.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 
 # DESIGNS
 camera_top := camera
@@ -107,9 +107,14 @@ cell-counts:
 # The top's final netlist with every partition's netlist and parasitics, each mode at the slow and fast corner.
 flat-timing: $(foreach corner,SS FF,$(foreach mode,func shift,flat-timing-$(mode)-$(corner)))
 
+# The port budgets count from the top's reference registers as sign-off picks them, with the partitions as macros.
 flat-timing-%: $(BUILD)/hymettus/final.v $(BUILD)/camera/final.v $(BUILD)/merge/final.v
 	@mkdir -p $(BUILD)/flat
 	FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_BUILD=$(BUILD) \
+	FLAT_REFERENCE=$(BUILD)/flat/reference_$*.tcl FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
+	openroad -no_splash -exit flow/lib/flat_reference.tcl > $(BUILD)/flat/reference_$*.log 2>&1 \
+	|| (tail -5 $(BUILD)/flat/reference_$*.log; exit 1)
+	FLAT_REFERENCE=$(BUILD)/flat/reference_$*.tcl FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_BUILD=$(BUILD) \
 	FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} sta -no_splash -exit flow/lib/flat_timing.tcl > $(BUILD)/flat/$*.log 2>&1 \
 	|| (grep -A1 '^FLAT' $(BUILD)/flat/$*.log; exit 1)
 	@grep '^FLAT' $(BUILD)/flat/$*.log

@@ -59,9 +59,18 @@ set_false_path -hold -from $async_inputs
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set cfg_outside [at_mean_arrival cfg_clk]
-set ts_outside [at_mean_arrival ts_clk]
+# Budgets count from the clock arrival at the top's own register nearest the mean arrival of the top's registers, the
+# partitions being macros. Flat timing sees the partitions' registers too, so it names those registers in
+# port_reference before it reads this file.
+proc outside_of {clock} {
+  if {[info exists ::port_reference($clock)]} {
+    return [list -clock $clock -reference_pin [get_pins $::port_reference($clock)]]
+  }
+  return [at_mean_arrival $clock]
+}
+set core_outside [outside_of core_clk]
+set cfg_outside [outside_of cfg_clk]
+set ts_outside [outside_of ts_clk]
 
 # Camera links, south edge
 set link_inputs [get_ports {link*_tdata[*] link*_tkeep[*] link*_tuser link*_tlast link*_tvalid}]

@@ -46,9 +46,18 @@ set_false_path -hold -from $async_inputs
 # Chain map: bits 0 to 39 core_clk, 40 cfg_clk, 41 ts_clk. The tester and the scan routing get half of the period.
 set outside_delay [expr {0.5 * $period}]
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set cfg_outside [at_mean_arrival cfg_clk]
-set ts_outside [at_mean_arrival ts_clk]
+# Budgets count from the clock arrival at the top's own register nearest the mean arrival of the top's registers, the
+# partitions being macros. Flat timing sees the partitions' registers too, so it names those registers in
+# port_reference before it reads this file.
+proc outside_of {clock} {
+  if {[info exists ::port_reference($clock)]} {
+    return [list -clock $clock -reference_pin [get_pins $::port_reference($clock)]]
+  }
+  return [at_mean_arrival $clock]
+}
+set core_outside [outside_of core_clk]
+set cfg_outside [outside_of cfg_clk]
+set ts_outside [outside_of ts_clk]
 set core_scan_in [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[40] scan_in[41]}]]
 set core_scan_out [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[40] scan_out[41]}]]
 set_input_delay {*}$core_outside -max $outside_delay $core_scan_in

@@ -168,12 +168,21 @@ is left inside is the period less 30 ps of uncertainty and the delay outside:
      - 1,006 ps
      - 858 ps
 
+The delays outside count from each clock's arrival at the top's reference register: of the
+top's own registers, the partitions' not counted, the one whose clock arrives nearest the mean
+arrival of those registers at every corner. Sign-off of the top and the flat timing of all
+three levels count from that register, and the hand-off SDC names it with every port delay.
+The partitions' registers receive the clock earlier on average, so a reference taken over all
+registers would come earlier and leave the inputs less hold margin.
+
 ``encoder_a``, ``encoder_b``, ``encoder_index``, ``core_rst_n`` and ``ts_rst_n`` are
 asynchronous. ``irq`` is a level from a flop.
 
 Single-beat bursts keep one write per cycle while each B arrives at the pins within 14 core
 cycles of its burst's last W beat. A longer latency limits them to 32 bursts per round trip of
-18 core cycles plus that latency.
+18 core cycles plus that latency. At the link rate of 12.5 Gb/s, four links of one-pixel
+lines keep every line while each B arrives within 25 core cycles of its burst's last W beat,
+and lose lines from 26 cycles on.
 
 With the glitch filter on (ENC_CTRL[2], set by reset), the block takes an encoder pin's new
 level after four successive equal samples, one per core cycle. A level must therefore hold for

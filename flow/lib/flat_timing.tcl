@@ -22,6 +22,11 @@ foreach camera {0 1 2 3} {
 read_spef -path u_merge $build/merge/final.spef
 
 # CONSTRAINTS
+# Port budgets count from the top's reference registers, named by flat_reference.tcl.
+source $::env(FLAT_REFERENCE)
+foreach clock [array names ::port_reference] {
+  puts [format "FLAT %s %s reference %s %s" $mode $corner $clock $::port_reference($clock)]
+}
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 source constraints/hymettus_$mode.sdc
