@@ -527,7 +527,7 @@ from a run at link rate and from reading the flow and the sign-off configuration
        fast grade's with 12 um.
      - moderate
      - A strip of 12 um on both cards and 8 um on the fast grade, each the width with which
-       its top routes. A placement rule for the mouths is left for the next floorplan change.
+       its top routes. The channels take no cells since release 1.5 (J4).
      - global routing of each top (run record *Release 1.4*)
    * - H5
      - Flat timing of the customer's card misses hold at FF by 9.3 ps on link 3's inputs to
@@ -535,6 +535,88 @@ from a run at link rate and from reading the flow and the sign-off configuration
        port budgets' reference from the mean clock arrival of every register, the partitions'
        included (207.2 ps), and sign-off from the top's own registers (235.9 ps).
      - moderate
-     - Open: either the flat run takes the top's reference register, or the top keeps the
-       difference as hold margin on its port paths.
+     - The flat run takes the top's reference registers (release 1.5, J3).
      - ``make flat-timing`` in the final revision's tree (``FLAT func FF``, ``FLAT shift FF``)
+
+
+Release 1.5
+-----------
+
+Release 1.5 repairs the merge's line queue and write order again, and the reference of the
+port budgets in flat timing. Its cases came from two runs at link rate, a random run with a
+stalled W, the flat timing of the customer's card and a failed global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - Links at 12.5 Gb/s, host always ready. Case A: link 3 sends 4,096-pixel lines, link 0
+       one-pixel lines with a 136-pixel (17-row) line after every 100, links 1 and 2
+       one-pixel lines: 593 of 10,434 lines dropped. Case B: link 2 sends 4,096-pixel lines,
+       link 1 1,500 one-pixel lines then a 4,096-pixel line: cameras 0 and 3 dropped 64 each.
+       Lines queued behind a long line filled the shared 16-entry line queue, and a full
+       queue stopped every camera's picks.
+     - serious
+     - A line queue of eight entries per camera, whose free flag gates only that camera's
+       picks, and camera turns in the burst generator: short lines first, then long lines by
+       size class, at most 64 rows, at most 256, longer (*Hymettus-MFA interface*, sections
+       Line order and Write order).
+     - ``+test=mixed_lengths``: cases A and B beside the earlier link-rate phases, checking
+       DROP_NO_SPACE = 0 and every line written on every camera that may not lose lines. Now
+       case A loses none; case B none on cameras 0 and 3.
+   * - J2
+     - The write order's bound, three 16-beat bursts of a long line ahead of a short line,
+       held inside the merge but not at the port. The pacing counts a burst as sent once its
+       last beat enters the merge's two-entry W buffer, and the top's W slice holds two more
+       beats, so up to 52 beats of long lines can pass the port ahead of a short line.
+     - low
+     - The interface and the specification give the bound at the port, up to four beats
+       more.
+     - reading of the pacing and the W path (no test)
+   * - J3
+     - Flat timing counted the port budgets from the register nearest the mean arrival of
+       all registers, the partitions' included, while sign-off of the top counts from the
+       top's own registers; the customer's card then missed hold at FF by 9.3 ps on link
+       inputs (H5).
+     - moderate
+     - Flat timing first times the top with the partitions as macros, takes the reference
+       registers that the SDC picks there, and counts the budgets from them. The integration
+       notes name that arrival.
+     - ``make flat-timing`` on both cards (``FLAT ... reference`` lines)
+   * - J4
+     - With the new merge's views the standard card's top overflowed global routing at the
+       channel mouths (1,353 gcells): the clock stage's repairs had put up to 754 cells into
+       one 10 um channel.
+     - moderate
+     - A hard placement blockage over each channel's rows, between their end caps.
+     - global routing of each top
+   * - J5
+     - At link rate, one-pixel lines on four links lose lines once each B comes 26 or more
+       core cycles after its burst's last W beat, since the burst queue holds each burst from
+       its forming (release 1.4 moved row grants after forming). Before release 1.4 a latency
+       of 30 cycles lost none.
+     - low
+     - Not changed. The integration notes give the figure: no loss up to 25 cycles.
+     - the bench with a fixed B delay (scratch copy, not kept)
+   * - J6
+     - In case B, camera 1 drops 107 of its own one-pixel lines that wait behind its own
+       4,096-pixel line, against 64 before the repair, because its long line now waits for
+       the end of camera 2's line of the same size class.
+     - low
+     - Not changed: the write order lets a camera's own lines wait behind its long line, and
+       the camera drops them for space.
+     - ``+test=mixed_lengths``, case B (camera 1 checked for consistency only)
+   * - J7
+     - Control mutant 101 of the top's sign-off run, a long-line turn pointer that never
+       moves, survived the bench: long lines of one size then start in fixed camera order,
+       which no run checked.
+     - low
+     - The workload run checks that no camera falls more than two written lines behind
+       another while all four send 4,096-pixel lines.
+     - ``+test=workload`` on both benches (the mutant fails it with lines written 6, 5, 3, 1)

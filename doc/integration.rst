@@ -302,6 +302,14 @@ stay 0x48594D01 on the standard card and 0x48594D03 on the customer's card, whos
 out again from its RTL with the same function as at 1.2. The pins, the outline and the timing
 budgets of the ports stay; every view is new.
 
+Release 1.5 changes the merge again on both cards and the fast grade. Each camera has its own
+queue of picked lines, so a camera whose lines wait behind its own long line is passed over by
+the pick while the other cameras' lines go on, and long lines of different sizes no longer
+wait for each other (*Hymettus-MFA interface*, sections Line order and Write order). Lines of
+different cameras can therefore leave their descriptors out of age order while one camera is
+held. The merge's ID reads 0x4D524703; the tops' IDs stay. Both tops are laid out again on the
+new merge, and every view is new.
+
 Release 1.3 is to add a fast grade of the standard card. Its RTL is the standard card's, so every
 port behaves the same in every cycle and the IDs read as on the standard card
 (0x48594D01 at the top). Only its timing differs. The chip's clock generator must run
@@ -419,10 +427,8 @@ Known limits
 * Static IR drop is computed at the typical corner on the workload, with 2 mW for each
   active macro, and with the current fed at the bump pads assumed above. The chip's own
   drop comes on top of the block's 3%.
-* The block's cell count (103,025 placed standard cells on the standard card and 110,156 on
-  the customer's card besides 768 spares, ``make cell-counts`` on the build of the release 1.4
+* The block's cell count (104,085 placed standard cells on the standard card and 110,162 on
+  the customer's card besides 768 spares, ``make cell-counts`` on the build of the release 1.5
   record runs) is below the first estimate of about 115,000, which was corrected, not met.
-* Mutants of the sign-off bench survive while the bars pass (camera 93, merge 20, 26, 92, 103
-  and 108, top 30), each with its reason in ``signoff/pending``.
-* Flat timing of the customer's card misses hold at FF by 9.3 ps on link 3's inputs, where the
-  top's sign-off reads +16.1 ps (README, Status).
+* Mutants of the sign-off bench survive while the bars pass (camera 93, merge 15, 93 and 106,
+  top 24 and 29), each with its reason in ``signoff/pending``.

@@ -1100,7 +1100,7 @@ Sizes and depths
    * - ``LINE_DEPTH``
      - 8 per camera
      - Picked lines waiting for their bursts. Each camera's free flag is part of its
-       eligibility. With its 24 tags, a camera holds 32 lines behind its own long line.
+       eligibility. With its 24 tags, a camera holds 31 lines behind its own long line.
    * - ``MAX_OUTSTANDING_BURSTS``
      - 32
      - Covers a B round trip of 32 core cycles at one single-beat burst per cycle, from a
