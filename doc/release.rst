@@ -1,6 +1,32 @@
 Hymettus-MFA releases
 =====================
 
+Release 1.5, lines behind long lines (not released)
+---------------------------------------------------
+
+Release 1.5 changes the merge on the standard card, the customer's card and the fast grade, so
+that no camera whose lines can be written loses a line at link rate while other lines wait
+behind a long line. The cameras and both tops keep their function.
+
+* Each camera has its own queue of eight picked lines in the merge, and a camera whose queue is
+  full is passed over by the pick (*Hymettus-MFA interface*, section Line order). A camera's
+  lines behind its own long line therefore stop only that camera.
+* Short lines take turns among the cameras burst by burst, ahead of long lines. A long line of
+  at most 64 rows goes ahead of longer ones, one of at most 256 rows ahead of those, and the
+  line under way is written to its end within its size (section Write order). A short line
+  waits behind at most three 16-beat bursts of long lines, and up to four beats more at the
+  port.
+* The merge's ID reads 0x4D524703.
+* Flat timing counts the port budgets from the top's reference registers, as sign-off does
+  (*Hymettus-MFA integration notes*, section Pins).
+* The tops place no cells in the channels between the partitions.
+
+Record sign-off runs (run record *Release 1.5*): SIGNOFF PASS at every level of both cards, with
+flat timing passing on both. The fast grade is laid out again on the new merge but not judged
+by sign-off, and its nine items of release 1.3 stay open. No release run was made, so release
+1.5 is not released.
+
+
 Release 1.4, the merge's write order (not released)
 ---------------------------------------------------
 

@@ -901,3 +901,75 @@ over the core less the macros, fill left out.
      - 
      - 12-28, 69ddcf7
      - ``release_1_4.rst``; not judged by sign-off
+   * - merge (1.5)
+     - per-camera queues of 8, size classes, line under way finished
+     - routed
+     - +26.0
+     - 0
+     - 
+     - 0
+     - 0
+     - 5,493.6
+     - 43.6%
+     - 12-28, 3f7fe7e
+     - ``release_1_5.rst``; PASS 28 (+33.2 / +3.9 ps FF hold), merge_final PASS 27
+   * - hymettus (1.5)
+     - channels open (strip 12 um)
+     - global route
+     - 
+     - 
+     - 
+     - GRT-0116, 1,353 gcells
+     - 
+     - 
+     - 
+     - 12-28, 0c9c714
+     - ``release_1_5.rst``; up to 754 cells in one channel
+   * - hymettus (1.5)
+     - hard blockage over the channels' rows
+     - ECO round
+     - +28.2
+     - 0
+     - 
+     - 
+     - 0
+     - 3,317.1
+     - 
+     - 12-28, 3f7fe7e
+     - ``release_1_5.rst``; PASS 29 (+31.0 / +17.1 ps)
+   * - hymettus_final (1.5)
+     - hard blockage over the channels' rows, spares
+     - spares
+     - +65.4
+     - 0
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 12-28, 3f7fe7e
+     - ``release_1_5.rst``; PASS 29 (+88.4 / +17.0 ps)
+   * - merge (fast, 1.5)
+     - the fast tree on the release 1.5 merge
+     - routed
+     - +17.0
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - 44.1%
+     - 12-28, 3f7fe7e
+     - ``release_1_5.rst``; not judged by sign-off
+   * - hymettus (fast, 1.5)
+     - strip 8 um, channels blocked, ECO round without slew repair
+     - ECO round
+     - +31.8
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12-28, 3f7fe7e
+     - ``release_1_5.rst``; not judged by sign-off

@@ -10,7 +10,7 @@ camera,excepted_endpoints,0
 camera,exceptions,4
 camera,hold_slack_ns,0.006868
 camera,period_ns,0.943
-camera,power_mw,42.3631
+camera,power_mw,42.3622
 camera,setup_slack_ns,0.084989
 camera,synth_cells,9085
 camera,timed_endpoints,15250
@@ -71,7 +71,7 @@ camera_final,excepted_endpoints,0
 camera_final,exceptions,4
 camera_final,hold_slack_ns,0.004598
 camera_final,period_ns,0.943
-camera_final,power_mw,42.4465
+camera_final,power_mw,42.4454
 camera_final,setup_slack_ns,0.063936
 camera_final,synth_cells,9640
 camera_final,timed_endpoints,15528
@@ -80,19 +80,19 @@ hymettus,bench_cycles,15118
 hymettus,bench_line_latency_cycles,13
 hymettus,bench_link_stall_cycles,0
 hymettus,bench_write_beats_per_kcycle,1000
-hymettus,cell_area_um2,2850.1
+hymettus,cell_area_um2,3023.02
 hymettus,core_area_um2,108436
 hymettus,die_area_um2,109949
 hymettus,excepted_endpoints,808
 hymettus,exceptions,16
-hymettus,hold_slack_ns,0.016862
+hymettus,hold_slack_ns,0.015487
 hymettus,max_delays_ns,0.943
 hymettus,period_ns,0.943
-hymettus,power_mw,212.192
-hymettus,setup_slack_ns,0.096183
+hymettus,power_mw,212.354
+hymettus,setup_slack_ns,0.030991
 hymettus,synth_cells,8150
 hymettus,timed_endpoints,16650
-hymettus,wire_length_um,525098
+hymettus,wire_length_um,522508
 hymettus_1_1,bench_binned_line_latency_cycles,13
 hymettus_1_1,bench_binned_lines_dropped,0
 hymettus_1_1,bench_binned_link_stall_cycles,0
@@ -168,35 +168,35 @@ hymettus_final,bench_window_line_latency_cycles,13
 hymettus_final,bench_window_link_stall_cycles,0
 hymettus_final,bench_window_write_beats_per_kcycle,1000
 hymettus_final,bench_write_beats_per_kcycle,1000
-hymettus_final,cell_area_um2,2955.72
+hymettus_final,cell_area_um2,2940.95
 hymettus_final,core_area_um2,108436
 hymettus_final,die_area_um2,109949
 hymettus_final,excepted_endpoints,808
 hymettus_final,exceptions,16
-hymettus_final,hold_slack_ns,0.016097
+hymettus_final,hold_slack_ns,0.016977
 hymettus_final,max_delays_ns,0.943
 hymettus_final,period_ns,0.943
-hymettus_final,power_mw,212.611
-hymettus_final,setup_slack_ns,0.083337
+hymettus_final,power_mw,212.718
+hymettus_final,setup_slack_ns,0.088421
 hymettus_final,synth_cells,8324
 hymettus_final,timed_endpoints,16782
-hymettus_final,wire_length_um,529586
+hymettus_final,wire_length_um,529681
 merge,bench_cycles,15118
 merge,bench_line_latency_cycles,13
 merge,bench_link_stall_cycles,0
 merge,bench_write_beats_per_kcycle,1000
-merge,cell_area_um2,5498.82
+merge,cell_area_um2,5438.78
 merge,core_area_um2,16813
 merge,die_area_um2,17380.3
 merge,excepted_endpoints,0
 merge,exceptions,4
-merge,hold_slack_ns,0.006341
+merge,hold_slack_ns,0.003937
 merge,period_ns,0.943
-merge,power_mw,36.1582
-merge,setup_slack_ns,0.023799
-merge,synth_cells,24809
-merge,timed_endpoints,35942
-merge,wire_length_um,241000
+merge,power_mw,36.1358
+merge,setup_slack_ns,0.03322
+merge,synth_cells,25222
+merge,timed_endpoints,35270
+merge,wire_length_um,243054
 merge_1_1,bench_binned_line_latency_cycles,13
 merge_1_1,bench_binned_lines_dropped,0
 merge_1_1,bench_binned_link_stall_cycles,0
@@ -246,15 +246,15 @@ merge_final,bench_window_line_latency_cycles,13
 merge_final,bench_window_link_stall_cycles,0
 merge_final,bench_window_write_beats_per_kcycle,1000
 merge_final,bench_write_beats_per_kcycle,1000
-merge_final,cell_area_um2,5498.82
+merge_final,cell_area_um2,5438.78
 merge_final,core_area_um2,16813
 merge_final,die_area_um2,17380.3
 merge_final,excepted_endpoints,0
 merge_final,exceptions,4
-merge_final,hold_slack_ns,0.006341
+merge_final,hold_slack_ns,0.003937
 merge_final,period_ns,0.943
-merge_final,power_mw,36.1582
-merge_final,setup_slack_ns,0.023799
-merge_final,synth_cells,24809
-merge_final,timed_endpoints,35942
-merge_final,wire_length_um,241000
+merge_final,power_mw,36.1358
+merge_final,setup_slack_ns,0.03322
+merge_final,synth_cells,25222
+merge_final,timed_endpoints,35270
+merge_final,wire_length_um,243054

@@ -10,117 +10,114 @@ quadrature encoder decoder and the bus register slices. The camera is hardened o
 Two revisions share the outlines and pins: the base, on the standard card, and the final revision, on the
 customer's card, whose camera adds a second window and 2:1 binning and whose top adds ENC_INDEX_COUNT and
 ENC_CTRL[3] (releases 1.1 and 1.2) and spare cells. The fast grade is the standard card closed with core_clk
-at 869 ps (1.15 GHz) in the same outlines and pins (release 1.3, not released). Release 1.4 repairs the
-merge's write order on both cards and the fast grade; it is built and judged in record runs, not released.
+at 869 ps (1.15 GHz) in the same outlines and pins (release 1.3, not released). Releases 1.4 and 1.5 repair the
+merge's write order on both cards and the fast grade; release 1.5 is built and judged in record runs, not released.
 
-![The customer's card's routed top at release 1.4: four cameras and the merge above the south pins](runs/release_1_4_customer_top.png)
+![The customer's card's routed top at release 1.5: four cameras and the merge above the south pins](runs/release_1_5_customer_top.png)
 
-The standard card's routed top at release 1.4 is `runs/release_1_4_standard_top.png`, the fast grade's at
+The standard card's routed top at release 1.5 is `runs/release_1_5_standard_top.png`, the fast grade's at
 release 1.3 `runs/release_1_3_top.png`.
 
 The specification is `doc/specification.rst`, the ports and registers `doc/interface.rst`, the integration
 notes with the hand-off `doc/integration.rst`, the review table `doc/design_review.rst` and the release note
 `doc/release.rst`. Run records are in `runs/`.
 
-## Status: release 1.4 built and judged in record runs, not released
+## Status: release 1.5 built and judged in record runs, not released
 
-Figures in this section and the tables below come from the record sign-off runs of release 1.4 (run record
-`runs/release_1_4.rst`, rows in `runs/signoff.csv`) and from the project's checks on the same build, unless
-their source says otherwise. The standard card's camera and merge ran on commit `1c625ad`, its top and the
-customer's card's three levels on `69ddcf7`. Between them `e03a08f` adds one bench task (`own_long_line`), and
-`cd1bea3` and `69ddcf7` change the top's ECO round and configuration; the camera's and the merge's layouts came
-out the same byte for byte. No release run of this state was made.
+Figures in this section and the tables below come from the record sign-off runs of release 1.5 (run record
+`runs/release_1_5.rst`, rows in `runs/signoff.csv`) and from the project's checks on the same build, unless
+their source says otherwise. Every level of both cards ran on commit `3f7fe7e`; the commits after it change
+the bench's workload run (`9c851e6`, see Open), records and documents. The cameras' layouts did not
+change, but their sign-off bench is the whole block's, so they were judged again. No release run of this state
+was made.
 
-- **The repair.** A camera's line of 4,096 pixels held the write path for its 512 rows, the 16-entry line
-  queue filled behind it and stopped every pick, and cameras of short lines at link rate dropped lines for
-  space (1,037 of 11,064 in the new link-rate run). Short lines are now written between the bursts of long
-  ones, bursts hold at most 16 beats, and at most three bursts of long lines are formed ahead of W
-  (*Hymettus-MFA interface*, section Write order). The same run now loses no line, with one-pixel and with
-  16-pixel short lines, and every other run passes as before. The merge's ID reads 0x4D524702.
-- **Standard card: SIGNOFF PASS in record runs** at the camera, the merge and the top (28,
-  28 and 29 items passed). Only the merge was laid out again; the camera is release
-  1.0's layout built again (the same slacks), and the top was laid out again on the new merge's views.
-- **Customer's card: SIGNOFF PASS in record runs** at camera_final, merge_final and hymettus_final (28, 27 and 29
-  items passed). It is laid out
-  from its RTL (the final revision with releases 1.1 and 1.2's RTL patches), no longer by release 1.1's ECO
-  and release 1.2's metal-only change on release 1.0's layout, with spare cells placed in the routed camera
-  (132) and top (240). The merge is the standard card's database. Release 1.1's ECO (`release_1_1.mk`,
-  `flow/eco`) and release 1.2's metal-only change (`release_1_2.mk`, `flow/metal`) stay in the tree outside
-  the build and CI; they run at commits `675c9d7` and `3a31583`.
-- **Fast grade: laid out again, judged in part.** Every level is laid out again at 869 ps on the new merge in
-  the fast tree (the top +35.2 ps setup and +14.4 ps hold at the router after its ECO round). Record runs on
-  `53fab84`: camera_fast SIGNOFF OPEN (25 passed; setup +76.6 ps, hold FF +4.6 ps) and merge_fast SIGNOFF
-  OPEN (25 passed; setup +23.5 ps, hold FF +4.3 ps, mutants 90% / 85%), open only on bench, power and IR as at
-  release 1.3, and hymettus_fast SIGNOFF OPEN (25 passed; setup +53.3 ps, hold FF +14.1 ps; open on bench,
-  power, IR and levels). The fast table below keeps release 1.3's figures (record runs on `c0645ca`, before
-  the repair). The nine open items stand (`signoff/pending`): the
-  bench's clock generator still reads its period before `+period_ns` is applied.
-- **Not released.** No release run was made of release 1.4: `make signoff`'s verdicts fail while the fast
+- **The repair.** Lines waiting behind a long line filled the merge's shared 16-entry line queue, and a full
+  queue stopped every camera's picks, so cameras of short lines at link rate dropped lines (593 of 10,434 in
+  case A of the link-rate run, 128 on the two short-line cameras of case B). Each camera now has its own queue
+  of eight picked lines, and short lines take turns ahead of long lines, which go by size (at most 64 rows,
+  at most 256, longer), the line under way written to its end (*Hymettus-MFA interface*, sections Line order
+  and Write order). Case A now loses no line, case B none on the short-line cameras, and every other run
+  passes as before. The merge's ID reads 0x4D524703.
+- **Standard card: SIGNOFF PASS in record runs** at the camera (28 items), the merge (28) and the top (29).
+  The top is laid out again on the new merge, with no cells in the channels between the partitions, whose
+  mouths had overflowed global routing.
+- **Customer's card: SIGNOFF PASS in record runs** at camera_final (28 items), merge_final (27) and
+  hymettus_final (29). The merge is the standard card's database. Release
+  1.1's ECO (`release_1_1.mk`, `flow/eco`) and release 1.2's metal-only change (`release_1_2.mk`,
+  `flow/metal`) stay in the tree outside the build and CI; they run at commits `675c9d7` and `3a31583`.
+- **Flat timing passes on both cards.** The port budgets now count from the top's reference registers, as at
+  sign-off (integration notes, section Pins), and the customer's card's FF hold, which missed by 9.3 ps on
+  link 3's inputs at release 1.4, reads +5.6 ps (func) and +8.9 ps (shift), worst inside the merge.
+- **Fast grade: laid out again, not judged.** `make handoff` lays the fast grade out again on the release 1.5
+  merge (merge +17.0 ps and top +31.8 ps setup at the router), but no sign-off run was made of it. Its figures below, and its record runs of release 1.4
+  (`53fab84`: camera_fast, merge_fast and hymettus_fast SIGNOFF OPEN on bench, power and IR, and levels at
+  the top), predate the repair. Its nine open items stand (`signoff/pending`): the bench's clock generator
+  still reads its period before `+period_ns` is applied.
+- **Not released.** No release run was made of release 1.5: `make signoff`'s verdicts fail while the fast
   grade's items are open, and a release run of the two cards alone was not made. Releases 1.0 (`b92b99b`), 1.1
   (`675c9d7`) and 1.2 (`3a31583`) are rebuilt as signed off by cloning their commit and running `make -j3
   signoff SIGNOFF_FLAGS=--release` beside the locked limits.
-- **Missed: flat timing of the customer's card at FF.** `make flat-timing` in its tree reads func FF hold
-  -9.3 ps and shift FF hold -1.9 ps on link 3's inputs to camera 3's link slice (`link3_tdata[1]` to
-  `g_camera[3].u_link_slice.camera_tdata[1]`). Sign-off times the same path at +16.1 ps: it counts the port's
-  budget from the clock arrival at the top's reference register (235.9 ps), while the flat run, with the
-  partitions' registers in the design, takes its reference from their mean (207.2 ps). Not mended at this
-  commit; the standard card's flat run passes (+6.6 ps).
-- **Open** in `signoff/pending`: mutants that survive while the bars pass (camera 93; merge 20, 26, 92, 103 and 108; top 30; on the standard card's merge run also 16 and 30), each with its
-  reason, and the fast grade's nine items.
-- **Weak points.** The tops' global routing at the four channel mouths on the partition row's north edge is
-  marginal: the customer's top overflowed with the strip above the row at 8 um and the fast grade's at 12 um,
-  so both cards take 12 um and the fast grade 8 um (run record *Release 1.4*). Hold at FF is thin in the
-  partitions (FF: +6.9 ps camera, +6.3 ps merge, +4.6 ps the customer's camera; flat func FF +6.6 ps). The memories have a typical timing view only.
+- **Open** in `signoff/pending`: mutants that survive while the bars pass (camera 93; merge 15, 93 and 106; top
+  24 and 29), each with its reason, and the fast grade's nine items. Top mutant 101 (the long-line turn pointer
+  stuck) survived the record runs; the workload run now checks that long lines take turns (`9c851e6`) and
+  catches it in the bench's mutant run, but sign-off was not run again after that check.
+- **Weak points.** Hold at FF is thin in the merge (+3.9 ps at sign-off, +5.6 ps flat on a scan input of a
+  head entry) and the customer's camera (+4.6 ps). A camera's own short lines behind its own long line are
+  dropped for space once its 24 tags and eight queue entries are full (case B: camera 1 drops 107, against 64
+  before the repair). At link rate, four links of one-pixel lines lose lines once B comes 26 or more cycles
+  after a burst's last W beat (integration notes). The memories have a typical timing view only.
 - **Cell counts** (placed standard cells without fill, decap and taps, `make cell-counts`): standard card
-  4 x 12,021 + 31,287 + 23,654 = 103,025; customer's card 4 x 13,490 + 31,287 + 24,909 = 110,156 besides 768
+  4 x 12,021 + 31,198 + 24,803 = 104,085; customer's card 4 x 13,490 + 31,198 + 25,004 = 110,162 besides 768
   spare cells, against the first estimate of about 115,000, which is corrected, not met (specification,
   Levels and sizes).
 
 ## Targets and measured results
 
 Slow corner SS (0.63 V, 100 C) with 5% OCV, fast corner FF, extracted parasitics, at the sign-off command, from the
-record runs of release 1.4 (standard card's camera and merge on `1c625ad`, its top on `69ddcf7`; the customer's card
-on `69ddcf7`) and the project's checks on the same build. Where a cell holds two figures, the first is the standard
-card's and the second the customer's card's; the merge is one database on both cards, judged in each card's tree.
+record runs of release 1.5 (every level of both cards on `3f7fe7e`) and the project's checks on the same build. Where
+a cell holds two figures, the first is the standard card's and the second the customer's card's; the merge is one
+database on both cards, judged in each card's tree.
 
 | Target | Limit | camera, standard / customer | merge, standard / customer | top, standard / customer | Source |
 |---|---|---|---|---|---|
-| core_clk setup slack at SS | >= 0 at 943 ps | +85.0 ps / +63.9 ps | +23.8 ps | +96.2 ps / +83.3 ps | sign-off `slack` |
-| hold slack at FF | >= 0 | +6.9 ps / +4.6 ps | +6.3 ps | +16.9 ps / +16.1 ps | sign-off `slack` |
-| hold slack at SS | >= 0 | +27.5 ps / +20.7 ps | +22.9 ps | +50.2 ps / +52.1 ps | sign-off `slack` |
-| scan shift mode (100 MHz), setup | >= 0 | +4.64 ns / +4.64 ns | +4.56 ns | +636.4 ps / +688.0 ps | sign-off `slack` |
+| core_clk setup slack at SS | >= 0 at 943 ps | +85.0 ps / +63.9 ps | +33.2 ps | +31.0 ps / +88.4 ps | sign-off `slack` |
+| hold slack at FF | >= 0 | +6.9 ps / +4.6 ps | +3.9 ps | +17.1 ps / +17.0 ps | sign-off `slack` |
+| hold slack at SS | >= 0 | +27.5 ps / +20.7 ps | +17.0 ps | +53.4 ps / +52.5 ps | sign-off `slack` |
+| scan shift mode (100 MHz), setup | >= 0 | +4.64 ns / +4.64 ns | +4.56 ns | +656.6 ps / +662.6 ps | sign-off `slack` |
 | uncertainty, derates, port budgets | 30/8 ps, 5% (10% SRAM), 380/470/850 ps | met | met | met | sign-off `sdc` |
-| lines lost at link rate behind a 4,096-pixel line | none | 0 of 11,064 (one-pixel lines) and 0 of 1,848 (16-pixel), W busy 67.9% and 46.9%, on both cards | | | bench `mixed_lengths` |
+| lines lost at link rate behind long lines | none on a camera whose lines can be written | 0 of 11,064 (one-pixel lines beside a 4,096-pixel line), 0 of 1,848 (16-pixel), 0 of 10,434 (case A), 0 on cameras 0 and 3 in case B (camera 1 drops 107 of its own lines behind its own long line), on both cards | | | bench `mixed_lengths` |
 | line latency, contention-free | <= 16 cycles | 13 / 13 | | | bench `latency` |
 | W beats per 1,000 cycles, all links at one beat per cycle | >= 990 | 1000 / 1000 | | | bench `workload` |
 | ENC_INDEX_COUNT, ENC_CTRL[3], ID | specification, Releases 1.1 and 1.2 | | | standard reads 0 and 0x48594D01; customer's 0x48594D03, index on either edge | bench `registers`, `encoder_*` |
 | spare cells | about 1% of placed cells | 0 / 132 (11 groups), all left | 0 | 0 / 240 (20 groups), all left | `make cell-counts` |
-| utilization (routed, taps in, fill out) | camera 50% base, about 54% final; merge 46% | 49.5% / 53.5% | 44.1% | no target | floorplan check |
+| utilization (routed, taps in, fill out) | camera 50% base, about 54% final; merge 46% | 49.5% / 53.5% | 43.6% | no target | floorplan check |
 | outline | camera 1:2, top 2:1, frozen | 71.71 x 144.72 um, both | 120.10 x 144.72 um | 466.99 x 235.44 um, both | sign-off `goals`, floorplan check |
 | pins against the frozen pin files | identical on both cards | 489, 0 differ | 1,528, 0 differ | 753, 0 differ | floorplan check, sign-off `frozen` |
 | channels between partitions | <= 12 um | | | 9.94 um | floorplan check |
-| SLVT share of the routed netlist | <= 28% of cells | 2.9% / 3.4% | 4.2% | 8.1% / 9.6% | `make slvt-check` |
-| static IR drop | 0.7% per partition, 2.3% top | 0.37% / 0.32% | 0.52% | 1.13% / 1.13% (fed at the bump pads) | sign-off `ir` |
-| clock insertion / skew at SS, ps | port registers within 5% of the mean | 172.5 / 22.0, port 12.7; 161.9 / 24.3, port 13.7 | 186.8 / 33.2, port 14.9 | 380.5 / 50.8, port 22.0; 406.1 / 77.3, port 37.6 | sign-off `clocks` |
-| scan chains | <= 909 flops each | 6, longest 579 / 589 | 12, longest 710 | 6 own and 36 through the partitions, longest 661 / 669 | scan check, shift simulation |
+| SLVT share of the routed netlist | <= 28% of cells | 2.9% / 3.4% | 9.1% | 7.3% / 15.4% | `make slvt-check` |
+| static IR drop | 0.7% per partition, 2.3% top | 0.37% / 0.32% | 0.53% | 1.13% / 1.13% (fed at the bump pads) | sign-off `ir` |
+| clock insertion / skew at SS, ps | port registers within 5% of the mean | 172.5 / 22.0, port 12.7; 161.9 / 24.3, port 13.7 | 187.8 / 31.3, port 15.3 | 431.0 / 44.2, port 21.0; 384.8 / 39.9, port 19.5 | sign-off `clocks` |
+| scan chains | <= 909 flops each | 6, longest 579 / 589 | 12, longest 695 | 6 own and 36 through the partitions, longest 661 / 669 | scan check, shift simulation |
 | routing layers | M1-M6 partitions, M1-M7 top | met | met | met | sign-off `routing` |
 | DRC, LVS | none beyond a stock block's | 0, pass | 0, pass | 0, pass | sign-off `drc`, `lvs` |
-| coverage, lines and branches | >= 90% | 98.8% / 97.7%; 99.4% / 98.6% | 100.0% / 100.0%; 100.0% / 100.0% | 99.4% / 98.9%; 99.6% / 99.3% | sign-off `coverage` |
-| mutants caught, all / control draw | 85% of 30, 70% of 20 | 100.0% / 95%; 100.0% / 95% | 86.7% / 85%; 93.3% / 85% | 96.7% / 100%; 96.7% / 100% | sign-off `mutants` |
-| flat timing across the levels | >= 0 | func SS setup +18.5 ps, func FF hold +6.6 ps, shift FF hold +7.9 ps / func SS setup +18.5 ps; func FF hold -9.3 ps and shift FF hold -1.9 ps (missed: link 3's inputs to camera 3's link slice, see Status) | | | `make flat-timing` |
-| standard cells, synthesized / placed | first estimate about 115,000 placed | 9,085 / 12,021; 9,640 / 13,622 with spares | 24,809 / 31,287 | 8,150 / 23,654; 8,324 / 25,149 with spares | sign-off figures |
+| coverage, lines and branches | >= 90% | 98.8% / 97.7%; 99.4% / 98.6% | 100.0% / 100.0%; 100.0% / 100.0% | 99.4% / 98.9%; 99.6% / 99.1% | sign-off `coverage` |
+| mutants caught, all / control draw | 85% of 30, 70% of 20 | 100.0% / 95%; 100.0% / 95% | 96.7% / 90%; 96.7% / 90% | 93.3% / 95%; 93.3% / 95% | sign-off `mutants` |
+| flat timing across the levels | >= 0 | func SS setup +26.2 ps, func FF hold +5.6 ps, shift FF hold +8.5 ps / func SS setup +26.2 ps, func FF hold +5.6 ps, shift FF hold +8.9 ps (worst hold on both cards inside the merge) | | | `make flat-timing` |
+| standard cells, synthesized / placed | first estimate about 115,000 placed | 9,085 / 12,021; 9,640 / 13,622 with spares | 25,222 / 31,198 | 8,150 / 24,803; 8,324 / 25,244 with spares | sign-off figures, `make cell-counts` |
 
-Power on the workload at the typical corner: camera 42.36 mW (standard) and 42.45 mW (customer's), merge 36.16 mW, most of it the
-memories' Liberty power; the whole block draws 212.19 mW (standard) and 212.61 mW (customer's). The memory timing rests on the kit's
-typical view only, so every memory path figure is an estimate. The hand-off folders (`make handoff`) were not written again at
-release 1.4.
+Power on the workload at the typical corner: camera 42.36 mW (standard) and 42.45 mW (customer's), merge 36.14 mW, most of it the
+memories' Liberty power; the whole block draws 212.36 mW (standard) and 212.72 mW (customer's). The memory timing rests on the kit's
+typical view only, so every memory path figure is an estimate. `make handoff` wrote the three hand-off folders again from these
+layouts (the hand-off SDC comparison passed its twelve cases on each card).
 
 ### Fast grade at 869 ps, before the repair
 
-These figures predate release 1.4: record runs of `camera_fast`, `merge_fast` and `hymettus_fast` on commit
-`c0645ca`, with the merge of release 1.3 (verdict SIGNOFF OPEN at each level, open only on the bench's clock
-period and what follows from it), and the project's checks on the same build (`runs/release_1_3.rst`). The
-fast grade's layouts of release 1.4 were not judged by sign-off. Same corners, derates and limits as above.
+These figures predate releases 1.4 and 1.5: record runs of `camera_fast`, `merge_fast` and `hymettus_fast` on
+commit `c0645ca`, with the merge of release 1.3 (verdict SIGNOFF OPEN at each level, open only on the bench's clock
+period and what follows from it), and the project's checks on the same build (`runs/release_1_3.rst`). The fast
+grade's layouts of release 1.5, built by `make handoff` on `3f7fe7e` (merge +17.0 ps setup at the router, top +31.8
+ps after its ECO round, the router's figures), were not judged by sign-off, and its hand-off folder carries the
+sign-off reports of release 1.4's record runs (`53fab84`). Same corners, derates and limits as above.
 
 | Target | Limit | camera | merge | top | Source |
 |---|---|---|---|---|---|
@@ -159,9 +156,9 @@ final revision's camera, the bench and coverage of the customer's card on its to
 constraints and taps with the sign-off command's early run, and runs the project's floorplan, scan, reset,
 SLVT and IR-source checks. Beside the base's placement it lays out the fast grade's merge through placement
 at 869 ps, with the early run and the floorplan check there, after comparing the fast configurations with
-their generator and the fast tree's RTL with the standard card's. `.ci/run` passed on a fresh clone of
-`69ddcf7` with an empty HOME in 16 min 14 s on 15 cores (exit 0), beside two sign-off runs of the tops' slack
-and electrical checks; the commits after it change records, documents and `signoff/pending` only.
+their generator and the fast tree's RTL with the standard card's. `.ci/run` passed with an empty HOME on a fresh
+clone of `3f7fe7e` in 23 min 5 s and on a clone of the same tree as `9c851e6` in 18 min 21 s, on 15 cores beside
+sign-off runs (exit 0 both); the commits after `9c851e6` change records, documents and `signoff/pending` only.
 
 | Target | What it does |
 |---|---|
