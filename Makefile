@@ -108,14 +108,13 @@ cell-counts:
 flat-timing: $(foreach corner,SS FF,$(foreach mode,func shift,flat-timing-$(mode)-$(corner)))
 
 # The port budgets count from the top's reference registers as sign-off picks them, with the partitions as macros.
+flat_env = FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_BUILD=$(BUILD) \
+	FLAT_REFERENCE=$(BUILD)/flat/reference_$*.tcl FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow}
 flat-timing-%: $(BUILD)/hymettus/final.v $(BUILD)/camera/final.v $(BUILD)/merge/final.v
 	@mkdir -p $(BUILD)/flat
-	FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_BUILD=$(BUILD) \
-	FLAT_REFERENCE=$(BUILD)/flat/reference_$*.tcl FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
-	openroad -no_splash -exit flow/lib/flat_reference.tcl > $(BUILD)/flat/reference_$*.log 2>&1 \
+	$(flat_env) openroad -no_splash -exit flow/lib/flat_reference.tcl > $(BUILD)/flat/reference_$*.log 2>&1 \
 	|| (tail -5 $(BUILD)/flat/reference_$*.log; exit 1)
-	FLAT_REFERENCE=$(BUILD)/flat/reference_$*.tcl FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_BUILD=$(BUILD) \
-	FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} sta -no_splash -exit flow/lib/flat_timing.tcl > $(BUILD)/flat/$*.log 2>&1 \
+	$(flat_env) sta -no_splash -exit flow/lib/flat_timing.tcl > $(BUILD)/flat/$*.log 2>&1 \
 	|| (grep -A1 '^FLAT' $(BUILD)/flat/$*.log; exit 1)
 	@grep '^FLAT' $(BUILD)/flat/$*.log
 
