@@ -158,7 +158,8 @@ SLVT and IR-source checks. Beside the base's placement it lays out the fast grad
 at 869 ps, with the early run and the floorplan check there, after comparing the fast configurations with
 their generator and the fast tree's RTL with the standard card's. `.ci/run` passed with an empty HOME on a fresh
 clone of `3f7fe7e` in 23 min 5 s and on a clone of the same tree as `9c851e6` in 18 min 21 s, on 15 cores beside
-sign-off runs (exit 0 both); the commits after `9c851e6` change records, documents and `signoff/pending` only.
+sign-off runs (exit 0 both); the commits after `9c851e6` change records, documents, `signoff/pending` and, in
+`1a6d101`, only the form of the flat-timing recipe (the same commands).
 
 | Target | What it does |
 |---|---|
