@@ -450,7 +450,7 @@ Write order
 
 The lines of one camera are written in pick order. Lines of different cameras take turns,
 so that short lines keep flowing while long lines are written and no camera's line waits for
-the end of a longer line of another camera:
+the end of another camera's line of a larger size:
 
 * A line of at most 16 rows is short. Every other line is long.
 * A camera's line waits until the earlier lines of its camera have formed their bursts.
@@ -880,7 +880,7 @@ The merge's byte address is 0x5000 + 4 x word. Camera K's ring registers are at 
    * - 0x020
      - ID
      - RO
-     - 0x4D524702
+     - 0x4D524703
      -
    * - 0x040 + 0x10K
      - RING_BASE_LO

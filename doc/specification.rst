@@ -2309,7 +2309,9 @@ the levels, scan shift through every chain, a four-state check that no control o
 unknown after reset, and identical pin positions between the two revisions.
 
 Mutants of the sign-off runs that survive the bench while its bars pass are listed in
-``signoff/pending``. The merge's numbers are those of the customer's card's run.
+``signoff/pending``. Release 1.5's record runs leave the mutants below on both cards, with the
+same numbers on both, except top 101, which is numbered 100 on the customer's card. No
+judgement below was proved by sign-off's equivalence check; each is argued from the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -2323,23 +2325,33 @@ Mutants of the sign-off runs that survive the bench while its bars pass are list
      - Not equivalent. Only 2^28 short lines reach that bit, since software can only clear a
        counter. At two cycles a line, that takes 5.4 x 10^8 cycles, far beyond a bench that runs
        in under 40 s, so no run can catch it.
-   * - merge 92, 108
-     - ``~rst_n`` stuck at 0 in the clock-gate enable of one head-buffer entry, so reset no
-       longer clears the entry
-     - Equivalent at the ports. An entry is read only while its valid bit is set, the valid
-       bits are reset on their own, and a valid bit is set only by the load that writes the
-       entry, so the stale content is never read.
-   * - merge 20, 26, 103
-     - the reset value or the reset write of a turn queue's entries changed
-     - Equivalent at the ports. An entry is read only between its push and its pop, and the
-       push writes it.
-   * - merge 16 (standard card's run)
+   * - merge 15
      - bit 9 of the head-time difference stuck at 1 in ``diff < 32'h8000_0000``
-     - Equivalent, and proved so in the customer's card's run. A 32-bit value is below 2^31
-       exactly when its bit 31 is 0, so the compare reads no other bit of the difference.
-   * - top 30
+     - Equivalent. A 32-bit value is below 2^31 exactly when its bit 31 is 0, so the compare
+       reads no other bit of the difference.
+   * - merge 93, 106
+     - ``~rst_n`` stuck at 0 in the clock-gate enable of one head-buffer entry, so reset no
+       longer loads the entry
+     - Equivalent at the ports. Reset clears the head buffer's pointers and count, and an
+       entry becomes the head or the second entry only after the load that writes it. A head
+       written in the edge in which it becomes the head stays out of the pick for a cycle
+       (unsettled), and the pick compares only eligible heads, so figures taken from an entry
+       before its load are never used.
+   * - top 24
+     - ``~rst_n`` stuck at 0 in the clock-gate enable of one entry of a camera's line queue, so
+       reset no longer loads the entry
+     - Equivalent at the ports. Reset clears the queue's pointers, the burst generator takes a
+       camera's head only while its queue holds a line, and every line in the queue was written
+       by its push.
+   * - top 29
      - the row scheduler's grant stuck at 1 in its count of free staging rows
      - Not equivalent. At most 32 bursts of at most 16 beats are outstanding, so staging never
        fills by itself, and the count that the mutant runs down stalls a grant only in the
        cycle in which it wraps through 0, once in 1,024 cycles, which the W-rate bar of 990
        beats per 1,000 cycles does not resolve.
+   * - top 101
+     - the burst generator's long-line turn pointer never moves
+     - Not equivalent. The next long line of a size then goes to the lowest-numbered camera
+       that has one, in place of the camera after the last one. The workload run's turn check
+       (no camera more than two written lines behind another) catches it in the bench's mutant
+       run; no sign-off run was made with that check.
