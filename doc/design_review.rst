@@ -527,7 +527,8 @@ from a run at link rate and from reading the flow and the sign-off configuration
        fast grade's with 12 um.
      - moderate
      - A strip of 12 um on both cards and 8 um on the fast grade, each the width with which
-       its top routes. The channels take no cells since release 1.5 (J4).
+       its top routes. The channels take no cells besides their end caps since release 1.5
+       (J4).
      - global routing of each top (run record *Release 1.4*)
    * - H5
      - Flat timing of the customer's card misses hold at FF by 9.3 ps on link 3's inputs to

@@ -430,5 +430,6 @@ Known limits
 * The block's cell count (104,085 placed standard cells on the standard card and 110,162 on
   the customer's card besides 768 spares, ``make cell-counts`` on the build of the release 1.5
   record runs) is below the first estimate of about 115,000, which was corrected, not met.
-* Mutants of the sign-off bench survive while the bars pass (camera 93, merge 15, 93 and 106,
-  top 24 and 29), each with its reason in ``signoff/pending``.
+* Mutants of the sign-off bench survive while the bars pass. The *Hymettus-MFA
+  specification*, section Verification, lists them with a judgement each, and
+  ``signoff/pending`` with its reason.

@@ -19,7 +19,7 @@ behind a long line. The cameras and both tops keep their function.
 * The merge's ID reads 0x4D524703.
 * Flat timing counts the port budgets from the top's reference registers, as sign-off does
   (*Hymettus-MFA integration notes*, section Pins).
-* The tops place no cells in the channels between the partitions.
+* The tops place no cells besides end caps in the channels between the partitions.
 
 Record sign-off runs (run record *Release 1.5*): SIGNOFF PASS at every level of both cards, with
 flat timing passing on both. The fast grade is laid out again on the new merge but not judged

@@ -39,8 +39,8 @@ was made.
   and Write order). Case A now loses no line, case B none on the short-line cameras, and every other run
   passes as before. The merge's ID reads 0x4D524703.
 - **Standard card: SIGNOFF PASS in record runs** at the camera (28 items), the merge (28) and the top (29).
-  The top is laid out again on the new merge, with no cells in the channels between the partitions, whose
-  mouths had overflowed global routing.
+  The top is laid out again on the new merge, with no cells besides end caps in the channels between the
+  partitions, whose mouths had overflowed global routing.
 - **Customer's card: SIGNOFF PASS in record runs** at camera_final (28 items), merge_final (27) and
   hymettus_final (29). The merge is the standard card's database. Release
   1.1's ECO (`release_1_1.mk`, `flow/eco`) and release 1.2's metal-only change (`release_1_2.mk`,
@@ -158,8 +158,9 @@ SLVT and IR-source checks. Beside the base's placement it lays out the fast grad
 at 869 ps, with the early run and the floorplan check there, after comparing the fast configurations with
 their generator and the fast tree's RTL with the standard card's. `.ci/run` passed with an empty HOME on a fresh
 clone of `3f7fe7e` in 23 min 5 s and on a clone of the same tree as `9c851e6` in 18 min 21 s, on 15 cores beside
-sign-off runs (exit 0 both); the commits after `9c851e6` change records, documents, `signoff/pending` and, in
-`1a6d101`, only the form of the flat-timing recipe (the same commands).
+sign-off runs (exit 0 both), and alone on a fresh clone of `1bbe752` in 14 min 20 s (exit 0); the commits after
+`9c851e6` change records, documents, `signoff/pending` and, in `1a6d101`, only the form of the flat-timing recipe
+(the same commands).
 
 | Target | What it does |
 |---|---|
